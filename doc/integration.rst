@@ -1,0 +1,111 @@
+Kirtle-BSF integration notes
+============================
+
+A Kirtle-BSF filter is one hardened block, ``kirtle_bsf``, which contains eight instances of the hardened dimension-probe partition ``dim_probe``. The die carries four filters, one per table-scan pipeline, and they share nothing but clocks and supplies. The outline is planned at about 644 x 322 um with about 340 mW at full load, so the four filters take about 0.83 mm^2 and 1.4 W. These are estimates of the design specification (doc/plan.rst). The first placement of the top will measure the outline, and the sign-off power check on the testbench's workload will measure the power.
+
+The port-level rules are in doc/interface.rst. This document lists what the block needs from the chip around it.
+
+Ports and placement
+-------------------
+
+=================  =========  ======  =============  ==========================
+Interface          Clock      Edge    Pins           Budget outside, each way
+=================  =========  ======  =============  ==========================
+key input          core_clk   west    546            355 ps
+survivor output    core_clk   east    134            400 ps
+bitmap load        core_clk   south   80             490 ps
+register port      reg_clk    south   75             4.0 ns
+scan               both       south   68             30% of the period
+clocks and resets             south   4              
+=================  =========  ======  =============  ==========================
+
+The key input budget assumes that the table-scan pipeline is placed next to the west edge, and the load budget allows the DMA engine to sit across the die. Every output leaves a register inside the block. The budgets assume a ``BUFx2_ASAP7_75t_R`` driver on each input and a 4 fF load on each output.
+
+Clocks
+------
+
+``core_clk`` (889 ps) and ``reg_clk`` (10 ns) are asynchronous, and both run at 10 ns in scan shift. ``core_clk`` enters at the middle of the south edge, and the block balances its tree from that pin. The chip's tree only has to bring the clock to the pin, and the block's insertion delay is in its Liberty view. The four filters can share one core clock and one register clock.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted and released at any time. The block synchronizes each in its own domain, so the chip needs no reset synchronizer. The registers inside are reset synchronously, so the clocks must run while a reset is low.
+
+After ``core_rst_n`` rises, a group, a load or a register access may be offered in the next cycle, and it is accepted within 16 core cycles. A core reset alone drops the groups in flight and clears the registers and counters, and it keeps the bitmaps except for words accepted in the 8 core cycles before ``core_rst_n`` falls. A register-port reset alone leaves the core filtering. The rules are given in full in doc/interface.rst.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk`` (``reg_req``, ``reg_ack``). The host holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable from the rise of ``reg_req`` to the rise of ``reg_ack``, and the block holds ``reg_rdata`` while ``reg_ack`` is high. Every access is acknowledged, unmapped ones included, but none while the core is in reset. We expect ``reg_ack`` about four ``reg_clk`` cycles after ``reg_req``, and the testbench's ``registers`` run will measure it. The register map is in doc/interface.rst. After a core reset every dimension is disabled, so the host must write ``DIM_ENABLE`` before a filtered result means anything.
+
+Bitmap loader
+-------------
+
+The loader writes one 64-bit word a transfer. ``load_addr`` is a word index in key space, and bit ``i`` of ``load_data`` is the bit of key ``{load_addr, i[5:0]}`` of dimension ``load_dim``. A dimension's bitmap is 2048 words, so loading all eight takes 16,384 transfers, about 15 us at one word a cycle.
+
+A load is taken only after the groups already accepted have drained, and ``key_ready`` stays low until the burst of loads ends and its last word is written. The loader should therefore send its words back to back. The bitmaps are not reset and are undefined after power-up.
+
+The layout is key order in both revisions of the design. The change order moves where the block stores a key's bit, and the block applies that mapping itself, so the loader must not change with it. A loader that adopted a permuted layout would give wrong results.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - ``scan_en``
+     - Shift enable, and the test enable of every clock gate.
+   * - ``test_mode``
+     - High in every test mode. Takes the resets around their synchronizers.
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - Core-clock chains. Chain ``4d + c`` runs through partition ``u_dimd``.
+   * - ``scan_in[32]``, ``scan_out[32]``
+     - The ``reg_clk`` chain.
+
+The block has two modes. In ``func`` both ``scan_en`` and ``test_mode`` are low, and in ``shift`` both are high and both clocks run at 10 ns. The lockup latches between the top and the partitions are inside the block, so the chip's test controller connects the 33 chains directly. The first scan stitch will give the chain lengths.
+
+Power and supplies
+------------------
+
+The static IR limit of 3% per rail is split into 0.5% inside each partition and 2.5% in the top's grid. The top's share assumes that the block sits under the die's bumps, modelled as 16 um pads on a 40 um pitch per rail with a source point on the M9 straps under each pad. That is about 128 pads per rail over one filter. If the chip feeds the block from a coarser bump array or from a ring, the top's IR check must be run again with the real bump map before the budget holds. The top's grid uses M6 to M9 and its signals reach M7, so the chip routes no signal over the block.
+
+Standard-cell power at idle (all dimensions enabled, no groups) is held below 15% of full load, because each partition stops its clock tree when it has nothing to do. The project's idle-power script will measure this figure on the final netlists.
+
+Constraints
+-----------
+
+Each level has one SDC file under constraints/, ``kirtle_bsf.sdc`` and ``dim_probe.sdc``. The mode is chosen by the environment variable ``SIGNOFF_MODE`` (``func`` or ``shift``), and each file sets ``scan_en`` and ``test_mode`` by case analysis for its mode. The files hold the clocks, 25 ps setup and 8 ps hold uncertainty, 5% on-chip variation (10% on the SRAM, which has a typical view only), and the port budgets, drivers and loads above. The chip replaces the port budgets with real ones once its floorplan is known.
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off views of both levels from the routed databases. It builds the base revision from the frozen database and the change-order revision from the same database with the ECO script and the patch in eco/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made from
+   * - GDS
+     - ``build/LEVEL/final.gds``
+     - routed database, with the partitions merged into the top
+   * - LEF
+     - ``build/LEVEL/views/LEVEL.lef``
+     - routed database
+   * - Liberty
+     - ``build/LEVEL/views/LEVEL_CORNER.lib``
+     - routed database and its parasitics
+   * - netlist
+     - ``build/LEVEL/views/LEVEL.v``
+     - final netlist, with the partitions as instances in the top
+   * - SPEF
+     - ``build/LEVEL/views/LEVEL.spef``
+     - extraction of the routed database
+   * - SDC
+     - ``build/LEVEL/views/LEVEL_MODE.sdc``
+     - the level's file in constraints/, one for each mode
+
+``LEVEL`` is ``kirtle_bsf`` or ``dim_probe``, ``CORNER`` is ``slow``, ``fast`` or ``typical``, and ``MODE`` is ``func`` or ``shift``. The chip normally needs only the top's views, and the partition's views are used to rebuild or re-time the top. Timing inside the SRAM rests on its typical-only view with a 10% derate, so the block's Liberty is an estimate to that extent.
