@@ -35,6 +35,7 @@ model-test:
 
 -include flow/dim_probe.mk
 -include flow/kirtle_bsf.mk
+-include scripts/checks.mk
 
 # CI: see README
 ci:

@@ -1,0 +1,51 @@
+# Own checks of the targets that sign-off does not measure
+
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_CASES := tests/cases
+
+.PHONY: check-scripts check-vt check-xprop check-ir-sum check-idle-power
+
+# A check on its bad input must report a miss (exit 1), not pass and not fail to run (exit 2).
+expect_miss = if $(2); then status=0; else status=$$?; fi; \
+	if [ $$status -ne 1 ]; then echo "check-scripts: $(1) gave exit $$status on its bad input, not a miss"; exit 1; fi
+
+check-scripts:
+	@$(call expect_miss,check_vt_share,python3 scripts/check_vt_share.py $(CHECK_CASES)/check_vt_share/slvt_heavy.v)
+	@$(call expect_miss,check_xprop,python3 scripts/check_xprop.py --files $(CHECK_CASES)/check_xprop/unreset_ready.sv --top unreset_ready)
+	@$(call expect_miss,check_ir_sum,python3 scripts/check_ir_sum.py \
+		--partition $(CHECK_CASES)/check_ir_sum/dim_probe.report.json --top $(CHECK_CASES)/check_ir_sum/kirtle_bsf.report.json)
+	@$(call expect_miss,check_idle_power,python3 scripts/check_idle_power.py \
+		--netlist $(CHECK_CASES)/check_idle_power/idle_toggle.v --top idle_toggle \
+		$(foreach liberty,$(wildcard $(ASAP7_LIBERTY)/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*) $(ASAP7_LIBERTY)/fakeram7_256x32.lib,--liberty $(liberty)) \
+		--sdc $(CHECK_CASES)/check_idle_power/idle_toggle.sdc --vcd $(CHECK_CASES)/check_idle_power/idle_toggle.vcd \
+		--scope idle_toggle_tb/dut --load-ns 20 120 --idle-ns 140 240 --out build/checks/idle_toggle)
+	@echo "check-scripts: every check reported a miss on its bad input"
+
+# Threshold voltage share
+VT_INPUTS ?= build/dim_probe/synth.v build/kirtle_bsf/synth.v
+
+check-vt:
+	@status=0; for design in $(VT_INPUTS); do python3 scripts/check_vt_share.py $$design || status=1; done; exit $$status
+
+# Four-state reset
+check-xprop:
+	python3 scripts/check_xprop.py --design designs/kirtle_bsf.json --out build/xprop
+
+# IR drop of both levels
+check-ir-sum:
+	python3 scripts/check_ir_sum.py --partition build/signoff/dim_probe/report.json --top build/signoff/kirtle_bsf/report.json
+
+# Idle power on the final netlists of both levels, from the workload's activity
+POWER_NETLISTS ?= build/signoff/dim_probe/layout/final.v build/signoff/kirtle_bsf/layout/final.v
+POWER_SPEF ?=
+POWER_VCD ?= build/power/workload.vcd
+POWER_LOG ?= build/power/workload.log
+POWER_SCOPE ?= kirtle_bsf_tb/dut
+POWER_LIBERTY ?= $(wildcard $(ASAP7_LIBERTY)/asap7sc7p5t_*VT_TT_nldm_2*.lib*) $(ASAP7_LIBERTY)/fakeram7_256x32.lib
+
+check-idle-power:
+	python3 scripts/check_idle_power.py --top kirtle_bsf $(foreach netlist,$(POWER_NETLISTS),--netlist $(netlist)) \
+		$(foreach liberty,$(POWER_LIBERTY),--liberty $(liberty)) $(foreach spef,$(POWER_SPEF),--spef $(spef)) \
+		--sdc constraints/kirtle_bsf.sdc --vcd $(POWER_VCD) --scope $(POWER_SCOPE) --bench-log $(POWER_LOG) \
+		--out build/checks/idle_power
