@@ -32,7 +32,7 @@
     "inc": [],
     "instance": "dut.u_dim0",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=hotbank", "+test=backpressure", "+test=loadkey", "+test=core_reset", "+test=reg_reset", "+test=reg_write", "+test=enables", "+test=registers", "+test=load_reset", "+test=random +seed=1"]
   },
   "spec": "doc/interface.rst",
   "model": "model/bsf_model.py",

@@ -33,11 +33,11 @@
     "files": ["tb/kirtle_bsf_tb.sv"],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=hotbank", "+test=backpressure", "+test=loadkey", "+test=core_reset", "+test=reg_reset", "+test=reg_write", "+test=enables", "+test=registers", "+test=load_reset", "+test=random +seed=1"]
   },
   "spec": "doc/interface.rst",
   "model": "model/bsf_model.py",
-  "macros": ["fakeram7_256x32"],
+  "macros": ["fakeram7_256x32", "dim_probe"],
   "platform": "asap7",
   "flow": {"config": "flow/kirtle_bsf/config.mk", "sdc": ["constraints/kirtle_bsf.sdc"]},
   "goal": {"figure": "placed_cells", "claimed": null},

@@ -101,10 +101,10 @@ Load and lookup exclusion
 ``key_ready`` and ``load_ready`` are driven by one registered arbiter and are never high in the same cycle. The arbiter works as follows:
 
 1. While no load is waiting, ``key_ready`` is high when there is room for a group.
-2. When ``load_valid`` is seen high, ``key_ready`` falls in the next cycle. A group may still be accepted in the cycle in which ``load_valid`` first rises, because ``key_ready`` was already high.
+2. ``load_valid`` is registered at the port, so ``key_ready`` falls on the second rising edge after ``load_valid`` rises. A group may still be accepted in the cycle in which ``load_valid`` first rises and in the one after it.
 3. Every accepted group then drains: its beat is taken at the output, or it is found to have no survivor.
 4. ``load_ready`` rises. Every cycle with ``load_valid`` and ``load_ready`` high is a transfer, so a burst of loads is taken back to back.
-5. When ``load_valid`` is low in a cycle in which ``load_ready`` is high, ``load_ready`` falls in the next cycle. ``key_ready`` rises again only after the last accepted word has been written to its SRAM, so a group accepted after a load sees the load.
+5. When ``load_valid`` is low in a cycle in which ``load_ready`` is high, ``load_ready`` falls on the second rising edge after it. A load offered in between is still taken. ``key_ready`` rises again only after the last accepted word has been written to its SRAM, so a group accepted after a load sees the load.
 
 A waiting load is therefore accepted after the groups already accepted have drained, however busy the key input is. If ``key_valid`` and ``load_valid`` rise in the same cycle while idle, the group is accepted first and sees the old bitmap, and the load follows. Loads to the same address take effect in order, so the last one wins.
 
@@ -120,7 +120,7 @@ The register port is a four-phase handshake on ``reg_clk``:
 
 ``reg_rdata`` is 0 whenever ``reg_ack`` is low, and 0 during the acknowledge of a write. The host must hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable from the rise of ``reg_req`` to the rise of ``reg_ack``.
 
-A write takes effect on one core clock edge between the rise of ``reg_req`` at the port and the rise of ``reg_ack``. A group accepted before ``reg_req`` rises uses the old value, and a group accepted after ``reg_ack`` rises uses the new value. A group accepted in between uses either the old or the new value of each register, never a mix of bits. If a ``ROW_BASE`` write takes effect on the same edge on which a group is accepted, that group takes its row IDs from the old ``row_next`` and ``row_next`` becomes the written value.
+A write takes effect on one core clock edge between the rise of ``reg_req`` at the port and the rise of ``reg_ack``. A group accepted before ``reg_req`` rises uses the old value, and a group accepted after ``reg_ack`` rises uses the new value. A group accepted in between uses either the old or the new value of each register, never a mix of bits. If a ``ROW_BASE`` write takes effect while a group is being accepted, that group takes its row IDs from the old ``row_next`` and the next group starts at the written value.
 
 Register map
 ~~~~~~~~~~~~
