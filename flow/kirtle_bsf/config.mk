@@ -1,0 +1,54 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = kirtle_bsf
+export DESIGN_NICKNAME = kirtle_bsf
+KIRTLE_BSF_JSON ?= $(PROJECT_ROOT)/designs/kirtle_bsf.json
+# The partition's own module is left out, so that synthesis takes it from its Liberty as a black box.
+export VERILOG_FILES := $(filter-out %/dim_probe.sv,$(shell python3 $(PROJECT_ROOT)/flow/common/design_files.py $(KIRTLE_BSF_JSON) files))
+export VERILOG_INCLUDE_DIRS := $(shell python3 $(PROJECT_ROOT)/flow/common/design_files.py $(KIRTLE_BSF_JSON) inc)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/kirtle_bsf.sdc
+export SIGNOFF_MODE = func
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/common/synth.tcl
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export CLOCK_GATE_MIN_WIDTH = 8
+export SYNTH_DONT_USE_CELLS = *_ASAP7_75t_R *_ASAP7_75t_SL
+
+# Macros
+DIM_PROBE_VIEWS ?= $(PROJECT_ROOT)/build/dim_probe/views
+export ADDITIONAL_LEFS = $(DIM_PROBE_VIEWS)/dim_probe.lef
+export ADDITIONAL_LIBS = $(DIM_PROBE_VIEWS)/dim_probe_slow.lib
+
+# Timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(DIM_PROBE_VIEWS)/dim_probe_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(DIM_PROBE_VIEWS)/dim_probe_fast.lib
+
+# Floorplan
+export CHANNEL_WIDTH = 10
+export SPINE_HEIGHT = 78
+export EDGE_MARGIN_X = 4.752
+export EDGE_MARGIN_Y = 4.86
+export PARTITION_HALO = 1.08
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Power grid
+export STRAP_PITCH = 10.8
+export BUMP_PITCH = 40
+
+# Placement
+export PLACE_DENSITY = 0.55
+export CELL_PAD_IN_SITES = 1
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0

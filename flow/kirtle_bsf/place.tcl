@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] ../common/open.tcl]
+open_stage 4_scan.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Synthesis buffers
+# Timing repair rebuilds the fanout trees once the cells have places, so the buffers that synthesis
+# guessed without a layout are taken out first.
+remove_buffers
+
+# Global placement
+global_placement -density $::env(PLACE_DENSITY) -timing_driven \
+    -pad_left $::env(CELL_PAD_IN_SITES) -pad_right $::env(CELL_PAD_IN_SITES)
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+# Electrical repair
+# Repair leaves a net under case analysis alone, which would leave scan_en's 2,900 scan enables on one
+# unbuffered net. The test controls are freed while their trees are built, and then held at their
+# functional values again, as the SDC holds them, for timing repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+estimate_parasitics -placement
+
+# Timing repair
+# Both corners are loaded, so setup is repaired against the slow corner and hold against the fast one.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {fanout cap slew input_pins} -digits 1
+report_checks -path_delay min -group_path_count 5 -format end
+write_db $::env(RESULTS_DIR)/5_place.odb
