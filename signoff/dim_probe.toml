@@ -3,7 +3,7 @@ design = "designs/dim_probe.json"
 patience = 2
 
 [files]
-synth = "build/dim_probe/synth.v"
+synth = "build/dim_probe/1_2_yosys.v"
 odb = "build/dim_probe/final.odb"
 gds = "build/dim_probe/final.gds"
 

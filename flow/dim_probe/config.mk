@@ -1,0 +1,52 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = dim_probe
+export DESIGN_NICKNAME = dim_probe
+DIM_PROBE_JSON ?= $(PROJECT_ROOT)/designs/dim_probe.json
+export VERILOG_FILES := $(shell python3 $(PROJECT_ROOT)/flow/common/design_files.py $(DIM_PROBE_JSON) files)
+export VERILOG_INCLUDE_DIRS := $(shell python3 $(PROJECT_ROOT)/flow/common/design_files.py $(DIM_PROBE_JSON) inc)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/dim_probe.sdc
+export SIGNOFF_MODE = func
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/common/synth.tcl
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_DONT_USE_CELLS = *_ASAP7_75t_R *_ASAP7_75t_SL
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export CLOCK_GATE_MIN_WIDTH = 8
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# Timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export CORE_UTILIZATION = 48
+export CORE_ASPECT_RATIO = 1.3
+export CORE_MARGIN = 1.08
+export BANK_CHANNEL_WIDTH = 15
+export BANK_CHANNEL_DENSITY = 0.5
+export SOUTH_BAND_HEIGHT = 28
+export MACRO_PIN_HALO = 1.0
+export PIN_LAYER = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# Power grid
+export STRAP_PITCH = 5.4
+
+# Placement
+export PLACE_DENSITY = 0.62
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export SPARE_CELLS_PER_GROUP = 12

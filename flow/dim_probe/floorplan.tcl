@@ -1,0 +1,106 @@
+source [file join [file dirname [info script]] ../common/open.tcl]
+open_stage 1_synth.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Banks by name
+set named_banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+        lappend named_banks [list [$inst getName] $inst]
+    }
+}
+if {[llength $named_banks] != 16} {
+    error "expected 16 fakeram7_256x32 banks, found [llength $named_banks]"
+}
+set banks [lmap entry [lsort -dictionary -index 0 $named_banks] {lindex $entry 1}]
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+
+# Core size from the synthesized area
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+set macro_area [expr {16 * $bank_width * $bank_height}]
+set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+set core_width [expr {0.054 * round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / 0.054)}]
+set core_height [expr {0.54 * round($core_area / $core_width / 0.54)}]
+set channel_width [expr {($core_width - 8 * $bank_width) / 4}]
+set band_height [expr {$core_height - 2 * $bank_height}]
+puts [format "cell area %.1f um2, macro area %.1f um2, core %.3f x %.3f um, channels %.2f um, south band %.2f um" \
+    $cell_area $macro_area $core_width $core_height $channel_width $band_height]
+if {$channel_width < $::env(BANK_CHANNEL_WIDTH)} {
+    error "channels of $channel_width um are narrower than BANK_CHANNEL_WIDTH"
+}
+if {$band_height < $::env(SOUTH_BAND_HEIGHT)} {
+    error "south band of $band_height um is lower than SOUTH_BAND_HEIGHT"
+}
+
+# Die and core
+set margin $::env(CORE_MARGIN)
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$margin + $core_width}]
+set core_y1 [expr {$margin + $core_height}]
+initialize_floorplan -site $::env(PLACE_SITE) \
+    -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $::env(MAKE_TRACKS)
+
+# Bank placement
+# Channel c serves banks 4c to 4c+3. Each load pair (2j, 2j+1) faces the same channel in one row, the
+# west bank mirrored so that both pin edges face the channel; the non-pin edges of neighbouring pairs abut.
+# Rows sit on the pin layer's track lattice, so that every bank pin lies on a track.
+set channel_width [expr {0.054 * floor($channel_width / 0.054)}]
+foreach term [$bank_master getMTerms] {
+    if {[$term getSigType] eq "SIGNAL"} {
+        set pin_shape [lindex [[lindex [$term getMPins] 0] getGeometry] 0]
+        break
+    }
+}
+set pin_grid [$block findTrackGrid [$pin_shape getTechLayer]]
+lassign [$pin_grid getGridPatternY 0] track_origin track_count track_step
+set pin_offset [expr {([$pin_shape yMin] + [$pin_shape yMax]) / 2}]
+set north_dbu [expr {$track_origin - $pin_offset + $track_step * \
+    int(floor((($core_y1 - $bank_height) * $dbu - $track_origin + $pin_offset) / $track_step))}]
+set north_y [expr {double($north_dbu) / $dbu}]
+set south_y [expr {$north_y - $bank_height}]
+foreach inst $banks {
+    set index [lsearch -exact $banks $inst]
+    set pair_x [expr {$core_x0 + ($index / 4) * (2 * $bank_width + $channel_width)}]
+    set y [expr {$index % 4 < 2 ? $south_y : $north_y}]
+    if {$index % 2 == 0} {
+        place_macro -macro_name [$inst getName] -location [list $pair_x $y] -orientation MY -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location [list [expr {$pair_x + $bank_width + $channel_width}] $y] \
+            -orientation R0 -exact
+    }
+    $inst setPlacementStatus LOCKED
+    set box [$inst getBBox]
+    puts [format "bank %2d %-40s %s at %.3f %.3f" $index [$inst getName] [$inst getOrient] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+# Channel density
+# The channels hold the address registers and bit selects but also carry the crossbar and the load bus
+# to the bank pins, so placement in them is held to partial density.
+foreach channel {0 1 2 3} {
+    set x0 [expr {$core_x0 + $channel * (2 * $bank_width + $channel_width) + $bank_width}]
+    create_blockage -region [list $x0 $south_y [expr {$x0 + $channel_width}] [expr {$north_y + $bank_height}]] \
+        -max_density [expr {round(100 * $::env(BANK_CHANNEL_DENSITY))}]
+}
+
+# Rows and taps
+# Rows stop MACRO_PIN_HALO short of every bank, which keeps cells off the pin edges.
+tapcell -distance 25 \
+    -tapcell_master $::env(TAP_CELL_NAME) \
+    -endcap_master $::env(TAP_CELL_NAME) \
+    -halo_width_x $::env(MACRO_PIN_HALO) \
+    -halo_width_y $::env(MACRO_PIN_HALO)
+
+write_db $::env(RESULTS_DIR)/2_floorplan.odb
