@@ -68,7 +68,7 @@ Key row ``r`` of dimension ``d`` is ``key_data[(r*8+d)*17 +: 17]``. Output lane 
      - 1, 1, 33, 33
      - see `Scan`_
 
-Every output leaves a register. The valid/ready ports follow the usual rule: a transfer happens on a rising edge of ``core_clk`` at which both valid and ready are high. Once valid is raised, the sender keeps it and the data stable until the transfer.
+Every output leaves a register, except ``out_mask`` and ``out_row_id``, which are a multiplexer of two output-queue registers with a registered select, gated to 0 while ``out_valid`` is low. The valid/ready ports follow the usual rule: a transfer happens on a rising edge of ``core_clk`` at which both valid and ready are high. Once valid is raised, the sender keeps it and the data stable until the transfer.
 
 Key input
 ---------
@@ -149,7 +149,7 @@ Register map
      - ``STATUS``
      - RO
      - 0
-     - Bit 0: a group is in flight (accepted and not yet retired). Bit 1: a load is waiting or in progress (from ``load_valid`` seen until ``key_ready`` may rise again). Bits 31:2 read 0.
+     - Bit 0: a group is in flight (accepted and not yet retired). Bit 1: a load is waiting or in progress (from the cycle after ``load_valid`` rises until ``key_ready`` may rise again). Bits 31:2 read 0.
    * - 0x10
      - ``ROWS_IN``
      - RO
@@ -171,7 +171,7 @@ Register map
      - 0
      - Lookups of dimension ``d`` that lost a bank conflict and entered the replay pool.
 
-A counter read in the cycle in which it counts returns the value before or after the count; the choice is free.
+The counters count on the edge after the transfer that they count. A counter read in that window returns the value before or after the count; the choice is free.
 
 A lookup enters the replay pool when, in the cycle in which its group enters the pick, its bank already holds a request in the pool or a lower row of the same group has the same bank. So a single group sent to an idle partition with all four keys of a dimension in one bank adds exactly 3 to that dimension's ``REPLAYS`` counter, and a group whose four keys fall in four different banks adds 0. Under continuous traffic on one bank each group adds 3 or 4.
 

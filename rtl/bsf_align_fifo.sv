@@ -25,8 +25,8 @@ module bsf_align_fifo (
   logic [3:0] count;
   logic [3:0] filled;
 
-  // Room is counted before this edge's pop, which keeps out_ready off the
-  // res_ready path at the cost of one entry of slack.
+  // Room is counted before this edge's pop, which keeps the retire decision
+  // off the res_ready path at the cost of one entry of slack.
   assign filled = count + 4'(res_valid);
 
   // Pointers and ready

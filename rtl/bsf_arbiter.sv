@@ -1,8 +1,9 @@
 // Arbiter between lookups and bitmap loads. One state machine drives key_ready
 // and load_ready, which are never high together: a load that is seen stops new
 // groups, waits until the groups in flight have drained, and is then taken,
-// and groups resume once the last word has reached its SRAM. The load register
-// at the port drives the load bus to the partition selected by load_dim.
+// and groups resume once the last word has reached its SRAM. load_valid is
+// registered at the port before the state machine sees it, and the load word
+// is captured every cycle into the register that drives the load bus.
 
 module bsf_arbiter (
   input  logic        clk,
@@ -39,10 +40,11 @@ module bsf_arbiter (
   // partition and still take a load by the 15th edge after core_rst_n rises.
   localparam int WAKE_CYCLES = 8;
 
-  // The last word is written on the third edge after its transfer (our load
-  // register, the partition's pin register, its load stage). Four cycles
-  // after load_ready falls cover that, and a partition that still holds a
-  // word by then shows busy and holds us here.
+  // The last word can be taken on the edge at which load_ready falls, and it
+  // is written on the third edge after that (our load register, the
+  // partition's pin register, its load stage). Four cycles after load_ready
+  // falls cover that, and a partition that still holds a word by then shows
+  // busy and holds us here.
   localparam int SETTLE_CYCLES = 4;
 
   state_t     state;
@@ -50,7 +52,7 @@ module bsf_arbiter (
   logic [2:0] count;
   logic [7:0] busy_sampled;
   logic       idle;
-  logic       load_accept;
+  logic       load_seen;
   logic       word_valid;
   logic [2:0] word_dim;
 
@@ -62,14 +64,14 @@ module bsf_arbiter (
     case (state)
       WAKE: begin
         if (count == 3'(WAKE_CYCLES - 1)) begin
-          if (load_valid)
+          if (load_seen)
             state_next = DRAIN;
           else
             state_next = KEYS;
         end
       end
       KEYS: begin
-        if (load_valid)
+        if (load_seen)
           state_next = DRAIN;
       end
       DRAIN: begin
@@ -77,12 +79,12 @@ module bsf_arbiter (
           state_next = LOAD;
       end
       LOAD: begin
-        if (!load_valid)
+        if (!load_seen)
           state_next = SETTLE;
       end
       SETTLE: begin
         if (count >= 3'(SETTLE_CYCLES - 1) && idle) begin
-          if (load_valid)
+          if (load_seen)
             state_next = DRAIN;
           else
             state_next = KEYS;
@@ -117,22 +119,24 @@ module bsf_arbiter (
   assign waking = state == WAKE;
   assign loading = (state == DRAIN) || (state == LOAD) || (state == SETTLE);
 
-  // Load register
-  assign load_accept = load_valid && load_ready;
-
+  // Load port registers
+  // The word is captured without an enable, so load_valid drives only
+  // load_seen and word_valid, and a word taken sits here while word_valid
+  // is high.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      load_seen <= 1'b0;
       word_valid <= 1'b0;
-    else
-      word_valid <= load_accept;
+    end else begin
+      load_seen <= load_valid;
+      word_valid <= load_valid && load_ready;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (load_accept) begin
-      word_dim <= load_dim;
-      ld_addr <= load_addr;
-      ld_data <= load_data;
-    end
+    word_dim <= load_dim;
+    ld_addr <= load_addr;
+    ld_data <= load_data;
   end
 
   // Load decode

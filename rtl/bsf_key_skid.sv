@@ -2,7 +2,9 @@
 // row ID and enable mask, and the head register drives the key bus to the
 // partition pins directly. The head leaves when every dimension in its mask has
 // a sampled req_ready and the tracker has room, and the spill entry lets
-// key_ready be a register without losing a cycle.
+// key_ready be a register without losing a cycle. The entries load on
+// registered state alone and only the two valid flags see key_valid, so the
+// key input port never drives a wide enable.
 
 module bsf_key_skid (
   input  logic         clk,
@@ -32,7 +34,6 @@ module bsf_key_skid (
   logic [7:0]   ready_sampled;
   logic         accept;
   logic         head_load;
-  logic         spill_load;
   logic         spill_valid_next;
 
   // Sampled partition readies
@@ -47,11 +48,10 @@ module bsf_key_skid (
   assign leave = head_valid && ((ready_sampled | ~head_mask) == 8'hff) && !tracker_full;
   assign accept = key_valid && key_ready;
   assign head_load = !head_valid || leave;
-  assign spill_load = accept && !head_load;
 
   // key_ready is only raised while the spill entry will be free, so a group is
   // never accepted while the spill entry is occupied.
-  assign spill_valid_next = spill_valid ? !leave : spill_load;
+  assign spill_valid_next = spill_valid ? !leave : (accept && !head_load);
   assign room = !spill_valid_next;
 
   // Occupancy
@@ -68,20 +68,23 @@ module bsf_key_skid (
 
   // Head entry
   always_ff @(posedge clk) begin
-    if (head_load && spill_valid) begin
-      head_keys <= spill_keys;
-      head_row <= spill_row;
-      head_mask <= spill_mask;
-    end else if (head_load && accept) begin
-      head_keys <= key_data;
-      head_row <= row_next;
-      head_mask <= dim_enable;
+    if (head_load) begin
+      if (spill_valid) begin
+        head_keys <= spill_keys;
+        head_row <= spill_row;
+        head_mask <= spill_mask;
+      end else begin
+        head_keys <= key_data;
+        head_row <= row_next;
+        head_mask <= dim_enable;
+      end
     end
   end
 
   // Spill entry
+  // It follows the port while empty, so a group accepted into it is already held.
   always_ff @(posedge clk) begin
-    if (spill_load) begin
+    if (!spill_valid) begin
       spill_keys <= key_data;
       spill_row <= row_next;
       spill_mask <= dim_enable;

@@ -38,9 +38,14 @@ module bsf_registers (
   logic                   access;
   logic                   write_enable;
   logic [31:0]            read_value;
+  logic                   base_write;
+  logic                   row_step;
+  logic [31:0]            row_base;
+  logic                   accept_taken;
   logic [31:0]            groups_in;
   logic [31:0]            rows_out;
   logic [2:0]             beat_rows;
+  logic [2:0]             rows_taken;
   logic [7:0][2:0]        replay_sampled;
   logic [7:0][31:0]       replays;
 
@@ -87,23 +92,32 @@ module bsf_registers (
   end
 
   // Dimension enables and row IDs
-  // A ROW_BASE write wins over an acceptance on the same edge; that group
-  // has already taken the old row_next.
+  // The acceptance is registered before it advances row_base, which keeps
+  // key_valid off these 32 enables, and row_next adds the step still pending.
+  // A ROW_BASE write wins over an acceptance on the same edge and cancels its
+  // step, because that group has already taken the old row_next.
+  assign base_write = write_enable && (reg_addr == ROW_BASE);
+  assign row_next = row_step ? row_base + 32'd4 : row_base;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dim_enable <= '0;
-      row_next <= '0;
+      row_step <= 1'b0;
+      row_base <= '0;
     end else begin
       if (write_enable && (reg_addr == DIM_ENABLE))
         dim_enable <= reg_wdata[7:0];
-      if (write_enable && (reg_addr == ROW_BASE))
-        row_next <= reg_wdata;
-      else if (group_accept)
-        row_next <= row_next + 32'd4;
+      row_step <= group_accept && !base_write;
+      if (base_write)
+        row_base <= reg_wdata;
+      else if (row_step)
+        row_base <= row_next;
     end
   end
 
   // Counters
+  // The port handshakes are registered before they count, so key_valid and
+  // out_ready drive a few flops here rather than the counter enables.
   always_comb begin
     beat_rows = '0;
     for (int l = 0; l < 4; l++)
@@ -112,15 +126,18 @@ module bsf_registers (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      accept_taken <= 1'b0;
+      rows_taken <= '0;
       groups_in <= '0;
       rows_out <= '0;
       replay_sampled <= '0;
       replays <= '0;
     end else begin
-      if (group_accept)
+      accept_taken <= group_accept;
+      rows_taken <= beat_taken ? beat_rows : 3'd0;
+      if (accept_taken)
         groups_in <= groups_in + 32'd1;
-      if (beat_taken)
-        rows_out <= rows_out + 32'(beat_rows);
+      rows_out <= rows_out + 32'(rows_taken);
       replay_sampled <= stat_replay;
       for (int d = 0; d < 8; d++)
         replays[d] <= replays[d] + 32'(replay_sampled[d]);

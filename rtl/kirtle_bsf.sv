@@ -1,8 +1,8 @@
 // Kirtle-BSF top level. Groups of four rows enter a two-group skid and go to
 // every enabled dimension-probe partition in the same cycle. Each partition's
 // results wait in an alignment FIFO until all enabled dimensions have answered
-// the oldest group, whose surviving rows then leave compacted in the output
-// register. An arbiter keeps bitmap loads apart from lookups, and the register
+// the oldest group, whose surviving rows then leave compacted through the output
+// queue. An arbiter keeps bitmap loads apart from lookups, and the register
 // block runs in the core domain behind a four-phase port on reg_clk.
 
 module kirtle_bsf (
