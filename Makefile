@@ -6,7 +6,7 @@ THREADS ?= 4
 BUILD := build
 LEVELS := dim_probe kirtle_bsf
 
-.PHONY: help bench mutants model model-faults model-test early ci signoff
+.PHONY: help bench mutants model model-faults model-test dim_probe-early ci signoff
 
 help:
 	@echo "make ci          what CI runs (bench, mutants, model tests, partition flow to global placement, early checks)"
@@ -36,6 +36,11 @@ model-test:
 -include flow/dim_probe.mk
 -include flow/kirtle_bsf.mk
 -include scripts/checks.mk
+-include scripts/scan.mk
+
+# Early constraint checks on the placed partition (CI places it through global placement)
+dim_probe-early: build/dim_probe/reports/checks.txt
+	signoff run signoff/dim_probe.toml --early build/dim_probe/5_1_global_place.odb -j $(THREADS) --out $(BUILD)/signoff/early_dim_probe
 
 # CI: see README
 ci:
