@@ -68,7 +68,7 @@ Key row ``r`` of dimension ``d`` is ``key_data[(r*8+d)*17 +: 17]``. Output lane 
      - 1, 1, 33, 33
      - see `Scan`_
 
-Every output leaves a register, except ``out_mask`` and ``out_row_id``, which are a multiplexer of two output-queue registers with a registered select, gated to 0 while ``out_valid`` is low. The valid/ready ports follow the usual rule: a transfer happens on a rising edge of ``core_clk`` at which both valid and ready are high. Once valid is raised, the sender keeps it and the data stable until the transfer.
+A valid never waits for its ready: ``out_valid`` rises whether or not ``out_ready`` is high, and the design never needs ``key_ready`` or ``load_ready`` high before the host raises ``key_valid`` or ``load_valid``. Every output leaves a register, except ``out_mask`` and ``out_row_id``, which are a multiplexer of two output-queue registers with a registered select, gated to 0 while ``out_valid`` is low. The valid/ready ports follow the usual rule: a transfer happens on a rising edge of ``core_clk`` at which both valid and ready are high. Once valid is raised, the sender keeps it and the data stable until the transfer.
 
 Key input
 ---------
@@ -183,18 +183,18 @@ Core reset alone
 
 While ``core_rst_n`` is low, and for a few cycles after it rises, ``key_ready``, ``load_ready`` and ``out_valid`` are low and the register port gives no acknowledge. The reset clears every pipeline, FIFO, counter and register: groups in flight are dropped and produce no beat, ``DIM_ENABLE`` returns to 0 (every dimension disabled), and ``row_next`` to 0.
 
-The falling edge of ``core_rst_n`` reaches the logic on the third rising edge of ``core_clk`` after it, so a transfer may still be accepted on the first two edges. Such a transfer is dropped with the rest.
+The falling edge of ``core_rst_n`` reaches the logic on the third rising edge of ``core_clk`` after it, so a transfer may still be accepted on the first three edges. Such a transfer is dropped with the rest. From the fourth edge on, ``key_ready``, ``load_ready`` and ``out_valid`` are low.
 
 The bitmaps are kept through a core reset, except that a load word accepted in the 8 core cycles before ``core_rst_n`` falls may be lost and must be loaded again. Words accepted earlier are in their SRAMs.
 
-A register access that is in progress when the core is reset is completed after the core leaves reset. Its write then takes effect on the reset values. The register port acknowledges no access while the core is in reset.
+A register access that is in progress when the core is reset is completed after the core leaves reset, and its write then takes effect on the reset values. This holds even if the core had already performed the write before the reset, because the reset clears it. The register port acknowledges no access while the core is in reset.
 
-After ``core_rst_n`` rises, the first group, load or register access may be offered in the very next cycle. It is accepted once the core is out of reset, no later than 16 core cycles after ``core_rst_n`` rises.
+After ``core_rst_n`` rises, the first group or load may be offered in the very next cycle. It is accepted once the core is out of reset, no later than 16 core cycles after ``core_rst_n`` rises. If a group and a load are offered together, the group is taken within that time and the load follows the arbitration rules above. A register access offered in the first cycle is acknowledged once the core is out of reset.
 
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``reg_rst_n`` clears only the register port's side of the handshake: ``reg_ack`` and ``reg_rdata`` are 0 while ``reg_rst_n`` is low. The core keeps filtering, and its registers and counters are unchanged. An access that was in progress is abandoned: a write that had not yet taken effect is not performed, and one that had is never performed a second time. The host may start a new access in the first ``reg_clk`` cycle after ``reg_rst_n`` rises. It is acknowledged once the previous access has been closed in the core domain.
+``reg_rst_n`` clears only the register port's side of the handshake: ``reg_ack`` and ``reg_rdata`` are 0 from the third rising edge of ``reg_clk`` after ``reg_rst_n`` falls until a new access is acknowledged. The core keeps filtering, and its registers and counters are unchanged. An access that was in progress is abandoned: a write that had not yet taken effect is not performed, and one that had is never performed a second time. The host may start a new access in the first ``reg_clk`` cycle after ``reg_rst_n`` rises. It is acknowledged once the previous access has been closed in the core domain.
 
 Scan
 ----
