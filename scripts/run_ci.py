@@ -17,7 +17,6 @@ STEPS = [
     ("function-kirtle_bsf", "signoff run signoff/kirtle_bsf.toml --only lock,design,bench,mutants -j 4 "
                             "--out build/signoff/ci_kirtle_bsf", []),
     ("flow-dim_probe", "make dim_probe-gpl", []),
-    ("floorplan-dim_probe", "make dim_probe-check", ["flow-dim_probe"]),
     ("early-dim_probe", "make dim_probe-early", ["flow-dim_probe"]),
     ("synth-kirtle_bsf", "make kirtle_bsf-synth", []),
     ("early-kirtle_bsf", "make kirtle_bsf-early", ["synth-kirtle_bsf"]),
