@@ -37,6 +37,7 @@ model-test:
 -include flow/kirtle_bsf.mk
 -include scripts/checks.mk
 -include scripts/scan.mk
+-include scripts/hier.mk
 
 # Early constraint checks on the placed partition (CI places it through global placement)
 dim_probe-early: build/dim_probe/reports/checks.txt

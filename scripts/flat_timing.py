@@ -1,0 +1,173 @@
+#!/usr/bin/env python3
+"""Flat timing of the top with every partition netlist linked under its instances."""
+import argparse
+import os
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+PARTITIONS = [f"u_dim{index}" for index in range(8)]
+CORNERS = ("SS", "FF")
+MODES = ("func", "shift")
+SRAM = "fakeram7_256x32"
+
+
+class CannotRun(Exception):
+    pass
+
+
+def corner_liberty(folder, corner):
+    """One Liberty file per cell family and threshold voltage, the oldest release where two are kept."""
+    chosen = {}
+    for path in sorted(folder.glob("asap7sc7p5t_*_nldm_*.lib*")):
+        match = re.match(rf"asap7sc7p5t_([A-Z]+)_(R|L|SL)VT_{corner}_nldm_\d+\.lib", path.name)
+        if match:
+            chosen.setdefault(match.groups(), path)
+    sram = folder / f"{SRAM}.lib"
+    if not chosen or not sram.is_file():
+        raise CannotRun(f"no {corner} Liberty in {folder}")
+    return [*chosen.values(), sram]
+
+
+def add_level_options(parser):
+    flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--top-out", default="build/signoff/kirtle_bsf", help="sign-off folder of the top")
+    parser.add_argument("--partition-out", default="build/signoff/dim_probe", help="sign-off folder of the partition")
+    parser.add_argument("--top-netlist", help="instead of TOP_OUT/layout/final.v")
+    parser.add_argument("--partition-netlist", help="instead of PARTITION_OUT/layout/final.v")
+    parser.add_argument("--spef-name", default="{corner}.spef", help="file in OUT/parasitics, with {corner}")
+    parser.add_argument("--no-spef", action="store_true", help="time without parasitics (placed netlists)")
+    parser.add_argument("--liberty-folder", type=Path, default=flow_home / "platforms/asap7/lib/NLDM")
+    parser.add_argument("--corner", action="append", choices=sorted(CORNERS), help="default: both")
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--threads", type=int, default=4)
+
+
+def level_files(arguments, corner):
+    """Netlists and SPEF of both levels at one corner, each checked to exist."""
+    top = Path(arguments.top_netlist or Path(arguments.top_out) / "layout/final.v")
+    partition = Path(arguments.partition_netlist or Path(arguments.partition_out) / "layout/final.v")
+    spef = {}
+    if not arguments.no_spef:
+        name = arguments.spef_name.format(corner=corner)
+        spef[""] = Path(arguments.top_out) / "parasitics" / name
+        for instance in PARTITIONS:
+            spef[instance] = Path(arguments.partition_out) / "parasitics" / name
+    for path in [top, partition, *spef.values()]:
+        if not path.is_file():
+            raise CannotRun(f"missing {path}")
+    return top.resolve(), partition.resolve(), {instance: path.resolve() for instance, path in spef.items()}
+
+
+def link_tcl(liberty, netlists, top, spef, sdc, mode, extra_sdc=(), ideal=False):
+    """Tcl that links a level, reads its parasitics and constraints, and propagates the clocks unless ideal."""
+    lines = [f"read_liberty {path}" for path in liberty]
+    lines += [f"read_verilog {path}" for path in netlists]
+    lines.append(f"link_design {top}")
+    for instance, path in spef.items():
+        lines.append(f"read_spef -path {instance} {path}" if instance else f"read_spef {path}")
+    lines += [
+        f"set ::env(SIGNOFF_MODE) {mode}",
+        f"set ::clock_tree_built {0 if ideal else 1}",
+        f"read_sdc {sdc}",
+    ]
+    lines += [f"read_sdc {path}" for path in extra_sdc]
+    lines += [
+        "unset_propagated_clock [all_clocks]" if ideal else "set_propagated_clock [all_clocks]",
+        "# The SRAM has a typical view only, so it is derated twice as much as the cells.",
+        f"set_timing_derate -early 0.90 -cell_delay [get_lib_cells */{SRAM}]",
+        f"set_timing_derate -late 1.10 -cell_delay [get_lib_cells */{SRAM}]",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+REPORT_TCL = """
+proc ns {seconds} { format %.4f [expr {$seconds * 1e9}] }
+
+puts "FLAT setup_wns [ns [sta::worst_slack_cmd max]]"
+puts "FLAT setup_tns [ns [sta::total_negative_slack_cmd max]]"
+puts "FLAT hold_wns [ns [sta::worst_slack_cmd min]]"
+
+# Worst paths into and out of the partitions
+foreach direction {input output} {
+    set boundary [get_pins {PARTITION_PINS} -filter "direction == $direction"]
+    foreach side {max min} {
+        foreach path [find_timing_paths -path_delay $side -through $boundary -group_path_count 2 -endpoint_path_count 1] {
+            puts "FLAT crossing $direction $side [ns [$path slack]] [get_full_name [get_property $path startpoint]] [get_full_name [$path pin]]"
+        }
+    }
+}
+
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::out/max.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 > $::out/min.rpt
+puts "FLAT done"
+"""
+
+
+def run_session(arguments, mode, corner):
+    folder = arguments.out / f"{mode}_{corner}"
+    folder.mkdir(parents=True, exist_ok=True)
+    top, partition, spef = level_files(arguments, corner)
+    liberty = corner_liberty(arguments.liberty_folder, corner)
+    script = f"set ::out {folder}\n"
+    script += link_tcl(liberty, [partition, top], "kirtle_bsf", spef, ROOT / "constraints/kirtle_bsf.sdc", mode,
+                       [Path(path).resolve() for path in arguments.sdc_override], arguments.ideal_clocks)
+    script += REPORT_TCL.replace("PARTITION_PINS", " ".join(f"{instance}/*" for instance in PARTITIONS))
+    (folder / "flat.tcl").write_text(script + "exit\n")
+    log = folder / "flat.log"
+    with open(log, "w") as stream:
+        result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(folder / "flat.tcl")],
+                                stdout=stream, stderr=subprocess.STDOUT, cwd=ROOT)
+    text = log.read_text()
+    if result.returncode != 0 or "FLAT done" not in text:
+        raise CannotRun(f"sta failed in {mode} at {corner} (exit {result.returncode}); see {log}")
+    figures = dict(re.findall(r"^FLAT (setup_wns|setup_tns|hold_wns) (\S+)", text, re.M))
+    if len(figures) != 3:
+        raise CannotRun(f"no slack figures in {log}")
+    crossings = re.findall(r"^FLAT crossing (input|output) (max|min) (\S+) (\S+) (\S+)", text, re.M)
+    if not crossings:
+        raise CannotRun(f"no timed path crosses a partition boundary in {log}")
+    return {name: float(value) for name, value in figures.items()}, crossings
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    add_level_options(parser)
+    parser.add_argument("--mode", action="append", choices=MODES, help="default: both")
+    parser.add_argument("--sdc-override", action="append", default=[], help="SDC read after the top's (repeatable)")
+    parser.add_argument("--ideal-clocks", action="store_true", help="before the clock tree (placed netlists)")
+    arguments = parser.parse_args()
+
+    sessions = [(mode, corner) for mode in arguments.mode or MODES for corner in arguments.corner or CORNERS]
+    try:
+        for path in arguments.sdc_override:
+            if not Path(path).is_file():
+                raise CannotRun(f"missing {path}")
+        with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
+            results = list(pool.map(lambda session: run_session(arguments, *session), sessions))
+    except CannotRun as error:
+        print(f"CANNOT RUN  flat timing: {error}")
+        return 2
+
+    failed = False
+    print(f"{'mode':6} {'corner':6} {'setup WNS ns':>12} {'setup TNS ns':>12} {'hold WNS ns':>12}")
+    for (mode, corner), (figures, crossings) in zip(sessions, results):
+        print(f"{mode:6} {corner:6} {figures['setup_wns']:12.3f} {figures['setup_tns']:12.3f} {figures['hold_wns']:12.3f}")
+        for direction, side, slack, start, end in crossings:
+            kind = "setup" if side == "max" else "hold "
+            print(f"    {kind} {'into' if direction == 'input' else 'from'} a partition {float(slack):8.3f} ns  {start} -> {end}")
+        for kind, slack in (("setup", figures["setup_wns"]), ("hold", figures["hold_wns"])):
+            if slack < 0:
+                print(f"MISS  flat {kind}/{mode}/{corner}: worst slack {slack:.3f} ns")
+                failed = True
+    if failed:
+        return 1
+    print("PASS  flat timing: no negative setup or hold slack in any mode at either corner")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
