@@ -3,7 +3,7 @@ Design review
 
 The reviews read the plan and worked concrete cases through it by hand, and nothing was run for them.
 
-Rows R1 to R10 come from the review made before design work by readers who had no part in the plan, and rows S1 to S3 from a second reading of it. Every fix is in the design specification (doc/plan.rst) and the interface specification (doc/interface.rst). The status of a row becomes "shown" when the named test or run has passed, and all rows are open because nothing has run yet.
+Rows R1 to R10 come from the review made before design work by readers who had no part in the plan, and rows S1 to S3 from a second reading of it. Every fix is in the design specification (doc/plan.rst) and the interface specification (doc/interface.rst). The status of a row becomes "shown" when every named test or run has passed, and names the commit of that run. A row stays "open" while any of its runs has not passed or has not been made.
 
 Testbench runs are named by their ``+test`` argument. The Murphi models are the link and pipeline models of the protocol document (doc/protocol.rst). Sign-off checks are named as in ``signoff help checks``.
 
@@ -22,76 +22,76 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - high
      - A request FIFO of four groups at the partition pins. The head group enters the pick only in a cycle that starts with four free pool slots and a free completion slot, and ``req_ready`` protects only the FIFO.
      - ``hotbank``, ``backpressure``, Murphi pipeline model
-     - open
+     - shown on RTL, 54499dc (testbench); Murphi pipeline model passes
    * - R2
      - ``res_ready`` registered at the partition pin arrives a cycle late. When the alignment FIFO fills, the partition retires group g+1 over group g, or sends a beat twice when ready returns. The top then ANDs bits of different groups, and the last group waits forever.
      - high
      - Both links are push-with-stop. The sender sends only on a sampled ready, the receiver takes every beat, and ready falls with a margin of three beats, the round trip.
      - ``backpressure`` (``out_ready`` low for long stretches, then random), ``random``, Murphi link model
-     - open
+     - shown on RTL, 54499dc (testbench); Murphi link model passes
    * - R3
      - At idle ``key_ready`` and ``load_ready`` are both high, so a group and a load are taken in one cycle and meet on a single-port bank. Under continuous key traffic nothing is ever out of flight, so a load waits forever.
      - high
      - One registered arbiter drives both readies and never raises both. A seen ``load_valid`` lowers ``key_ready``, the groups drain, the load is taken, and ``key_ready`` returns after the write.
      - ``loadkey`` (both valids raised together at idle and in traffic, then lookups of the loaded word), Murphi pipeline model
-     - open
+     - shown on RTL, 54499dc (testbench); Murphi pipeline model passes
    * - R4
      - After a core reset the partition's busy state clears and its root gate closes while the internal reset is still asserted. The first load opens the gate for one edge, the reset swallows it, and the word is lost. A partition that starts with busy low is never reset.
      - high
      - The root gate's enable includes the reset and a few cycles after its release, and comes only from registered state.
      - ``core_reset`` (reset in mid-traffic, then a load and a group in the first cycle after it), sign-off gatesim from random starts
-     - open
+     - open: ``core_reset`` passes on RTL (54499dc), gatesim not yet run
    * - R5
      - The wake-up term ran from the ``req_valid`` pin to the root gate, ahead of the pin registers that the 40% inside budget counts to. About 218 ps remain at SS for the gate and a tree of 260 to 300 ps, so setup fails by 30 to 100 ps in all eight partitions.
      - high
      - The pin registers sit on an ungated branch of the tree, and the root gate is enabled from their registered valid one cycle ahead of the pick.
      - sign-off timing (gating check at SS on the routed partition), flat-timing script, idle-power script
-     - open
+     - open: no routed partition yet
    * - R6
      - The SRAM Liberty charges 1.345 pJ on each clock edge, so an ungated macro draws 3.0 mW rather than the 1.0 mW planned, and sign-off adds the specified 1.0 mW on top. The 16 macros of a partition alone would then draw 16 x 4.0 = 64 mW, over 5 W/mm^2 across the bank rows, and the drop would pass the 3% limit.
      - high
      - A clock gate per SRAM, enabled by the bank's access. The IR limit is split 0.5% partition and 2.5% top, bumps are modelled on a 40 um pitch per rail, and the top grid is sized for the bank rows.
      - sign-off power and ir at both levels on the ``workload`` activity, IR-sum script
-     - open
+     - open: no sign-off power or IR run yet
    * - R7
      - The latency table left out the top's request register per dimension, so the base was 9 cycles and the allowed extra stages reached 12, past the limit of 11.
      - medium
      - The spine request register is removed, and groups go from the input skid straight to the partition's request FIFO. The base is 8 cycles, with at most three named extra stages.
      - ``latency`` (every group checked against 11, figure reported)
-     - open
+     - shown on RTL, 54499dc: 8 cycles
    * - R8
      - A register write was said to change only groups accepted after ``reg_ack``, but the acknowledge reaches the port 11 to 22 core cycles after the core applies the write, so any group in that window breaks the rule.
      - medium
      - The write takes effect on one core edge between the rise of ``reg_req`` and the rise of ``reg_ack``. A group in that window sees the old or the new value of a register, never a mix.
      - ``reg_write`` and ``enables`` (writes of ``DIM_ENABLE`` and ``ROW_BASE`` in mid-traffic)
-     - open
+     - shown on RTL, 54499dc
    * - R9
      - ``stat_replay`` was one pulse a cycle, but up to four requests can enter the pool in one cycle, so the ``REPLAYS`` counters undercount.
      - medium
      - ``stat_replay[2:0]`` carries the count, 0 to 4, and the top adds it.
      - ``hotbank`` (counters checked against the testbench's own count), ``registers``
-     - open
+     - shown on RTL, 54499dc
    * - R10
      - Synthesis would put leaf gates on the wide port registers (544-bit key input, 133-bit output) but not on the one-bit handshake registers. An ASAP7 gate adds 45 to 75 ps, past the 44 ps that sign-off allows between port registers and the mean arrival.
      - medium
      - Port registers are never behind a leaf gate, and their enables go through the data input.
      - sign-off clocks at both levels, port-skew script
-     - open
+     - open: no clock tree signed off yet
    * - S1
      - A reset synchronizer asserts asynchronously, so its output reaches synchronous-reset registers at any point in the cycle. An output register can then capture a half-cleared beat with ``out_valid`` high.
      - high
      - Two more flip-flops follow each synchronizer, so assertion as well as release reaches the logic on a clock edge.
      - ``core_reset``, ``reg_reset``, sign-off crossings
-     - open
+     - open: ``core_reset`` and ``reg_reset`` pass on RTL (54499dc), crossings not yet run
    * - S2
      - A loader that adopts a changed bitmap layout for the change order gets wrong results, because the hardware already applies the XOR to the key.
      - high
      - The interface specifies that load data stays in key order in both revisions and that the loader must not change.
      - the change order's testbench runs, which load in key order
-     - open
+     - open: the interface states the rule; no change-order revision yet
    * - S3
      - Words accepted just before a core reset can still be in the load pipeline when the reset reaches it, and are then lost.
      - medium
      - None in the logic. The interface states that words accepted in the 8 core cycles before the reset may be lost and that every earlier word is kept.
      - ``load_reset``
-     - open
+     - shown on RTL, 54499dc

@@ -88,6 +88,8 @@ For example, with dimensions 0 and 3 enabled, a group accepted with ``row_next =
 
 Latency is counted from the cycle in which ``key_valid`` and ``key_ready`` are both high to the first cycle in which the group's beat is on the output with ``out_ready`` high. With no bank conflict and ``out_ready`` held high it is 8 core cycles, and it is never more than 11 cycles without conflicts (see the pipeline in the plan).
 
+Bank conflicts add latency, but a lookup that waits in the replay pool is served ahead of every later lookup to its bank. So with ``out_ready`` held high the latency stays bounded whatever the keys: every group's beat is on the output within 64 core cycles of its acceptance. For example, with all keys of a dimension in one bank the partition serves one lookup a cycle, takes a group every four cycles, and the latency settles at 34 to 37 cycles (reference model, ``POOL_DEPTH`` 16).
+
 Bitmap load
 -----------
 

@@ -1,0 +1,85 @@
+Runs
+====
+
+One row per run that decided something. WNS, TNS and hold are at the slow corner (SS) for setup and the fast corner (FF) for hold, in the functional mode, from the flow's own timer unless the row says sign-off. Placement figures use placement parasitics and ideal clocks, and every figure rests on the SRAM's typical-only view (derated 10%), so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - First synthesis, POOL_DEPTH 16
+     - 7f68839
+     - dim_probe
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 23,910 cells (16 macros, 2,873 buffers), 2,608 um2 standard cells
+     - dim_probe_place.rst
+   * - First placement
+     - 7f68839
+     - dim_probe
+     - placed
+     - +37.0
+     - 0
+     - +14.1
+     -
+     -
+     - 22,077 standard cells, 2,635 um2, core 149.26 x 115.02 um
+     - dim_probe_place.rst
+   * - Stub partition view
+     - 50ba540
+     - kirtle_bsf
+     - placed
+     - -232
+     - -164,000
+     - +15
+     -
+     -
+     - 14,964 cells, die 644.1 x 321.0 um
+     - kirtle_bsf_place_stub.rst
+   * - Real views, RTL before the port fix
+     - 7f68839
+     - kirtle_bsf
+     - placed
+     - -275.0
+     - -161,657
+     - +14.8
+     -
+     -
+     -
+     - kirtle_bsf_place.rst
+   * - Real views, port fix, load pins west
+     - a147d6a
+     - kirtle_bsf
+     - placed
+     - -161.1
+     - -456.6
+     - +14.9
+     -
+     -
+     -
+     - kirtle_bsf_place.rst
+   * - Real views, load pins central, scan stitched
+     - a147d6a
+     - kirtle_bsf
+     - placed
+     - -13.9
+     - -13.9
+     - +14.9
+     -
+     -
+     - about 12,500 standard cells before the tree
+     - kirtle_bsf_place.rst
