@@ -43,6 +43,23 @@ model-test:
 dim_probe-early: build/dim_probe/reports/checks.txt
 	signoff run signoff/dim_probe.toml --early build/dim_probe/5_1_global_place.odb -j $(THREADS) --out $(BUILD)/signoff/early_dim_probe
 
+# Full sign-off: both levels to GDS, the sign-off command on each, then the project's own checks.
+# The partition goes first, because the top reads its views and its run. Each step runs even if an
+# earlier check fails, and the target fails at the end if any of them did.
+SIGNOFF_STEPS := \
+	"make dim_probe-final dim_probe-views" \
+	"signoff run signoff/dim_probe.toml -j $(THREADS)" \
+	"make kirtle_bsf-gds" \
+	"signoff run signoff/kirtle_bsf.toml -j $(THREADS)" \
+	"make scan-sim-dim_probe scan-sim-kirtle_bsf" \
+	"make flat-timing clock-report" \
+	"make power-workload check-idle-power" \
+	"make check-ir-sum check-xprop" \
+	"make check-vt VT_INPUTS='build/dim_probe/final.odb build/kirtle_bsf/final.odb'"
+
+signoff:
+	@failed=0; for step in $(SIGNOFF_STEPS); do echo "== $$step"; bash -c "$$step" || { echo "FAILED: $$step"; failed=1; }; done; exit $$failed
+
 # CI: see README
 ci:
 	python3 scripts/run_ci.py

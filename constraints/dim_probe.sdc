@@ -23,7 +23,10 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en test_mode}]
 
 # Port electrical
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The partition's timing views leave the driver out, as write_timing_model would count it into every arc.
+if {![info exists ::timing_model]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # On-chip variation

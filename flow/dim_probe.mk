@@ -37,7 +37,15 @@ $(DIM_PROBE_BUILD)/stamps/scan: FORCE
 $(DIM_PROBE_BUILD)/stamps/global_place: FORCE
 	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/global_place.tcl,Placement)
 $(DIM_PROBE_BUILD)/stamps/place: FORCE
-	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/place.tcl flow/common/picture.py,Placement)
+	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/place.tcl flow/common/scan_stitch.tcl flow/common/picture.py,Placement)
+$(DIM_PROBE_BUILD)/stamps/cts: FORCE
+	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/cts.tcl flow/common/clock_spread.tcl,Placement|Clock tree)
+$(DIM_PROBE_BUILD)/stamps/grt: FORCE
+	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/grt.tcl,Clock tree|Routing)
+$(DIM_PROBE_BUILD)/stamps/route: FORCE
+	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/route.tcl,Clock tree|Routing|Detailed route)
+$(DIM_PROBE_BUILD)/stamps/final: FORCE
+	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/final.tcl flow/common/picture.py,Routing)
 
 # Stages
 $(DIM_PROBE_BUILD)/1_synth.odb: $(DIM_PROBE_BUILD)/stamps/synth
@@ -55,6 +63,28 @@ $(DIM_PROBE_BUILD)/5_1_global_place.odb: $(DIM_PROBE_BUILD)/4_scan.odb $(DIM_PRO
 	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/global_place.tcl,5_1_global_place)
 $(DIM_PROBE_BUILD)/5_place.odb: $(DIM_PROBE_BUILD)/5_1_global_place.odb $(DIM_PROBE_BUILD)/stamps/place
 	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/place.tcl,5_place)
+$(DIM_PROBE_BUILD)/6_cts.odb: $(DIM_PROBE_BUILD)/5_place.odb $(DIM_PROBE_BUILD)/stamps/cts
+	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/cts.tcl,6_cts)
+$(DIM_PROBE_BUILD)/7_grt.odb: $(DIM_PROBE_BUILD)/6_cts.odb $(DIM_PROBE_BUILD)/stamps/grt
+	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/grt.tcl,7_grt)
+$(DIM_PROBE_BUILD)/8_route.odb: $(DIM_PROBE_BUILD)/7_grt.odb $(DIM_PROBE_BUILD)/stamps/route
+	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/route.tcl,8_route)
+# The GDS is streamed by the final stage, with the .lyt that ORFS writes for this results folder.
+$(DIM_PROBE_BUILD)/final.odb: $(DIM_PROBE_BUILD)/8_route.odb $(DIM_PROBE_BUILD)/stamps/final
+	$(DIM_PROBE_ORFS) do-klayout_tech do-klayout
+	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/final.tcl,final)
+
+# Views
+# They come from the newest database (placed, with its clock tree, or routed) without building it, each corner
+# in a session of its own.
+DIM_PROBE_VIEWS_DB ?= $(notdir $(firstword $(shell ls -t $(DIM_PROBE_BUILD)/final.odb $(DIM_PROBE_BUILD)/6_cts.odb $(DIM_PROBE_BUILD)/5_place.odb 2>/dev/null)))
+DIM_PROBE_VIEW_CORNERS := slow fast typical
+
+dim_probe-views:
+	@test -f $(DIM_PROBE_BUILD)/$(DIM_PROBE_VIEWS_DB) || { echo "no database $(DIM_PROBE_VIEWS_DB) for the views"; exit 1; }
+	$(foreach corner,$(DIM_PROBE_VIEW_CORNERS),$(call dim_probe_stage,$(DIM_PROBE_FLOW)/views.tcl,views_$(corner)) \
+		VIEWS_DB=$(DIM_PROBE_VIEWS_DB) CORNERS=$(corner) &&) true
+	ls -l $(DIM_PROBE_BUILD)/views
 
 # Checks on the placed partition
 # The floorplan check must also refuse the bad settings kept in tests/cases, or it proves nothing.
@@ -70,11 +100,15 @@ $(DIM_PROBE_BUILD)/reports/checks.txt: $(DIM_PROBE_BUILD)/5_1_global_place.odb f
 	grep -q "^MISS  settings MAX_ROUTING_LAYER" $(DIM_PROBE_BUILD)/reports/check_floorplan_bad.txt
 	cat $(DIM_PROBE_BUILD)/reports/check_floorplan.txt >$@
 
-.PHONY: dim_probe-synth dim_probe-floorplan dim_probe-pdn dim_probe-scan dim_probe-gpl dim_probe-place FORCE
+.PHONY: dim_probe-synth dim_probe-floorplan dim_probe-pdn dim_probe-scan dim_probe-gpl dim_probe-place dim_probe-cts dim_probe-grt dim_probe-route dim_probe-final dim_probe-views FORCE
 dim_probe-synth: $(DIM_PROBE_BUILD)/1_synth.odb
 dim_probe-floorplan: $(DIM_PROBE_BUILD)/2_floorplan.odb
 dim_probe-pdn: $(DIM_PROBE_BUILD)/3_pdn.odb
 dim_probe-scan: $(DIM_PROBE_BUILD)/4_scan.odb
 dim_probe-gpl: $(DIM_PROBE_BUILD)/reports/checks.txt
 dim_probe-place: $(DIM_PROBE_BUILD)/5_place.odb
+dim_probe-cts: $(DIM_PROBE_BUILD)/6_cts.odb
+dim_probe-grt: $(DIM_PROBE_BUILD)/7_grt.odb
+dim_probe-route: $(DIM_PROBE_BUILD)/8_route.odb
+dim_probe-final: $(DIM_PROBE_BUILD)/final.odb
 FORCE:

@@ -83,3 +83,36 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      -
      - about 12,500 standard cells before the tree
      - kirtle_bsf_place.rst
+   * - Scan stitched, clock tree
+     - this commit
+     - dim_probe
+     - clock tree
+     - +2.3
+     - 0
+     - +0.7
+     -
+     -
+     - 28,626 instances (3,006 taps, 2,354 hold buffers, 1,033 channel buffers), 8,679 um2 with macros
+     - dim_probe_place.rst
+   * - First global route, 48%
+     - this commit
+     - dim_probe
+     - global route (stopped)
+     - -243
+     -
+     - -135
+     - 8,351 (M2 5,956, M4 1,841)
+     -
+     -
+     - dim_probe_place.rst
+   * - Trial at 42% utilization (not taken)
+     - scratch
+     - dim_probe
+     - global route
+     -
+     -
+     -
+     - 550
+     -
+     - core 158.3 x 122.0 um
+     - dim_probe_place.rst

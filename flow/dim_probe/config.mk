@@ -30,6 +30,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Floorplan
 export CORE_UTILIZATION = 48
 export CORE_ASPECT_RATIO = 1.3
@@ -50,3 +53,20 @@ export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export SPARE_CELLS_PER_GROUP = 12
+export CHANNEL_BUFFER_CELL = BUFx4_ASAP7_75t_L
+
+# Clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
+export BANK_GATE_CELL = ICGx4_ASAP7_75t_R
+export PORT_CLOCK_LEAD = 5
+export CLOCK_ROUTING_LAYERS = M4-M5
+
+# Routing
+export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.15 M4 0.15 M5 0.15
+export GRT_CONGESTION_ITERATIONS = 30
+# Plain fillers only: decap cells placed after routing can break spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# Detailed route
+export DROUTE_END_ITER = 64

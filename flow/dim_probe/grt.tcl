@@ -1,0 +1,56 @@
+source [file join [file dirname [info script]] ../common/open.tcl]
+source [file join [file dirname [info script]] ../common/clock_spread.tcl]
+set ::clock_tree_built 1
+open_stage 6_cts.odb
+set_dont_use $::env(DONT_USE_CELLS)
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# Clock nets without the tree's rule
+# The tree's double spacing costs the band tracks that it does not have, and the router would take it off
+# net by net, restarting its iterations each time.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
+# Global route
+# The tree was built for M4 and M5, whose resistance its wire estimate assumed.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+    -congestion_report_file $::env(REPORTS_DIR)/7_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_clock_spread core_clk
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair on routed wires
+# Buffer removal stays off, so that the channel branches keep their buffers.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+# Reports
+set reports $::env(REPORTS_DIR)
+foreach corner $::env(CORNERS) {
+    report_checks -corner $corner -path_delay max -group_path_count 10 -format full -fields {fanout} -digits 1 \
+        > $reports/7_grt_setup_$corner.txt
+    report_checks -corner $corner -path_delay min -group_path_count 10 -digits 1 > $reports/7_grt_hold_$corner.txt
+}
+report_clock_spread core_clk
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_check_types -max_slew -max_capacitance -violators
+write_db $::env(RESULTS_DIR)/7_grt.odb
