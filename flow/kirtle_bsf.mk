@@ -30,7 +30,9 @@ DIM_PROBE_VIEWS ?= $(CURDIR)/build/dim_probe/views
 KIRTLE_BSF_VIEWS := $(DIM_PROBE_VIEWS)/dim_probe.lef $(DIM_PROBE_VIEWS)/dim_probe_slow.lib $(DIM_PROBE_VIEWS)/dim_probe_fast.lib
 
 $(KIRTLE_BSF_BUILD)/stamps/synth: FORCE
-	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_JSON) $(KIRTLE_BSF_RTL) $(KIRTLE_BSF_VIEWS) constraints/kirtle_bsf.sdc flow/common/synth.tcl flow/common/design_files.py flow/kirtle_bsf.mk,|Design|Synthesis|Macros)
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_JSON) $(KIRTLE_BSF_RTL) constraints/kirtle_bsf.sdc flow/common/synth.tcl flow/common/design_files.py $(KIRTLE_BSF_FLOW)/netlist.py,|Design|Synthesis)
+$(KIRTLE_BSF_BUILD)/stamps/views: FORCE
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_VIEWS),Macros)
 $(KIRTLE_BSF_BUILD)/stamps/floorplan: FORCE
 	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/floorplan.tcl flow/common/open.tcl,Timing corners|Floorplan)
 $(KIRTLE_BSF_BUILD)/stamps/pdn: FORCE
@@ -38,16 +40,31 @@ $(KIRTLE_BSF_BUILD)/stamps/pdn: FORCE
 $(KIRTLE_BSF_BUILD)/stamps/scan: FORCE
 	@$(call kirtle_bsf_stamp,flow/common/scan.tcl,)
 $(KIRTLE_BSF_BUILD)/stamps/place: FORCE
-	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/place.tcl,Placement)
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/place.tcl flow/common/scan_stitch.tcl,Placement)
+$(KIRTLE_BSF_BUILD)/stamps/cts: FORCE
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/cts.tcl flow/common/clock_spread.tcl,Clock tree)
+$(KIRTLE_BSF_BUILD)/stamps/grt: FORCE
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/grt.tcl,Global route)
+$(KIRTLE_BSF_BUILD)/stamps/route: FORCE
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/route.tcl,)
+$(KIRTLE_BSF_BUILD)/stamps/final: FORCE
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/final.tcl,)
 
-# Synthesis of the top alone, with each partition as a black box
-$(KIRTLE_BSF_BUILD)/1_synth.odb: $(KIRTLE_BSF_BUILD)/stamps/synth
+# Synthesis of the top alone
+# Each partition is a black box with its RTL ports, so synthesis runs without the partition views.
+# The parser still resolves every instance in the partition's files, so it reads the kit's SRAM Liberty.
+# The views join when the netlist is read into the first database.
+KIRTLE_BSF_SYNTH_LIBS := ADDITIONAL_LEFS= ADDITIONAL_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+$(KIRTLE_BSF_BUILD)/synth.v: $(KIRTLE_BSF_BUILD)/stamps/synth
 	@test -n "$(KIRTLE_BSF_RTL)" || { echo "$(KIRTLE_BSF_JSON) lists RTL that does not exist yet"; exit 1; }
+	$(KIRTLE_BSF_ORFS) $(KIRTLE_BSF_SYNTH_LIBS) do-yosys-canonicalize
+	$(KIRTLE_BSF_ORFS) $(KIRTLE_BSF_SYNTH_LIBS) do-yosys
+	python3 $(KIRTLE_BSF_FLOW)/netlist.py $(KIRTLE_BSF_BUILD)/1_2_yosys.v $@.new
+	mv $@.new $(KIRTLE_BSF_BUILD)/1_2_yosys.v
+	cp $(KIRTLE_BSF_BUILD)/1_2_yosys.v $@
+$(KIRTLE_BSF_BUILD)/1_synth.odb: $(KIRTLE_BSF_BUILD)/synth.v $(KIRTLE_BSF_BUILD)/stamps/views
 	@for view in $(KIRTLE_BSF_VIEWS); do test -f $$view || { echo "missing partition view $$view"; exit 1; }; done
-	$(KIRTLE_BSF_ORFS) do-yosys-canonicalize
-	$(KIRTLE_BSF_ORFS) do-yosys
 	$(KIRTLE_BSF_ORFS) do-1_synth
-	cp $(KIRTLE_BSF_BUILD)/1_2_yosys.v $(KIRTLE_BSF_BUILD)/synth.v
 
 # Stages
 $(KIRTLE_BSF_BUILD)/2_floorplan.odb: $(KIRTLE_BSF_BUILD)/1_synth.odb $(KIRTLE_BSF_BUILD)/stamps/floorplan
@@ -58,15 +75,40 @@ $(KIRTLE_BSF_BUILD)/4_scan.odb: $(KIRTLE_BSF_BUILD)/3_pdn.odb $(KIRTLE_BSF_BUILD
 	$(call kirtle_bsf_stage,flow/common/scan.tcl,4_scan)
 $(KIRTLE_BSF_BUILD)/5_place.odb: $(KIRTLE_BSF_BUILD)/4_scan.odb $(KIRTLE_BSF_BUILD)/stamps/place
 	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/place.tcl,5_place)
-$(KIRTLE_BSF_BUILD)/5_place.png: $(KIRTLE_BSF_BUILD)/5_place.odb $(KIRTLE_BSF_FLOW)/picture.tcl
-	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/picture.tcl,5_place_picture)
+$(KIRTLE_BSF_BUILD)/6_cts.odb: $(KIRTLE_BSF_BUILD)/5_place.odb $(KIRTLE_BSF_BUILD)/stamps/cts
+	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/cts.tcl,6_cts)
+$(KIRTLE_BSF_BUILD)/7_grt.odb: $(KIRTLE_BSF_BUILD)/6_cts.odb $(KIRTLE_BSF_BUILD)/stamps/grt
+	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/grt.tcl,7_grt)
+$(KIRTLE_BSF_BUILD)/8_route.odb: $(KIRTLE_BSF_BUILD)/7_grt.odb $(KIRTLE_BSF_BUILD)/stamps/route
+	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/route.tcl,8_route)
+$(KIRTLE_BSF_BUILD)/final.odb: $(KIRTLE_BSF_BUILD)/8_route.odb $(KIRTLE_BSF_BUILD)/stamps/final
+	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/final.tcl,9_final)
 
-.PHONY: kirtle_bsf-synth kirtle_bsf-floorplan kirtle_bsf-pdn kirtle_bsf-scan kirtle_bsf-place kirtle_bsf-early FORCE
-kirtle_bsf-synth: $(KIRTLE_BSF_BUILD)/1_synth.odb
+# Pictures
+$(KIRTLE_BSF_BUILD)/%.png: $(KIRTLE_BSF_BUILD)/%.odb $(KIRTLE_BSF_FLOW)/picture.tcl
+	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/picture.tcl,$*_picture) PICTURE_STAGE=$*
+
+# GDS with the routed partition merged in
+DIM_PROBE_GDS := build/dim_probe/final.gds
+$(KIRTLE_BSF_BUILD)/final.gds: $(KIRTLE_BSF_BUILD)/final.odb $(DIM_PROBE_GDS)
+	cp $(KIRTLE_BSF_BUILD)/final.def $(KIRTLE_BSF_BUILD)/6_final.def
+	$(KIRTLE_BSF_ORFS) ADDITIONAL_GDS=$(CURDIR)/$(DIM_PROBE_GDS) do-gds
+	cp $(KIRTLE_BSF_BUILD)/6_final.gds $@
+
+.PHONY: kirtle_bsf-synth kirtle_bsf-floorplan kirtle_bsf-pdn kirtle_bsf-scan kirtle_bsf-place kirtle_bsf-cts kirtle_bsf-grt \
+	kirtle_bsf-route kirtle_bsf-final kirtle_bsf-gds kirtle_bsf-signoff kirtle_bsf-early FORCE
+kirtle_bsf-synth: $(KIRTLE_BSF_BUILD)/synth.v
 kirtle_bsf-floorplan: $(KIRTLE_BSF_BUILD)/2_floorplan.odb
 kirtle_bsf-pdn: $(KIRTLE_BSF_BUILD)/3_pdn.odb
 kirtle_bsf-scan: $(KIRTLE_BSF_BUILD)/4_scan.odb
 kirtle_bsf-place: $(KIRTLE_BSF_BUILD)/5_place.odb $(KIRTLE_BSF_BUILD)/5_place.png
-kirtle_bsf-early: $(KIRTLE_BSF_BUILD)/1_synth.odb
-	signoff run signoff/kirtle_bsf.toml --early $(KIRTLE_BSF_BUILD)/synth.v
+kirtle_bsf-cts: $(KIRTLE_BSF_BUILD)/6_cts.odb
+kirtle_bsf-grt: $(KIRTLE_BSF_BUILD)/7_grt.odb
+kirtle_bsf-route: $(KIRTLE_BSF_BUILD)/8_route.odb
+kirtle_bsf-final: $(KIRTLE_BSF_BUILD)/final.odb $(KIRTLE_BSF_BUILD)/final.png
+kirtle_bsf-gds: $(KIRTLE_BSF_BUILD)/final.gds
+kirtle_bsf-signoff: $(KIRTLE_BSF_BUILD)/final.gds
+	signoff run signoff/kirtle_bsf.toml -j $(NUM_CORES)
+kirtle_bsf-early: $(KIRTLE_BSF_BUILD)/synth.v
+	signoff run signoff/kirtle_bsf.toml --early $(KIRTLE_BSF_BUILD)/synth.v -j $(NUM_CORES) --out build/signoff/early_kirtle_bsf
 FORCE:

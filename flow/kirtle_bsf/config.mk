@@ -5,8 +5,7 @@ export PLATFORM = asap7
 export DESIGN_NAME = kirtle_bsf
 export DESIGN_NICKNAME = kirtle_bsf
 KIRTLE_BSF_JSON ?= $(PROJECT_ROOT)/designs/kirtle_bsf.json
-# The partition's own module is left out, so that synthesis takes it from its Liberty as a black box.
-export VERILOG_FILES := $(filter-out %/dim_probe.sv,$(shell python3 $(PROJECT_ROOT)/flow/common/design_files.py $(KIRTLE_BSF_JSON) files))
+export VERILOG_FILES := $(shell python3 $(PROJECT_ROOT)/flow/common/design_files.py $(KIRTLE_BSF_JSON) files)
 export VERILOG_INCLUDE_DIRS := $(shell python3 $(PROJECT_ROOT)/flow/common/design_files.py $(KIRTLE_BSF_JSON) inc)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/kirtle_bsf.sdc
 export SIGNOFF_MODE = func
@@ -21,6 +20,8 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 889
 export CLOCK_GATE_MIN_WIDTH = 8
 export SYNTH_DONT_USE_CELLS = *_ASAP7_75t_R *_ASAP7_75t_SL
+# Synthesis takes each partition from its RTL ports alone, so it needs no partition view.
+export SYNTH_BLACKBOXES = dim_probe
 
 # Macros
 DIM_PROBE_VIEWS ?= $(PROJECT_ROOT)/build/dim_probe/views
@@ -52,3 +53,18 @@ export PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES = 1
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+export CLOCK_LAYER = M5
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
+export CTS_TRUNK_BUF = BUFx12f_ASAP7_75t_L
+export CTS_TAP_BUF = BUFx24_ASAP7_75t_L
+export CTS_DELAY_BUF = BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_BALANCE_TOLERANCE = 12
+export REPAIR_ITERATIONS = 600
+
+# Global route
+export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.1 M7 0.1

@@ -139,19 +139,19 @@ set out_pins [concat out_ready out_valid [port_names out_mask*] [port_names out_
 place_pin_row $out_pins right $horizontal [expr {$spine_y0 + 2}] [expr {$spine_y1 - 2}]
 
 # Load and register ports, scan on the south
-# The bitmap load enters under the west column, next to the arbiter, and the register port under the
-# third. Each column's scan chains enter and leave under that column. The wires rise to the spine over
-# the lower partitions.
+# The load word is broadcast to every partition from the middle of the spine, where the arbiter sits, so
+# the bitmap load enters at one micron a pin next to the centre channel, under the second column. The
+# register port enters under the third column. Each column's scan chains enter and leave under that
+# column. The wires rise to the spine over the lower partitions.
 set load_pins [concat load_valid load_ready [port_names load_dim*] [port_names load_addr*] [port_names load_data*]]
 set register_pins [concat reg_req reg_ack reg_write [port_names reg_addr*] [port_names reg_wdata*] [port_names reg_rdata*]]
-set south_pins [list \
-    [concat $load_pins [chain_pins 0 7]] \
-    [concat scan_en test_mode [chain_pins 8 15]] \
-    [concat $register_pins [chain_pins 32 32] [chain_pins 16 23]] \
-    [chain_pins 24 31]]
-foreach pins $south_pins span $columns {
-    place_pin_row $pins bottom $vertical {*}$span
-}
+lassign [lindex $columns 1] second_x0 second_x1
+set load_x0 [expr {$second_x1 - [llength $load_pins]}]
+place_pin_row [chain_pins 0 7] bottom $vertical {*}[lindex $columns 0]
+place_pin_row [concat scan_en test_mode [chain_pins 8 15]] bottom $vertical $second_x0 $load_x0
+place_pin_row $load_pins bottom $vertical $load_x0 $second_x1
+place_pin_row [concat $register_pins [chain_pins 32 32] [chain_pins 16 23]] bottom $vertical {*}[lindex $columns 2]
+place_pin_row [chain_pins 24 31] bottom $vertical {*}[lindex $columns 3]
 
 # Clocks and resets in the centre channel
 place_pin_row {core_rst_n core_clk reg_clk reg_rst_n} bottom $vertical [lindex $columns 1 1] [lindex $columns 2 0]

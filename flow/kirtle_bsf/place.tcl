@@ -14,6 +14,16 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven \
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+detailed_placement
+
+# Scan chains
+# Chain 4d+c runs through chain c of partition d on core_clk, and chain 32 holds the reg_clk registers.
+set scan_chains [dict create reg_clk {{scan_in[32] scan_out[32]}}]
+for {set chain 0} {$chain < 32} {incr chain} {
+    dict lappend scan_chains core_clk [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+source [file join [file dirname [info script]] ../common/scan_stitch.tcl]
+estimate_parasitics -placement
 
 # Electrical repair
 # Repair leaves a net under case analysis alone, which would leave scan_en's 2,900 scan enables on one
@@ -43,4 +53,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {fanout cap slew input_pins} -digits 1
 report_checks -path_delay min -group_path_count 5 -format end
+global_connect
 write_db $::env(RESULTS_DIR)/5_place.odb

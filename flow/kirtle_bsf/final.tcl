@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] ../common/open.tcl]
+set ::clock_tree_built 1
+open_stage 8_route.odb
+
+# Filler cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Final database
+# Written ahead of extraction, which drops the router's patches.
+write_db $::env(RESULTS_DIR)/final.odb
+write_def $::env(RESULTS_DIR)/final.def
+write_verilog $::env(RESULTS_DIR)/final.v
+
+# Extracted timing
+# The parasitics are read back for each corner, as sign-off reads them.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/final.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/final.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end

@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] ../common/open.tcl]
+set ::clock_tree_built 1
+open_stage 6_cts.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Global route
+# The spine and channels hold every cell, so M2 and M3 carry most local wiring there; over the partitions
+# only M6 and M7 are free, which the partitions' own obstructions already take care of.
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair on routed wires
+# Only the electrical limits are repaired here. Timing repair on these wires made the gate enables worse
+# (-401 to -426 ps), and hold repair of 2,100 endpoints had not ended after six minutes: both wait for
+# a clock tree with less spread.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+# Reports
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {fanout cap slew input_pins} -digits 1
+report_checks -path_delay min -group_path_count 5 -format end
+global_connect
+write_db $::env(RESULTS_DIR)/7_grt.odb

@@ -1,0 +1,8 @@
+source [file join [file dirname [info script]] ../common/open.tcl]
+set ::clock_tree_built 1
+open_stage 7_grt.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Detailed route
+detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $::env(RESULTS_DIR)/8_route.odb
