@@ -8,6 +8,12 @@ module kirtle_bsf_tb;
   localparam int REGION_ROWS = 9;
   localparam int REGION_WORDS = REGION_ROWS * 8;
   localparam int LATENCY_LIMIT = 11;
+  localparam int CONFLICT_LATENCY_LIMIT = 64;
+  localparam int MIXED_BURSTS = 400;
+  localparam int LATE_GROUPS = 64;
+  // Pool depth of the plan
+  localparam int POOL_ENTRIES = 16;
+  localparam int POOL_SETTLED = 10;
   localparam int LOST_LOAD_CYCLES = 8;
   localparam int RESET_ENTRY_EDGES = 3;
   localparam int FIRST_TRANSFER_CYCLES = 16;
@@ -37,6 +43,7 @@ module kirtle_bsf_tb;
     real time_ns;
     longint edge_number;
     bit measure;
+    bit hot;
   } group_t;
 
   typedef struct {
@@ -65,7 +72,7 @@ module kirtle_bsf_tb;
     int word;
   } load_record_t;
 
-  typedef enum int {KEYS_OFF, KEYS_UNIFORM, KEYS_HOT, KEYS_PAIR, KEYS_SPREAD, KEYS_SINGLE} key_kind_t;
+  typedef enum int {KEYS_OFF, KEYS_UNIFORM, KEYS_HOT, KEYS_EDGE, KEYS_PAIR, KEYS_SPREAD, KEYS_SINGLE} key_kind_t;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_AFTER_VALID} ready_mode_t;
 
   // Ports
@@ -308,14 +315,18 @@ module kirtle_bsf_tb;
 
     // Groups
     // While a register write may land, every group gets a row that passes in every dimension, so that the old and the new value both give a beat and the beat shows which one the group used.
+    // A row of KEYS_EDGE fails in one dimension or in none, so that a single wrong bit shows.
     static function keys_t make_group(key_kind_t kind, bit write_open, output bit measure);
       keys_t keys;
       int flip;
+      int failing;
       flip = 1 << random_below(4);
       for (int r = 0; r < ROWS; r++) begin
+        failing = random_below(DIMS + 4);
         for (int d = 0; d < DIMS; d++) begin
           case (kind)
             KEYS_HOT: keys[r][d] = bank_key(d, hot_bank[d]);
+            KEYS_EDGE: keys[r][d] = valued_key(d, d != failing, hot_bank[d]);
             KEYS_PAIR: keys[r][d] = bank_key(d, random_below(2) == 0 ? hot_bank[d] : hot_bank[d] ^ flip);
             KEYS_SPREAD: keys[r][d] = valued_key(d, 1'b1, (spread_offset + 4 * r + d) % 16);
             KEYS_SINGLE: begin
@@ -332,6 +343,45 @@ module kirtle_bsf_tb;
       measure = kind == KEYS_SPREAD;
       if (write_open) begin
         for (int d = 0; d < DIMS; d++) keys[0][d] = valued_key(d, 1'b1, -1);
+      end
+      return keys;
+    endfunction
+
+    // Each key of a dimension in one of three banks, two of them one bank bit apart
+    static function keys_t mixed_group();
+      keys_t keys;
+      int banks [3];
+      for (int d = 0; d < DIMS; d++) begin
+        banks[0] = random_below(16);
+        banks[1] = banks[0] ^ (1 << random_below(4));
+        banks[2] = random_below(16);
+        for (int r = 0; r < ROWS; r++) keys[r][d] = bank_key(d, banks[random_below(3)]);
+      end
+      return keys;
+    endfunction
+
+    // Every key of a dimension in its crowded bank
+    static function keys_t crowd_group(int crowded [DIMS]);
+      keys_t keys;
+      for (int r = 0; r < ROWS; r++) begin
+        for (int d = 0; d < DIMS; d++) keys[r][d] = bank_key(d, crowded[d]);
+      end
+      return keys;
+    endfunction
+
+    // The late row waits in the crowded bank while the other rows take idle banks. It fails in
+    // one dimension or in none, so that a single wrong bit shows.
+    static function keys_t late_group(int crowded [DIMS], int idle [DIMS][3], int late);
+      keys_t keys;
+      int failing;
+      int other;
+      failing = random_below(DIMS + 1);
+      for (int d = 0; d < DIMS; d++) begin
+        other = 0;
+        for (int r = 0; r < ROWS; r++) begin
+          if (r == late) keys[r][d] = valued_key(d, d != failing, crowded[d]);
+          else keys[r][d] = bank_key(d, idle[d][other++]);
+        end
       end
       return keys;
     endfunction
@@ -375,9 +425,14 @@ module kirtle_bsf_tb;
   int unsigned loads_accepted = 0;
   int max_latency = 0;
   int measured_groups = 0;
+  longint ready_low_edge = 0;
+  bit hot_window = 1'b0;
+  int hot_latency = 0;
+  int hot_groups = 0;
   longint last_key_edge = 0;
   longint last_load_edge = 0;
   longint load_edges [$];
+  longint key_edges [$];
 
   // Core reset tracking
   longint fall_cycle = 0;
@@ -487,13 +542,22 @@ module kirtle_bsf_tb;
       end
       expected = retire_head(1'b1, actual, group);
       if (expected.mask != 0) begin
+        latency = int'(edge_number - group.edge_number);
         if (expected != actual) begin
           fail($sformatf("beat %s, expected %s (group accepted in cycle %0d)", beat_text(actual), beat_text(expected), group.edge_number));
         end else if (group.measure) begin
-          latency = int'(edge_number - group.edge_number);
           measured_groups++;
           if (latency > max_latency) max_latency = latency;
           if (latency > LATENCY_LIMIT) fail($sformatf("latency %0d cycles for the group accepted in cycle %0d", latency, group.edge_number));
+        end
+
+        // Bound under conflicts, out_ready high since acceptance
+        if (group.edge_number > ready_low_edge) begin
+          if (latency > CONFLICT_LATENCY_LIMIT) fail($sformatf("latency %0d cycles with out_ready high for the group accepted in cycle %0d", latency, group.edge_number));
+          if (group.hot) begin
+            hot_groups++;
+            if (latency > hot_latency) hot_latency = latency;
+          end
         end
         return;
       end
@@ -532,9 +596,11 @@ module kirtle_bsf_tb;
     group.time_ns = edge_ns;
     group.edge_number = edge_number;
     group.measure = measure;
+    group.hot = hot_window;
     pending.push_back(group);
     groups_in++;
     last_key_edge = edge_number;
+    key_edges.push_back(edge_number);
   endfunction
 
   function automatic void accept_load(longint edge_number);
@@ -566,6 +632,80 @@ module kirtle_bsf_tb;
     foreach (load_log[i]) begin
       if (load_log[i].edge_number > fall_cycle - LOST_LOAD_CYCLES) model::known[load_log[i].dim][load_log[i].word] = 1'b0;
     end
+  endfunction
+
+  // Replay pool occupancy
+  // Every cycle each bank serves its oldest waiting lookup, and a lookup of an entering group
+  // waits when its bank holds one or a lower row took the bank. Groups enter the pick with the
+  // spacing of their acceptance, as long as the pool keeps four free entries.
+  int pool_waiting [DIMS][16];
+  int unsigned pool_replays [DIMS];
+  longint pool_edge = 0;
+
+  function automatic void pool_clear(longint edge_number);
+    for (int d = 0; d < DIMS; d++) begin
+      pool_replays[d] = 0;
+      for (int b = 0; b < 16; b++) pool_waiting[d][b] = 0;
+    end
+    pool_edge = edge_number;
+  endfunction
+
+  function automatic void pool_advance(longint edge_number);
+    int steps;
+    steps = int'(edge_number - pool_edge);
+    for (int d = 0; d < DIMS; d++) begin
+      for (int b = 0; b < 16; b++) pool_waiting[d][b] = pool_waiting[d][b] > steps ? pool_waiting[d][b] - steps : 0;
+    end
+    pool_edge = edge_number;
+  endfunction
+
+  function automatic void pool_enter(keys_t keys, longint edge_number);
+    int losers [16];
+    bit [15:0] taken;
+    int bank;
+    pool_advance(edge_number);
+    for (int d = 0; d < DIMS; d++) begin
+      taken = '0;
+      for (int b = 0; b < 16; b++) losers[b] = 0;
+      for (int r = 0; r < ROWS; r++) begin
+        bank = int'(keys[r][d][8:5]);
+        if (pool_waiting[d][bank] > 0 || taken[bank]) begin
+          losers[bank]++;
+          pool_replays[d]++;
+        end
+        taken[bank] = 1'b1;
+      end
+      for (int b = 0; b < 16; b++) pool_waiting[d][b] = (pool_waiting[d][b] > 0 ? pool_waiting[d][b] - 1 : 0) + losers[b];
+    end
+    pool_edge = edge_number + 1;
+  endfunction
+
+  function automatic int pool_most_waiting();
+    int most;
+    int waiting;
+    most = 0;
+    for (int d = 0; d < DIMS; d++) begin
+      waiting = 0;
+      for (int b = 0; b < 16; b++) waiting += pool_waiting[d][b];
+      if (waiting > most) most = waiting;
+    end
+    return most;
+  endfunction
+
+  // Cycles until no dimension has more than limit lookups waiting
+  function automatic int pool_settle_cycles(int limit);
+    int most;
+    int waiting;
+    for (int wait_cycles = 0; wait_cycles < 64; wait_cycles++) begin
+      most = 0;
+      for (int d = 0; d < DIMS; d++) begin
+        waiting = 0;
+        for (int b = 0; b < 16; b++) waiting += pool_waiting[d][b] > wait_cycles ? pool_waiting[d][b] - wait_cycles : 0;
+        if (waiting > most) most = waiting;
+      end
+      if (most <= limit) return wait_cycles;
+    end
+    return 64;
   endfunction
 
   // Core monitor
@@ -622,6 +762,7 @@ module kirtle_bsf_tb;
     end
 
     // Transfers
+    if (!out_ready) ready_low_edge = edge_number;
     if (out_fire) take_beat(beat, edge_number);
     if (key_fire && !in_reset) accept_group(edge_number, edge_ns, key_measure);
     if (load_fire) begin
@@ -1119,6 +1260,30 @@ module kirtle_bsf_tb;
     expect_counters();
   endtask
 
+  // Groups whose late row waits behind a crowded bank while the other rows finish, on a few banks
+  // at a time. A crowd group every eight keeps the bank busy, and the late row is mostly row 0,
+  // which never waits for a lower row.
+  task automatic late_rows(int segments);
+    int crowded [DIMS];
+    int idle [DIMS][3];
+    int late;
+    int crowd_turn;
+    for (int segment = 0; segment < segments; segment++) begin
+      for (int d = 0; d < DIMS; d++) begin
+        crowded[d] = model::random_below(16);
+        for (int i = 0; i < 3; i++) idle[d][i] = (crowded[d] + 1 + 5 * i + model::random_below(5)) % 16;
+      end
+      late = model::random_below(4) != 0 ? 0 : model::random_below(ROWS);
+      crowd_turn = model::random_below(8);
+      queue_group(model::crowd_group(crowded), 1'b0);
+      for (int i = 0; i < LATE_GROUPS; i++) begin
+        if (i % 8 == crowd_turn) queue_group(model::crowd_group(crowded), 1'b0);
+        else queue_group(model::late_group(crowded, idle, late), 1'b0);
+      end
+      wait_groups_sent();
+    end
+  endtask
+
   task automatic test_hotbank();
     keys_t keys;
     int unsigned expected [DIMS];
@@ -1142,13 +1307,24 @@ module kirtle_bsf_tb;
     for (int d = 0; d < DIMS; d++) expected[d] = d < 4 ? 3 : 0;
     expect_replays(expected);
 
-    // Continuous traffic on one bank
+    // Continuous traffic on one bank, out_ready high and then random
     for (int d = 0; d < DIMS; d++) start_count[d] = expected[d];
     groups_start = groups_in;
+    ready_mode = READY_HIGH;
+    key_gap_percent = 0;
+    key_kind = KEYS_EDGE;
+    hot_window = 1'b1;
+    cycles(600);
+    hot_window = 1'b0;
+
+    // The one bank moves through all sixteen
+    for (int segment = 1; segment <= 16; segment++) begin
+      for (int d = 0; d < DIMS; d++) model::hot_bank[d] = (5 * d + 3 + segment) % 16;
+      cycles(40);
+    end
+    key_kind = KEYS_HOT;
     ready_mode = READY_RANDOM;
     ready_percent = 50;
-    key_gap_percent = 0;
-    key_kind = KEYS_HOT;
     cycles(500);
     drain(64);
     count = groups_in - groups_start;
@@ -1157,11 +1333,59 @@ module kirtle_bsf_tb;
       if (value - start_count[d] < 3 * count || value - start_count[d] > 4 * count)
         fail($sformatf("REPLAYS%0d grew by %0d over %0d one-bank groups", d, value - start_count[d], count));
     end
+    $display("FIGURE hot_latency_cycles %0d", hot_latency);
+    if (hot_groups < 80) fail($sformatf("only %0d one-bank groups measured with out_ready high", hot_groups));
 
     // Two banks one bit apart
     ready_mode = READY_RANDOM;
     key_kind = KEYS_PAIR;
     cycles(300);
+    drain(64);
+    expect_counters();
+
+    // Mixed banks in bursts, replays counted exactly
+    // A burst ends before a group that could find fewer than four free pool entries, so that
+    // every group enters the pick in its turn.
+    for (int d = 0; d < DIMS; d++) begin
+      reg_read(ADDR_REPLAYS + 8'(4 * d), value);
+      start_count[d] = value;
+    end
+    pool_clear(cycle);
+    repeat (MIXED_BURSTS) begin
+      keys_t burst [$];
+      int saved_waiting [DIMS][16];
+      int unsigned saved_replays [DIMS];
+      longint start_edge;
+      cycles(pool_settle_cycles(POOL_SETTLED) + model::random_below(3));
+      pool_advance(cycle);
+      saved_waiting = pool_waiting;
+      saved_replays = pool_replays;
+      start_edge = pool_edge;
+      for (int i = 0; i < 4; i++) begin
+        keys = model::mixed_group();
+        pool_advance(start_edge + i);
+        if (pool_most_waiting() > POOL_ENTRIES - ROWS) break;
+        pool_enter(keys, start_edge + i);
+        burst.push_back(keys);
+      end
+      pool_waiting = saved_waiting;
+      pool_replays = saved_replays;
+      pool_edge = start_edge;
+      key_edges.delete();
+      foreach (burst[i]) queue_group(burst[i], 1'b0);
+      wait_groups_sent();
+      foreach (burst[i]) pool_enter(burst[i], key_edges[i]);
+      pool_advance(cycle);
+    end
+    drain(32);
+    for (int d = 0; d < DIMS; d++) begin
+      reg_read(ADDR_REPLAYS + 8'(4 * d), value);
+      if (value - start_count[d] != pool_replays[d])
+        fail($sformatf("REPLAYS%0d grew by %0d over mixed-bank groups, expected %0d", d, value - start_count[d], pool_replays[d]));
+    end
+
+    // Late rows
+    late_rows(8);
     drain(64);
     expect_counters();
   endtask
@@ -1217,6 +1441,7 @@ module kirtle_bsf_tb;
     int word;
     keys_t keys;
     longint offer_edge;
+    logic [63:0] pattern;
     setup(8'hff);
     ready_mode = READY_HIGH;
 
@@ -1268,6 +1493,19 @@ module kirtle_bsf_tb;
     cycles(50);
     drain(32);
 
+    // Every bit of every bank written both ways and read back
+    pattern = model::random64();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int d = 0; d < DIMS; d++) begin
+        for (int w = 0; w < 8; w++) queue_load(d, model::region[d][w], pass == 0 ? pattern : ~pattern);
+      end
+      wait_loads();
+      for (int d = 0; d < DIMS; d++) begin
+        for (int w = 0; w < 8; w++) queue_probe(d, model::region[d][w]);
+      end
+      drain(32);
+    end
+
     // Loads a few cycles after a burst; one offered in the very next cycle is still taken.
     for (int gap = 0; gap < 4; gap++) begin
       dim = model::random_below(DIMS);
@@ -1313,6 +1551,7 @@ module kirtle_bsf_tb;
 
     // Bitmaps kept
     write_enable(8'hff);
+    late_rows(2);
     key_kind = KEYS_UNIFORM;
     cycles(100);
     drain(16);
@@ -1326,6 +1565,7 @@ module kirtle_bsf_tb;
     if (last_load_edge - rise_cycle > FIRST_TRANSFER_CYCLES) fail($sformatf("first load taken %0d cycles after reset", last_load_edge - rise_cycle));
     write_enable(8'hff);
     queue_probe(dim, word);
+    late_rows(1);
     drain(16);
 
     // Group and register access in the first cycle after reset
@@ -1335,6 +1575,7 @@ module kirtle_bsf_tb;
     wait_groups_sent();
     if (last_key_edge - rise_cycle > FIRST_TRANSFER_CYCLES) fail($sformatf("first group taken %0d cycles after reset", last_key_edge - rise_cycle));
     wait_background();
+    late_rows(1);
     key_kind = KEYS_UNIFORM;
     cycles(60);
     drain(16);
