@@ -95,8 +95,18 @@ module probe_completion
   end
 
   // Checks
+  // They start at the first reset, because gate-level runs begin from a random state.
+  logic checking;
+
+  initial checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset) begin
       assert (!(allocate && !free)) else $error("completion buffer overflow");
       for (int s = 0; s < COMPLETION_DEPTH; s++) begin
         assert ((done[s] & written[s]) == '0) else $error("completion slot %0d lane written twice", s);

@@ -82,8 +82,18 @@ module probe_crossbar
   assign result_valid = read_valid;
 
   // Checks
+  // They start at the first reset, because gate-level runs begin from a random state.
+  logic checking;
+
+  initial checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset) begin
       assert (!(load_valid && grant_valid != '0)) else $error("load and lookup in one cycle");
     end
   end

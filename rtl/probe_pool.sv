@@ -291,8 +291,18 @@ module probe_pool
   end
 
   // Checks
+  // They start at the first reset, because gate-level runs begin from a random state.
+  logic checking;
+
+  initial checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset) begin
       assert ((write & valid) == '0) else $error("pool slot written while valid");
       for (int l = 0; l < LANES; l++) begin
         assert (!lane_lose[l] || lane_slots[l] != '0) else $error("pool overflow on lane %0d", l);

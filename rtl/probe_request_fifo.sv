@@ -66,8 +66,18 @@ module probe_request_fifo #(
   end
 
   // Checks
+  // They start at the first reset, because gate-level runs begin from a random state.
+  logic checking;
+
+  initial checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset) begin
       assert (!(write && count == COUNT_WIDTH'(DEPTH))) else $error("request FIFO overflow");
     end
   end

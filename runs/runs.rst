@@ -116,3 +116,36 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      -
      - core 158.3 x 122.0 um
      - dim_probe_place.rst
+   * - Clock trunk and tree
+     - 97b0c3e
+     - kirtle_bsf
+     - clock tree
+     - -274.8
+     - -1,907
+     - -198.2
+     -
+     -
+     - 3,028 registers spread -109 to +125 ps about the mean
+     - kirtle_bsf_route.rst
+   * - Global route
+     - 97b0c3e
+     - kirtle_bsf
+     - global route
+     - -401.0
+     - -21,818
+     - -309.5
+     - 0
+     -
+     - 414,709 um of wire
+     - kirtle_bsf_route.rst
+   * - Detailed route (stopped)
+     - 97b0c3e
+     - kirtle_bsf
+     - detailed route, second pass
+     -
+     -
+     -
+     - 0
+     - 3,010 at 30% of pass 2
+     -
+     - kirtle_bsf_route.rst
