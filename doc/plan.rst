@@ -5,7 +5,7 @@ Kirtle-BSF is a bitmap star-join filter for one table-scan pipeline. Each cycle 
 
 The filter is built in ASAP7 for 1.125 GHz (889 ps) at SS, 0.63 V, 100 C. It consists of eight hardened instances (``u_dim0`` to ``u_dim7``) of one dimension-probe partition, ``dim_probe``, around the top level ``kirtle_bsf``. A partition holds one dimension's bitmap in 16 SRAM banks and answers four lookups a cycle. The top sends each group to the partitions, realigns their answers, ANDs them and compacts the survivors.
 
-What is seen at the ports and registers is specified in doc/interface.rst, and the handshakes between the units are derived and model-checked in the protocol document (doc/protocol.rst). Nothing has been synthesized, placed or simulated for this version of the document. The figures below are estimates of the plan, and each names the run that will replace it with a measured figure.
+What is seen at the ports and registers is specified in doc/interface.rst, and the handshakes between the units are derived and model-checked in the protocol document (doc/protocol.rst). Figures are the plan's estimates unless they name the run that measured them. The runs are listed in runs/runs.rst.
 
 Function
 --------
@@ -45,7 +45,7 @@ Cycle  Level       Work
 8      port        beat on the output
 =====  ==========  ==========================================================
 
-There is no register between the input skid and the partition's request FIFO. The layout may add up to three register stages, and only these: one in the key bus, one in the result transport and one after the SRAM. That brings the latency to at most 11 cycles, the specification's limit. A stage on the key bus or in the result transport lengthens that link's round trip by one beat and raises its ready margin by one entry (doc/protocol.rst). The first routed top will show whether any of these stages is needed, and this table will then give the final count. The testbench's ``+test=latency`` run checks every group against 11 cycles and reports the measured figure.
+There is no register between the input skid and the partition's request FIFO. The layout may add up to three register stages, and only these: one in the key bus, one in the result transport and one after the SRAM. That brings the latency to at most 11 cycles, the specification's limit. A stage on the key bus or in the result transport lengthens that link's round trip by one beat and raises its ready margin by one entry (doc/protocol.rst). The placed top needed none of them (runs/kirtle_bsf_place.rst), so the count stays at 8 until the routed top says otherwise. The testbench's ``+test=latency`` run checks every group against 11 cycles and measures 8 on the RTL (commit 8e70d50).
 
 Dimension-probe partition
 -------------------------
@@ -92,7 +92,7 @@ The pick and the pool update form a loop that must close in one cycle. A granted
 
 Losers of the new group go into four slots that are reserved at the start of the cycle from the registered free vector. The slot search thus depends on no grant and stays out of the loop. The head group of the request FIFO enters the pick only in a cycle that starts with at least four free pool slots and one free completion slot. So neither the pool nor the completion buffer can overflow, however many groups are on the link, and ``req_ready`` has only the FIFO to protect. For example, if all keys of a dimension fall in bank 0, each group adds three or four requests to the pool while the pool drains one a cycle. Groups then enter about every fourth cycle, the request FIFO fills, ``req_ready`` falls and the top's skid waits, while the pool keeps draining.
 
-With uniform keys, four requests into 16 banks are free of conflict in 16 x 15 x 14 x 13 / 16^4 = 67% of the cycles, so about a third of the groups leave something in the pool. The pool drains those requests in cycles when their bank is free, and the sustained rate should stay close to four rows a cycle. The pool depth matters for skewed keys and sets most of the partition's size. The specification estimates about 3.0 rows a cycle at 8 entries, below the 3.4 target, so trial synthesis may shrink the pool only as far as the ``+test=workload`` run still measures 3.4.
+With uniform keys, four requests into 16 banks are free of conflict in 16 x 15 x 14 x 13 / 16^4 = 67% of the cycles, so about a third of the groups leave something in the pool. The pool drains those requests in cycles when their bank is free, and the sustained rate should stay close to four rows a cycle. The pool depth matters for skewed keys and sets most of the partition's size. The specification estimates about 3.0 rows a cycle at 8 entries. Our reference model (model/bsf_model.py, 200,000 cycles) does not agree: it gives 3.9996 rows a cycle at 8 entries and 4.0 from 12 up, because the pool only blocks a group when fewer than four slots are free, which happens in 18 cycles of 200,000 at 8 entries. The model reaches 3.0 only at 4 or 5 entries. We keep 16 entries, the planned depth, because it puts the placed partition nearest the planned 22,000 cells (22,077 at the first placement). The ``+test=workload`` run measures 4.00 rows a cycle on the RTL.
 
 Links and results
 ~~~~~~~~~~~~~~~~~
@@ -137,7 +137,7 @@ The top's logic stands in the spine between the two partition rows, in data-flow
      - ``reset_sync``
      - One per clock, followed by the partition reset registers.
 
-The tracker only holds the skid when it is full, so its depth affects throughput but not correctness. The ``+test=workload`` run will show whether 16 groups ever limit the rate.
+The tracker only holds the skid when it is full, so its depth affects throughput but not correctness. The ``+test=workload`` run measures 4.00 rows a cycle, so 16 groups do not limit the rate.
 
 Clocks
 ------
@@ -212,9 +212,11 @@ bank rows (2 x 42 um)                       84 um, north
 logic band                                  28 um, south
 ==========================================  ==================
 
-The cell area is an estimate until the first synthesis of ``dim_probe`` measures it. All ports are on the south (long) edge, 168 pins on M5 over 149 um.
+The first synthesis measured 2,608 um^2 of standard cells (23,910 cells with 16 macros and 2,873 buffers), and the floorplan came out at 149.3 x 115.0 um at 48.5% (runs/dim_probe_place.rst). All ports are on the south (long) edge, 168 pins on M5 over 149 um.
 
 The banks stand in two rows of eight across the north 84 um. Their pins lie on one 42 um side edge, on M4, so neighbouring banks are mirrored in pairs (MY and R0) with their pin edges facing a shared vertical channel of about 15 um, and the non-pin edges of neighbouring pairs abut. A row of four pairs is then 4 x (8.36 + 15 + 8.36) = 127 um wide, which leaves about 11 um at each end for the load bus and the wires to the band. Each of the four channels serves four banks (a pair in each row) and holds their address registers, clock gates and bit selects at partial placement density. The macros keep R0 or MY, because the M4 pins need a horizontal exit. The request FIFO, pool, pick, completion buffer and output register fill the band of about 28 um along the south edge, under the channels, and the load bus runs up the channels.
+
+The first global route showed a fault in this arrangement (runs/dim_probe_place.rst). The banks block M1 to M4, and M5 runs north and south, so no wire can cross a bank row horizontally. Every net that joins two channels must go down into the band and back up, and the band also carries the crossbar's fan-out from the pool to every channel. With the channels widened to 20 um to use the whole width, the first global route overflowed by 25,527, and 8,351 remained after the cross-channel nets were buffered at the channel mouths. A taller band at 42% utilization got down to 550, but the specification fixes the starting utilization at 48%. The floorplan must therefore give the band more horizontal room within the same core, and that is the next change to the partition.
 
 Top
 ~~~
