@@ -3,7 +3,7 @@ Design review
 
 The reviews read the plan and worked concrete cases through it by hand, and nothing was run for them.
 
-Rows R1 to R10 come from the review made before design work by readers who had no part in the plan, and rows S1 to S3 from a second reading of it. Every fix is in the design specification (doc/plan.rst) and the interface specification (doc/interface.rst). The status of a row becomes "shown" when every named test or run has passed, and names the commit of that run. A row stays "open" while any of its runs has not passed or has not been made.
+Rows R1 to R10 come from the review made before design work by readers who had no part in the plan, rows S1 to S3 from a second reading of it, row F1 from the first global route of the partition, which changed the floorplan, and rows F2 to F4 from a review of that change by a reader who had no part in it, who read the floorplan database of the study run. Every fix is in the design specification (doc/plan.rst) and the interface specification (doc/interface.rst). The status of a row becomes "shown" when every named test or run has passed, and names the commit of that run. A row stays "open" while any of its runs has not passed or has not been made.
 
 Testbench runs are named by their ``+test`` argument. The Murphi models are the link and pipeline models of the protocol document (doc/protocol.rst). Sign-off checks are named as in ``signoff help checks``.
 
@@ -95,3 +95,27 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - None in the logic. The interface states that words accepted in the 8 core cycles before the reset may be lost and that every earlier word is kept.
      - ``load_reset``
      - shown on RTL, 54499dc
+   * - F1
+     - The plan stood both bank rows across the north 84 um with the band under them. The banks block M1 to M4 and M5 runs north and south, so every net between two channels had to pass through the 30 um band, which also held the pool, the crossbar fan-out and every port register. The first global route of the partition overflowed by 25,527, and by 8,351 after the cross-channel nets were buffered at the channel mouths.
+     - high
+     - One row of banks on the north edge and one on the south edge, with the band between them, at the same core size and 48% utilization. A gap between the rows and per-bank placement were tried and did not help.
+     - partition global route (runs/dim_probe_floorplan.rst), floorplan check
+     - open: 0 overflow in a study run without the clock tree; the full flow on the new floorplan is running
+   * - F2
+     - After the change, 74 of the 168 pins stood over lower banks. The router took their wires sideways through the 1 um strip between the die edge and the lower row, outside the core, where no buffer can stand, and ``core_clk`` put the root gate inside a bank, 43 um below its loads.
+     - high
+     - The pins stand only over the four channels, grouped by bus, with ``core_clk`` at the middle of the second channel, where the root gate now stands beside the port registers.
+     - partition global route and clock tree on the new floorplan, sign-off clocks
+     - open: the full flow on the new pins is running
+   * - F3
+     - The port registers now sit in all four lower channels rather than one cluster in the band, and the port branch of the tree is only trimmed on one chain, so the 44 ps rule for port registers is unproven on the new floorplan.
+     - medium
+     - Trim the port branch per channel and check the spread's minimum and maximum as well as its mean.
+     - clock tree run of the new floorplan, clock report script, sign-off clocks
+     - open
+   * - F4
+     - The change order's spare cells are placed at the centroid of each register group, against a bank's pin-edge halo, while the key bits of lanes 2 and 3 are registered in another channel, about 40 um away, which would use up the 60 ps ECO margin. Each group also holds 12 XOR2 and 12 AO22, while the change needs 16 XOR2 in the request path and 64 MUX2 in the load path.
+     - medium
+     - One spare group per lower channel, found from that lane's key-bit registers, sized to the change's cell counts. Cells may also be added in the ECO, so a shortfall costs placement moves rather than function.
+     - the change order's ECO run
+     - open

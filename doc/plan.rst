@@ -189,7 +189,7 @@ Power and IR drop
 
 The static IR limit of 3% per rail is shared between the levels, because their drops add. The partition gets 0.5%, from its M5 supply pins down to the rails, and the top gets 2.5%, from the bumps down to the partition pins. The project's IR-sum script adds the two levels' drops per rail.
 
-The SRAMs dominate. Sign-off adds the specified 1.0 mW per macro to what the Liberty gives. With uniform keys a cycle touches 16 x (1 - (15/16)^4) = 3.6 of the 16 banks, so about a quarter of the bank gates open, and the Liberty adds about 0.25 x 3.0 = 0.8 mW. A macro then counts about 1.8 mW, and a partition's 16 macros about 29 mW. With about 11 mW of cells, a partition draws about 40 mW, and eight of them with a top of about 20 mW give about 340 mW. Over the die of 644 x 322 um that is 1.6 W/mm^2 on average. The bank rows are denser, with about 34 mW (the SRAMs and the channel logic) over 149 x 84 um, which is about 2.7 W/mm^2, and the top's grid is sized for that density. These figures rest on the SRAM's typical-only view and are estimates. The sign-off power check on the ``+test=workload`` activity will measure them.
+The SRAMs dominate. Sign-off adds the specified 1.0 mW per macro to what the Liberty gives. With uniform keys a cycle touches 16 x (1 - (15/16)^4) = 3.6 of the 16 banks, so about a quarter of the bank gates open, and the Liberty adds about 0.25 x 3.0 = 0.8 mW. A macro then counts about 1.8 mW, and a partition's 16 macros about 29 mW. With about 11 mW of cells, a partition draws about 40 mW, and eight of them with a top of about 20 mW give about 340 mW. Over the die of 644 x 322 um that is 1.6 W/mm^2 on average. The bank rows are denser, with about 34 mW (the SRAMs and the channel logic) over two rows of 149 x 42 um, which is about 2.7 W/mm^2, and the top's grid is sized for that density. These figures rest on the SRAM's typical-only view and are estimates. The sign-off power check on the ``+test=workload`` activity will measure them.
 
 The top is fed from the die's bumps, modelled as 16 um pads on a 40 um pitch per rail, with a source point on the M9 straps under each pad. Over the die that is about 16 x 8 = 128 pads per rail, each feeding about 2.7 mW. The drop inside a partition is expected well below 0.5%, because no point of it lies more than half a strap pitch from an M5 strap. The sign-off IR check at each level will measure both shares.
 
@@ -208,15 +208,15 @@ standard cells (22,000)                     2,600 um^2
 macros (16 x 8.36 x 42 um)                  5,618 um^2
 core at 48%                                 17,100 um^2
 core at 1:1.3, long edge south              149 x 115 um
-bank rows (2 x 42 um)                       84 um, north
-logic band                                  28 um, south
+bank rows (2 x 42 um)                       north and south edges
+logic band                                  30 um, middle
 ==========================================  ==================
 
 The first synthesis measured 2,608 um^2 of standard cells (23,910 cells with 16 macros and 2,873 buffers), and the floorplan came out at 149.3 x 115.0 um at 48.5% (runs/dim_probe_place.rst). All ports are on the south (long) edge, 168 pins on M5 over 149 um.
 
-The banks stand in two rows of eight across the north 84 um. Their pins lie on one 42 um side edge, on M4, so neighbouring banks are mirrored in pairs (MY and R0) with their pin edges facing a shared vertical channel of about 15 um, and the non-pin edges of neighbouring pairs abut. A row of four pairs is then 4 x (8.36 + 15 + 8.36) = 127 um wide, which leaves about 11 um at each end for the load bus and the wires to the band. Each of the four channels serves four banks (a pair in each row) and holds their address registers, clock gates and bit selects at partial placement density. The macros keep R0 or MY, because the M4 pins need a horizontal exit. The request FIFO, pool, pick, completion buffer and output register fill the band of about 28 um along the south edge, under the channels, and the load bus runs up the channels.
+The banks were planned in two rows of eight across the north 84 um, and now stand in one row on each edge (see below). Their pins lie on one 42 um side edge, on M4, so neighbouring banks are mirrored in pairs (MY and R0) with their pin edges facing a shared vertical channel, and the non-pin edges of neighbouring pairs abut. The plan gave the channels about 15 um and left about 11 um at each end of a row. The floorplan gives the whole width to the channels instead, which makes them 20.3 um. Each of the four channels serves four banks (a pair in each row) and holds their address registers, clock gates and bit selects at partial placement density. The macros keep R0 or MY, because the M4 pins need a horizontal exit. The request FIFO, pool, pick and completion buffer fill the band, and the load bus runs up and down the channels.
 
-The first global route showed a fault in this arrangement (runs/dim_probe_place.rst). The banks block M1 to M4, and M5 runs north and south, so no wire can cross a bank row horizontally. Every net that joins two channels must go down into the band and back up, and the band also carries the crossbar's fan-out from the pool to every channel. With the channels widened to 20 um to use the whole width, the first global route overflowed by 25,527, and 8,351 remained after the cross-channel nets were buffered at the channel mouths. A taller band at 42% utilization got down to 550, but the specification fixes the starting utilization at 48%. The floorplan must therefore give the band more horizontal room within the same core, and that is the next change to the partition.
+The first global route showed a fault in this arrangement (runs/dim_probe_place.rst). The banks block M1 to M4, and M5 runs north and south, so no wire can cross a bank row horizontally. Every net that joins two channels must go down into the band and back up, and the band also carries the crossbar's fan-out from the pool to every channel. With the channels widened to 20 um to use the whole width, the first global route overflowed by 25,527, and 8,351 remained after the cross-channel nets were buffered at the channel mouths. A taller band at 42% utilization got down to 550, but the specification fixes the starting utilization at 48%. So the floorplan now stands one row of eight banks on the north edge and the other on the south edge, with the band of about 30 um between them (runs/dim_probe_floorplan.rst). Every channel opens into the band, no bank pin is more than 42 um from it, and the port registers sit in the lower channels next to their pins. The pins stand only over the four channels (the request bus over the first, clock, reset and test over the second, the load bus over the third, results and status over the fourth), so every port wire runs straight up its channel. ``core_clk`` is therefore at the middle of the second channel, about 18 um west of the edge's middle, and the top's clock taps follow it. On the same netlist the global route went from 4,318 overflow to none, and the wire fell by 31%. The core, the channels and the pin edge are unchanged.
 
 Top
 ~~~

@@ -8,7 +8,8 @@ unset_case_analysis [get_ports scan_en]
 
 # Clock gates by their loads
 # A bank's gate drives only its macro's clock pin, which gets no tree buffer, so the gate stands beside the pin
-# at four times the drive. The root gate goes to the clock pin.
+# at four times the drive. The root gate goes to the clock pin,
+# at the foot of the second channel beside the port registers.
 set bank_gate [[ord::get_db] findMaster $::env(BANK_GATE_CELL)]
 set halo [expr {round($::env(MACRO_PIN_HALO) * $dbu)}]
 set clock_net [[$block findBTerm core_clk] getNet]
@@ -98,9 +99,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Timing repair at both corners
-# Buffer removal stays off, so that the channel branches keep their buffers.
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

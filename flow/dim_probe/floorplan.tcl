@@ -32,13 +32,13 @@ set core_width [expr {0.054 * round(sqrt($core_area * $::env(CORE_ASPECT_RATIO))
 set core_height [expr {0.54 * round($core_area / $core_width / 0.54)}]
 set channel_width [expr {($core_width - 8 * $bank_width) / 4}]
 set band_height [expr {$core_height - 2 * $bank_height}]
-puts [format "cell area %.1f um2, macro area %.1f um2, core %.3f x %.3f um, channels %.2f um, south band %.2f um" \
+puts [format "cell area %.1f um2, macro area %.1f um2, core %.3f x %.3f um, channels %.2f um, middle band %.2f um" \
     $cell_area $macro_area $core_width $core_height $channel_width $band_height]
 if {$channel_width < $::env(BANK_CHANNEL_WIDTH)} {
     error "channels of $channel_width um are narrower than BANK_CHANNEL_WIDTH"
 }
-if {$band_height < $::env(SOUTH_BAND_HEIGHT)} {
-    error "south band of $band_height um is lower than SOUTH_BAND_HEIGHT"
+if {$band_height < $::env(BAND_HEIGHT)} {
+    error "middle band of $band_height um is lower than BAND_HEIGHT"
 }
 
 # Die and core
@@ -53,6 +53,9 @@ initialize_floorplan -site $::env(PLACE_SITE) \
 source $::env(MAKE_TRACKS)
 
 # Bank placement
+# One row of eight stands on the south edge and one on the north edge, with the band between them, so that
+# every channel opens into the band and the band is the only horizontal way between channels. The banks
+# block M1 to M4 and M5 runs north and south, so the pins stand over the channels and their wires run up them.
 # Channel c serves banks 4c to 4c+3. Each load pair (2j, 2j+1) faces the same channel in one row, the
 # west bank mirrored so that both pin edges face the channel; the non-pin edges of neighbouring pairs abut.
 # Rows sit on the pin layer's track lattice, so that every bank pin lies on a track.
@@ -66,10 +69,11 @@ foreach term [$bank_master getMTerms] {
 set pin_grid [$block findTrackGrid [$pin_shape getTechLayer]]
 lassign [$pin_grid getGridPatternY 0] track_origin track_count track_step
 set pin_offset [expr {([$pin_shape yMin] + [$pin_shape yMax]) / 2}]
-set north_dbu [expr {$track_origin - $pin_offset + $track_step * \
-    int(floor((($core_y1 - $bank_height) * $dbu - $track_origin + $pin_offset) / $track_step))}]
-set north_y [expr {double($north_dbu) / $dbu}]
-set south_y [expr {$north_y - $bank_height}]
+set north_steps [expr {int(floor((($core_y1 - $bank_height) * $dbu - $track_origin + $pin_offset) / $track_step))}]
+set south_steps [expr {int(ceil(($core_y0 * $dbu - $track_origin + $pin_offset) / $track_step))}]
+set north_y [expr {double($track_origin - $pin_offset + $track_step * $north_steps) / $dbu}]
+set south_y [expr {double($track_origin - $pin_offset + $track_step * $south_steps) / $dbu}]
+puts [format "bank rows at %.3f and %.3f um, band %.3f um" $south_y $north_y [expr {$north_y - $south_y - $bank_height}]]
 foreach inst $banks {
     set index [lsearch -exact $banks $inst]
     set pair_x [expr {$core_x0 + ($index / 4) * (2 * $bank_width + $channel_width)}]
@@ -88,11 +92,13 @@ foreach inst $banks {
 
 # Channel density
 # The channels hold the address registers and bit selects but also carry the crossbar and the load bus
-# to the bank pins, so placement in them is held to partial density.
+# to the bank pins, so placement in them is held to partial density. The band stays at full density.
 foreach channel {0 1 2 3} {
     set x0 [expr {$core_x0 + $channel * (2 * $bank_width + $channel_width) + $bank_width}]
-    create_blockage -region [list $x0 $south_y [expr {$x0 + $channel_width}] [expr {$north_y + $bank_height}]] \
-        -max_density [expr {round(100 * $::env(BANK_CHANNEL_DENSITY))}]
+    foreach row_y [list $south_y $north_y] {
+        create_blockage -region [list $x0 $row_y [expr {$x0 + $channel_width}] [expr {$row_y + $bank_height}]] \
+            -max_density [expr {round(100 * $::env(BANK_CHANNEL_DENSITY))}]
+    }
 }
 
 # Rows and taps

@@ -30,10 +30,9 @@ report_worst_slack -min
 report_tns
 
 # Repair on routed wires
-# Buffer removal stays off, so that the channel branches keep their buffers.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

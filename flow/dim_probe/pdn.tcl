@@ -96,18 +96,32 @@ proc place_group {names x0 x1} {
 }
 
 # Pin groups along the south edge
-# The request bus takes the west half, the load and result buses the east half, as the top's spine
-# carries keys from the west and results to the east. The clock sits at the middle, flanked by reset and test.
-set die [$block getDieArea]
-set die_width [expr {double([$die xMax]) / $dbu}]
-set middle [expr {$die_width / 2}]
-set edge_margin [expr {$::env(CORE_MARGIN) + 1.0}]
-place_group [ports core_clk] [expr {$middle - 0.5}] [expr {$middle + 0.5}]
-place_group [ports scan_in* scan_en test_mode rst_n] [expr {$middle - 6.0}] [expr {$middle - 1.0}]
-place_group [ports scan_out*] [expr {$middle + 1.0}] [expr {$middle + 4.0}]
-place_group [ports req_valid req_ready req_keys*] $edge_margin [expr {$middle - 8.0}]
-place_group [ports ld_valid ld_addr* ld_data* res_valid res_ready res_hits* busy stat_replay*] \
-    [expr {$middle + 6.0}] [expr {$die_width - $edge_margin}]
+# The lower bank row stands on the south edge, so pins go only over the four channels, where the M5 tracks
+# lead straight into the channel and up to the band. West to east as the top's spine runs: the request bus,
+# then clock, reset and test, then the load bus, then results and status.
+set lower_row [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] > [[$block getCoreArea] yMin] + 10 * $dbu} continue
+    list [$box xMin] [$box xMax]
+}]]
+set channels {}
+foreach left [lrange $lower_row 0 end-1] right [lrange $lower_row 1 end] {
+    if {[lindex $right 0] - [lindex $left 1] > $dbu} {
+        lappend channels [list [expr {double([lindex $left 1]) / $dbu + 1.0}] [expr {double([lindex $right 0]) / $dbu - 1.0}]]
+    }
+}
+if {[llength $channels] != 4} {
+    error "expected four channels under the lower bank row, found [llength $channels]"
+}
+lassign [lindex $channels 1] test_x0 test_x1
+set test_middle [expr {($test_x0 + $test_x1) / 2}]
+place_group [ports req_valid req_ready req_keys*] {*}[lindex $channels 0]
+place_group [ports core_clk] [expr {$test_middle - 0.5}] [expr {$test_middle + 0.5}]
+place_group [ports scan_in* scan_en test_mode rst_n] $test_x0 [expr {$test_middle - 1.0}]
+place_group [ports scan_out*] [expr {$test_middle + 1.0}] $test_x1
+place_group [ports ld_valid ld_addr* ld_data*] {*}[lindex $channels 2]
+place_group [ports res_valid res_ready res_hits* busy stat_replay*] {*}[lindex $channels 3]
 
 set unplaced [lmap bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || [$bterm getFirstPinPlacementStatus] ne "NONE"} continue

@@ -1,0 +1,46 @@
+Partition floorplan: bank rows on both edges
+============================================
+
+The first global route of the partition overflowed (runs/dim_probe_place.rst), because the banks block M1 to M4 and M5 runs north and south, so the band under the two bank rows was the only horizontal path between the four channels. We compared three floorplans that keep the specification's 48% starting utilization, 1:1.3 and every port on the south edge, each on the same netlist from ``1_synth.odb``. These runs went through floorplan, grid, scan swap, timing-driven global placement, design repair, detailed placement and scan stitching, then global route with 30 iterations at the flow's adjustments (M2 0.25, M3 to M5 0.15). They left out timing repair, the clock tree and its hold buffers, so their overflow is lower than the full flow's 8,351 for the same floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Core (um)
+     - Overflow
+     - Where
+     - Wire (um)
+     - Placed WNS SS (ps)
+   * - Both rows north, band south (committed before)
+     - 148.12 x 113.94
+     - 4,318
+     - 3,042 horizontal over the banks, 1,086 in the band
+     - 388k
+     - +35.7
+   * - 7 um gap between the rows
+     - 145.80 x 115.56
+     - 4,288
+     - over the banks, in the band and the gap
+     - 419k
+     - +11.4
+   * - Per-bank cells moved into their own channel
+     - 148.12 x 113.94
+     - 9,079
+     - over the banks
+     - 479k
+     - -78.7
+   * - One row on each edge, band in the middle
+     - 148.12 x 113.94
+     - 0
+     -
+     - 267k
+     - +58.9
+
+A gap between the rows takes its height from the band, so the horizontal room stays 31.5 um in total and the overflow stays where it was. Moving each bank's crossbar cells into its channel sends the pool's shared fields up every channel, which is worse. With one row on the south edge and one on the north, every channel opens into the band from both sides, no bank pin is more than 42 um from the band, and 139 of the 143 port registers move into the lower channels next to their pins, so the band holds only the pool, the FIFO and the completion buffer. The wire falls by 31%.
+
+It still has 3,339 overflow at the earlier adjustments (M2 0.5, M3 to M5 0.3), concentrated over the two inner bank pairs, so the band there is the next thing to watch.
+
+A review of the change found that 74 of the 168 pins still stood over lower banks, whose wires the global router had taken sideways through the 1 um strip between the die edge and the lower row, outside the core, and that ``core_clk`` put the root gate inside a bank. The pins now stand only over the channels, grouped by bus, with ``core_clk`` at the middle of the second channel.
+
+The floorplan is now the split one (flow/dim_probe/floorplan.tcl). The channel-mouth buffers of the first placement are no longer inserted, because every channel now opens into the band. scripts/check_floorplan.py passes on it (48.52%, 1.300, R0 and MY in pairs, four channels, 168 pins on the south edge). Not yet run on it: the full flow with timing repair, the clock tree and hold repair through global route (started with this change), detailed route and sign-off.
