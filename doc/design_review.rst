@@ -100,19 +100,19 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - high
      - One row of banks on the north edge and one on the south edge, with the band between them, at the same core size and 48% utilization. A gap between the rows and per-bank placement were tried and did not help.
      - partition global route (runs/dim_probe_floorplan.rst), floorplan check
-     - open: 0 overflow in a study run without the clock tree; the full flow on the new floorplan is running
+     - open: global route with the tree and repair has no overflow (4088c3e); detailed route not finished
    * - F2
      - After the change, 74 of the 168 pins stood over lower banks. The router took their wires sideways through the 1 um strip between the die edge and the lower row, outside the core, where no buffer can stand, and ``core_clk`` put the root gate inside a bank, 43 um below its loads.
      - high
      - The pins stand only over the four channels, grouped by bus, with ``core_clk`` at the middle of the second channel, where the root gate now stands beside the port registers.
      - partition global route and clock tree on the new floorplan, sign-off clocks
-     - open: the full flow on the new pins is running
+     - open: global route has no overflow and the root gate stands beside the port registers (4088c3e); sign-off clocks not run
    * - F3
      - The port registers now sit in all four lower channels rather than one cluster in the band, and the port branch of the tree is only trimmed on one chain, so the 44 ps rule for port registers is unproven on the new floorplan.
      - medium
      - Trim the port branch per channel and check the spread's minimum and maximum as well as its mean.
      - clock tree run of the new floorplan, clock report script, sign-off clocks
-     - open
+     - open: on global-route wires the port registers lie -20.5 to +16.6 ps (SS) and -10.8 to +30.0 ps (FF) about the mean (4088c3e); sign-off clocks not run
    * - F4
      - The change order's spare cells are placed at the centroid of each register group, against a bank's pin-edge halo, while the key bits of lanes 2 and 3 are registered in another channel, about 40 um away, which would use up the 60 ps ECO margin. Each group also holds 12 XOR2 and 12 AO22, while the change needs 16 XOR2 in the request path and 64 MUX2 in the load path.
      - medium

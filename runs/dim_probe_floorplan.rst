@@ -44,3 +44,31 @@ It still has 3,339 overflow at the earlier adjustments (M2 0.5, M3 to M5 0.3), c
 A review of the change found that 74 of the 168 pins still stood over lower banks, whose wires the global router had taken sideways through the 1 um strip between the die edge and the lower row, outside the core, and that ``core_clk`` put the root gate inside a bank. The pins now stand only over the channels, grouped by bus, with ``core_clk`` at the middle of the second channel.
 
 The floorplan is now the split one (flow/dim_probe/floorplan.tcl). The channel-mouth buffers of the first placement are no longer inserted, because every channel now opens into the band. scripts/check_floorplan.py passes on it (48.52%, 1.300, R0 and MY in pairs, four channels, 168 pins on the south edge). Not yet run on it: the full flow with timing repair, the clock tree and hold repair through global route (started with this change), detailed route and sign-off.
+
+Full flow on the new floorplan
+------------------------------
+
+Commit 4088c3e, ``make dim_probe-grt`` on eight threads: placement, scan stitching, the clock tree with its repair, then global route and repair on the global routes. Global route needed a few extra iterations and ended with no overflow::
+
+    M2              319991        110126           34.42%             0 /  0 /  0
+    M4              349472         87176           24.95%             0 /  0 /  0
+    Total          1443095        394828           27.36%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 277268 um
+
+The pins over the channels put the root gate at the foot of the second channel, and the port registers stay inside the 44 ps window at both corners on global-route wires::
+
+    core_clk slow: 1652 registers at 460.0 (-32.6 to +36.9), 157 port registers at -3.8 (-20.5 to +16.6)
+    core_clk fast: 1652 registers at 255.3 (-24.5 to +30.0), 157 port registers at +8.1 (-10.8 to +30.0)
+    worst slack max -0.41
+    worst slack min 15.01
+
+==============================  ============  ============  ============  ==========
+Stage (flow timer)              WNS SS (ps)   TNS SS (ps)   hold (ps)     overflow
+==============================  ============  ============  ============  ==========
+placed                          +4.5          0             -4.1
+clock tree, repaired            -1.7          -1.7          +10.7
+global route, before repair     -94.6         -4,494        -11.3         0
+global route, repaired          -0.4          -0.4          +15.0         0
+==============================  ============  ============  ============  ==========
+
+The worst path before repair ran from an SRAM read into ``u_completion.hits``. About twenty inputs still miss the 320 ps slew limit by up to 11 ps after repair. Detailed routing was started from this database; GDS and sign-off were not run.

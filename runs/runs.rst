@@ -149,3 +149,25 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - 3,010 at 30% of pass 2
      -
      - kirtle_bsf_route.rst
+   * - Split floorplan study (no tree, no repair)
+     - scratch
+     - dim_probe
+     - global route
+     -
+     -
+     -
+     - 0 (4,318 on the old floorplan)
+     -
+     - 267k um of wire
+     - dim_probe_floorplan.rst
+   * - Split floorplan, pins over the channels
+     - 4088c3e
+     - dim_probe
+     - global route, repaired
+     - -0.4
+     - -0.4
+     - +15.0
+     - 0
+     -
+     - 8,583 um2 with macros, 51%; 277,268 um of wire
+     - dim_probe_floorplan.rst

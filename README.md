@@ -4,18 +4,18 @@ Kirtle-BSF is a bitmap star-join filter for one table-scan pipeline, built in AS
 
 ![placed top level](runs/kirtle_bsf_place.png)
 
-The placed top: eight partitions in two rows about the spine, the lower row mirrored, key input on the west edge, survivor output on the east. The placed partition is in runs/dim_probe_place.png.
+The placed top: eight partitions in two rows about the spine, the lower row mirrored, key input on the west edge, survivor output on the east. The placed partition, with one bank row on each edge and the band between them, is in runs/dim_probe_place.png.
 
 The specification is in doc/: the design (doc/plan.rst), the ports and registers (doc/interface.rst), the protocol models (doc/protocol.rst), the review of the plan (doc/design_review.rst) and the integration notes (doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Closed: the specification, the protocol models, the reference model, the full RTL of both levels, the self-checking testbench, the constraints, and both levels through placement at 889 ps. Open: the partition does not global-route on its 48% floorplan (the bank rows leave the band as the only horizontal path between channels), the top's clock tree spreads its registers too far, and no level has been routed or signed off. signoff/pending lists every open sign-off item with its figure.
+The design is **not signed off**. Closed: the specification, the protocol models, the reference model, the full RTL of both levels, the self-checking testbench, the constraints, and both levels through placement at 889 ps. Open: no level has been detail-routed or signed off. The partition global-routes with no overflow on its revised floorplan (one bank row on each edge, runs/dim_probe_floorplan.rst) after the plan's floorplan did not; the top's clock tree spreads its registers too far and must be rebuilt on the revised partition views. signoff/pending lists every open sign-off item with its figure.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Core clock 889 ps at SS, placed slack at least -45 ps | dim_probe +37.0 ps (TNS 0); kirtle_bsf -13.9 ps (TNS -13.9 ps) | placement, runs/dim_probe_place.rst (7f68839), runs/kirtle_bsf_place.rst (97b0c3e) |
-| Core clock 889 ps at SS and FF after routing | not reached: the partition does not route, the top's tree is not accepted | runs/dim_probe_place.rst, runs/kirtle_bsf_route.rst |
+| Core clock 889 ps at SS and FF after routing | dim_probe at global route: setup -0.4 ps, hold +15.0 ps, 0 overflow; kirtle_bsf tree not accepted (-274.8 ps) | runs/dim_probe_floorplan.rst (4088c3e), runs/kirtle_bsf_route.rst (97b0c3e) |
 | Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL | bench `+test=workload` (8e70d50) |
 | Latency at most 11 cycles without conflicts | 8 cycles on the RTL; 41 with one hot bank | bench `+test=latency`, `+test=hotbank` (8e70d50) |
 | About 22,000 cells per partition (limit 44,000) | 22,077 placed standard cells at POOL_DEPTH 16 | runs/dim_probe_place.rst (7f68839) |
@@ -37,7 +37,7 @@ One command rebuilds every result from a clean checkout:
 
     make signoff        # both levels to GDS, the sign-off command on each, then the project's own checks
 
-It takes hours and currently stops at the partition's global route. CI runs `make ci` (through `.ci/run`): the sign-off command's function checks (lock, design, bench, mutants) at both levels, the reference-model tests, the project's own checks on their bad inputs, the partition flow through global placement with its floorplan check and early constraint check, and the top's synthesis with its early check.
+It takes hours, and no run of it has finished yet. CI runs `make ci` (through `.ci/run`): the sign-off command's function checks (lock, design, bench, mutants) at both levels, the reference-model tests, the project's own checks on their bad inputs, the partition flow through global placement with its floorplan check and early constraint check, and the top's synthesis with its early check.
 
 Other targets: `make bench`, `make mutants`, `make model` (the Murphi models, needs rumur, outside CI), `make model-test`, `make dim_probe-place`, `make kirtle_bsf-place`, `make check-scripts`, `make scan-sim-dim_probe`, `make flat-timing`.
 
