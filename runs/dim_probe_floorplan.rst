@@ -71,4 +71,11 @@ global route, before repair     -94.6         -4,494        -11.3         0
 global route, repaired          -0.4          -0.4          +15.0         0
 ==============================  ============  ============  ============  ==========
 
-The worst path before repair ran from an SRAM read into ``u_completion.hits``. About twenty inputs still miss the 320 ps slew limit by up to 11 ps after repair. Detailed routing was started from this database; GDS and sign-off were not run.
+The worst path before repair ran from an SRAM read into ``u_completion.hits``. About twenty inputs still miss the 320 ps slew limit by up to 11 ps after repair. Detailed routing was then run from this database (commit 13dde49, ``make dim_probe-route`` on twelve threads, after the stage's layer options were replaced by ``set_routing_layers``). The marker count fell at every pass until the session ended, with the run still going::
+
+    [INFO DRT-0199]   Number of violations = 6680.
+    [INFO DRT-0199]   Number of violations = 5943.
+    [INFO DRT-0199]   Number of violations = 1318.
+        Completing 40% with 1256 violations.
+
+So there is no routed partition yet. GDS, the routed views and the sign-off run were not made.

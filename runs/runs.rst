@@ -171,3 +171,14 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      -
      - 8,583 um2 with macros, 51%; 277,268 um of wire
      - dim_probe_floorplan.rst
+   * - Detailed route on the split floorplan (stopped at the session end)
+     - 13dde49
+     - dim_probe
+     - detailed route, fourth pass
+     -
+     -
+     -
+     - 0
+     - 1,318 after the third pass
+     -
+     - dim_probe_floorplan.rst
