@@ -44,6 +44,8 @@ $(DIM_PROBE_BUILD)/stamps/grt: FORCE
 	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/grt.tcl,Clock tree|Routing)
 $(DIM_PROBE_BUILD)/stamps/route: FORCE
 	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/route.tcl,Clock tree|Routing|Detailed route)
+$(DIM_PROBE_BUILD)/stamps/eco: FORCE
+	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/eco.tcl,Clock tree|Routing|Detailed route|Repair after routing)
 $(DIM_PROBE_BUILD)/stamps/final: FORCE
 	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/final.tcl flow/common/picture.py,Routing)
 
@@ -69,8 +71,11 @@ $(DIM_PROBE_BUILD)/7_grt.odb: $(DIM_PROBE_BUILD)/6_cts.odb $(DIM_PROBE_BUILD)/st
 	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/grt.tcl,7_grt)
 $(DIM_PROBE_BUILD)/8_route.odb: $(DIM_PROBE_BUILD)/7_grt.odb $(DIM_PROBE_BUILD)/stamps/route
 	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/route.tcl,8_route)
+# Timing repair on the routed database, with its own incremental route
+$(DIM_PROBE_BUILD)/9_eco.odb: $(DIM_PROBE_BUILD)/8_route.odb $(DIM_PROBE_BUILD)/stamps/eco
+	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/eco.tcl,9_eco)
 # The GDS is streamed by the final stage, with the .lyt that ORFS writes for this results folder.
-$(DIM_PROBE_BUILD)/final.odb: $(DIM_PROBE_BUILD)/8_route.odb $(DIM_PROBE_BUILD)/stamps/final
+$(DIM_PROBE_BUILD)/final.odb: $(DIM_PROBE_BUILD)/9_eco.odb $(DIM_PROBE_BUILD)/stamps/final
 	$(DIM_PROBE_ORFS) do-klayout_tech do-klayout
 	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/final.tcl,final)
 
@@ -100,7 +105,7 @@ $(DIM_PROBE_BUILD)/reports/checks.txt: $(DIM_PROBE_BUILD)/5_1_global_place.odb f
 	grep -q "^MISS  settings MAX_ROUTING_LAYER" $(DIM_PROBE_BUILD)/reports/check_floorplan_bad.txt
 	cat $(DIM_PROBE_BUILD)/reports/check_floorplan.txt >$@
 
-.PHONY: dim_probe-synth dim_probe-floorplan dim_probe-pdn dim_probe-scan dim_probe-gpl dim_probe-place dim_probe-cts dim_probe-grt dim_probe-route dim_probe-final dim_probe-views FORCE
+.PHONY: dim_probe-synth dim_probe-floorplan dim_probe-pdn dim_probe-scan dim_probe-gpl dim_probe-place dim_probe-cts dim_probe-grt dim_probe-route dim_probe-eco dim_probe-final dim_probe-views FORCE
 dim_probe-synth: $(DIM_PROBE_BUILD)/1_synth.odb
 dim_probe-floorplan: $(DIM_PROBE_BUILD)/2_floorplan.odb
 dim_probe-pdn: $(DIM_PROBE_BUILD)/3_pdn.odb
@@ -110,5 +115,6 @@ dim_probe-place: $(DIM_PROBE_BUILD)/5_place.odb
 dim_probe-cts: $(DIM_PROBE_BUILD)/6_cts.odb
 dim_probe-grt: $(DIM_PROBE_BUILD)/7_grt.odb
 dim_probe-route: $(DIM_PROBE_BUILD)/8_route.odb
+dim_probe-eco: $(DIM_PROBE_BUILD)/9_eco.odb
 dim_probe-final: $(DIM_PROBE_BUILD)/final.odb
 FORCE:

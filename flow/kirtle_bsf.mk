@@ -30,7 +30,7 @@ DIM_PROBE_VIEWS ?= $(CURDIR)/build/dim_probe/views
 KIRTLE_BSF_VIEWS := $(DIM_PROBE_VIEWS)/dim_probe.lef $(DIM_PROBE_VIEWS)/dim_probe_slow.lib $(DIM_PROBE_VIEWS)/dim_probe_fast.lib
 
 $(KIRTLE_BSF_BUILD)/stamps/synth: FORCE
-	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_JSON) $(KIRTLE_BSF_RTL) constraints/kirtle_bsf.sdc flow/common/synth.tcl flow/common/design_files.py $(KIRTLE_BSF_FLOW)/netlist.py,|Design|Synthesis)
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_JSON) $(KIRTLE_BSF_RTL) constraints/kirtle_bsf.sdc $(KIRTLE_BSF_FLOW)/synth.tcl flow/common/design_files.py $(KIRTLE_BSF_FLOW)/netlist.py,|Design|Synthesis)
 $(KIRTLE_BSF_BUILD)/stamps/views: FORCE
 	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_VIEWS),Macros)
 $(KIRTLE_BSF_BUILD)/stamps/floorplan: FORCE

@@ -43,3 +43,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the RTL has the scan ports but no chains"
+
+# Unread test input
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset arrives registered from the top and has no synchronizer to bypass, so nothing inside reads test_mode; the pin stays so that every partition pin list matches the plan's and the top drives it to each instance"

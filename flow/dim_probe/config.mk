@@ -67,5 +67,9 @@ export GRT_CONGESTION_ITERATIONS = 30
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
+# Repair after routing
+export CLOCK_SLEW_TARGET = 50
+export CLOCK_LEAF_SPLIT = 4
+
 # Detailed route
 export DROUTE_END_ITER = 64

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] ../common/open.tcl]
+source [file join [file dirname [info script]] ../common/extract.tcl]
 source [file join [file dirname [info script]] ../common/clock_spread.tcl]
 set ::clock_tree_built 1
-open_stage 8_route.odb
+open_stage 9_eco.odb
 set results $::env(RESULTS_DIR)
 
 # Filler cells
@@ -23,7 +24,7 @@ exec $::env(PYTHON_EXE) [file join [file dirname [info script]] ../common/pictur
     $results/final.def $results/final.png --lef $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) >@ stdout
 
 # Extracted timing at each corner
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_for_timing $results/final.spef
 set reports $::env(REPORTS_DIR)
 foreach corner $::env(CORNERS) {
     report_checks -corner $corner -path_delay max -group_path_count 10 -format full -fields {fanout} -digits 1 \

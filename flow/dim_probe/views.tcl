@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] ../common/open.tcl]
+source [file join [file dirname [info script]] ../common/extract.tcl]
 # One corner a session: with several loaded, every view gets the slow corner's clock-to-output.
 # The SDC then leaves out the port driver, which write_timing_model would count into every arc.
 set ::timing_model 1
@@ -11,7 +12,7 @@ file mkdir $views
 
 # Parasitics
 if {$routed} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    extract_for_timing $::env(OBJECTS_DIR)/views_$::env(CORNERS).spef
 } else {
     estimate_parasitics -placement
 }

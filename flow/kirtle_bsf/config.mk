@@ -12,7 +12,7 @@ export SIGNOFF_MODE = func
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/common/synth.tcl
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/kirtle_bsf/synth.tcl
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
@@ -64,6 +64,10 @@ export CTS_DELAY_BUF = BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_BALANCE_TOLERANCE = 12
+export CTS_GATE_CLUSTER = 24
+export CTS_PAD_BUF = BUFx2_ASAP7_75t_L
+export CTS_PAD_STEP = 20
+export CTS_PAD_QUANTILE = 0.95
 export REPAIR_ITERATIONS = 600
 
 # Global route

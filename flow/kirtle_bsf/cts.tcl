@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] ../common/open.tcl]
 source [file join [file dirname [info script]] ../common/clock_spread.tcl]
+source [file join [file dirname [info script]] ../common/clock_pad.tcl]
 open_stage 5_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,24 +20,93 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 
+# Lockup latches
+# Each was stitched on the clock net of the last top register of its chain, often a leaf gate's, whose copy
+# then stood beside the partition pin with its enable wire across the die. In shift every gate is open, so
+# the latch takes the free clock instead.
+foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]]} {
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $clock_net
+    }
+}
+
 proc microns {value} {
     return [expr {double($value) / $::dbu}]
 }
 
-# Root clock gates
-# The gates that the clock port feeds directly go to the spine centre, where the trunk splits, so that
-# their trees start at the root. Where placement left them, each hung from a leaf of a tree of its own
-# across the spine, with its own tree and its leaf gates' trees stacked below, and the tree builder
-# matched that with delay buffers in front of every free register (830 ps of insertion, against 550 ps
-# from the centre). Their enables are buffered again after the tree.
 set clock_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
 set pin_x [microns [[$clock_pin getBBox] xCenter]]
 set centre_y [expr {([microns [[$block getCoreArea] yMin]] + [microns [[$block getCoreArea] yMax]]) / 2}]
-foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    $inst setLocation [expr {round($pin_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+
+# Clock gates by cluster
+# A gate that drives a large group has a tree of its own below it, so its clock pin sees the clock that
+# much earlier than the registers that launch its enable, which the gating check then charges to the
+# enable path (up to 940 ps with the gates at the spine centre). Each gate is copied once for every
+# CTS_GATE_CLUSTER loads, in order of x along the spine, and each copy drives its share from their centre.
+# Inner gates go first, so that the storage gate's copies are placed among the copies of its inner gates.
+proc gate_loads {gate} {
+    lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        expr {[$iterm isOutputSignal] ? [continue] : $iterm}
+    }
 }
+
+proc gate_depth {gate} {
+    set depth 0
+    foreach iterm [gate_loads $gate] {
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set depth [expr {max($depth, [gate_depth $inst] + 1)}]
+        }
+    }
+    return $depth
+}
+
+set gates [lmap inst [$block getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set gates [lsort -command {apply {{a b} {expr {[gate_depth $a] - [gate_depth $b]}}}} $gates]
+set copies 0
+foreach gate $gates {
+    set loads [lsort -real -index 0 [lmap iterm [gate_loads $gate] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        list $x $y $iterm
+    }]]
+    set groups [expr {max(1, int(round(double([llength $loads]) / $::env(CTS_GATE_CLUSTER))))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set first [expr {$group * [llength $loads] / $groups}]
+        set last [expr {($group + 1) * [llength $loads] / $groups - 1}]
+        set members [lrange $loads $first $last]
+        set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members])}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members])}]
+        if {$group == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$group]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [$gate getName]_copy${group}_clock]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach member $members {
+                set iterm [lindex $member 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr copies
+        }
+        if {$groups > 1} {
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+        }
+    }
+}
+puts "clock gates: [llength $gates], copies added: $copies"
 detailed_placement
 
 # Register trees
@@ -44,6 +114,18 @@ detailed_placement
 # late, so the leaf clusters are kept small instead.
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+
+# Latency balancer's delay buffers
+# The tree builder balances each gated branch with chains of delay buffers that it places at the clock pin,
+# which the entry below moves 150 um away, and it counts the nested storage gates short: the free registers
+# came out 130 ps after the gated ones. The chains go, and the padding below replaces them.
+set delay_buffers [lmap inst [$block getInsts] {
+    expr {[string match delaybuf_* [$inst getName]] ? [$inst getName] : [continue]}
+}]
+if {[llength $delay_buffers]} {
+    remove_buffers {*}$delay_buffers
+}
+puts "[llength $delay_buffers] delay buffers of the tree builder removed"
 
 proc add_clock_buffer {name master x y input_net} {
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
@@ -105,10 +187,11 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Trunk against the register tree
+# Padding against the partitions
 # The partitions' registers sit their own insertion delay (the minimum clock tree path of their timing views)
-# behind their clock pins. Delay buffers go on whichever side is early, at the slow corner, until the top's
-# registers and the partitions' registers are within one buffer delay.
+# behind their clock pins. Every leaf of the register tree is padded at the slow corner up to that latency,
+# or to the 95th percentile of the leaves if that is later; a pass measures again and pads what the last one
+# left short. Leaves later than the target are not touched.
 proc view_latency {corner} {
     set text [read [set channel [open $::env(DIM_PROBE_VIEWS)/dim_probe_$corner.lib]]]
     close $channel
@@ -118,39 +201,45 @@ proc view_latency {corner} {
     return $latency
 }
 
-proc clock_offset {corner} {
-    lassign [::clock_arrival::measure core_clk] name latencies means
-    set registers [expr {[dict get $means $corner] * 1e12}]
+proc partition_latency {corner} {
     set pins {}
     foreach inst $::partitions {
         set pin [get_pins [$inst getName]/core_clk]
         lappend pins [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner] * 1e12}]
     }
-    set inside [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + [view_latency $corner]}]
+    return [list [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] \
+        [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + [view_latency $corner]}]]
+}
+
+proc clock_offset {corner} {
+    lassign [::clock_arrival::measure core_clk] name latencies means
+    set registers [expr {[dict get $means $corner] * 1e12}]
+    lassign [partition_latency $corner] first last inside
     puts [format "%s: top registers %.1f ps, partition pins from %.1f to %.1f ps, partition registers %.1f ps" $corner \
-        $registers [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $inside]
+        $registers $first $last $inside]
     return [expr {$registers - $inside}]
 }
 
+clock_offset slow
+foreach pass {1 2 3} {
+    pad_clock_tree core_clk $spine_net slow $::env(CTS_PAD_QUANTILE) $::env(CTS_PAD_STEP) $::env(CTS_PAD_BUF) \
+        [lindex [partition_latency slow] 2]
+    estimate_parasitics -placement
+    report_clock_spread core_clk
+}
+
+# Trunk against the register tree
+# Where the padded registers end later than the partitions, delay buffers go in front of the trunk.
 set trunk_input [[$block findInst clock_trunk] findITerm A]
 set delays 0
-while {$delays < 20} {
-    set offset [clock_offset slow]
-    if {abs($offset) < $::env(CTS_BALANCE_TOLERANCE)} break
-    if {$offset > 0} {
-        set loads [list $trunk_input]
-    } else {
-        set loads $register_roots
-    }
-    set delay_net [add_clock_buffer clock_delay$delays $::env(CTS_DELAY_BUF) $pin_x $centre_y [[lindex $loads 0] getNet]]
-    move_loads $loads $delay_net
-    if {$offset < 0} {
-        set register_roots [list [[$block findInst clock_delay$delays] findITerm A]]
-    }
+while {$delays < 20 && [clock_offset slow] > $::env(CTS_BALANCE_TOLERANCE)} {
+    set delay_net [add_clock_buffer clock_delay$delays $::env(CTS_DELAY_BUF) $pin_x $centre_y [$trunk_input getNet]]
+    move_loads [list $trunk_input] $delay_net
+    set trunk_input [[$block findInst clock_delay$delays] findITerm A]
     incr delays
     estimate_parasitics -placement
 }
-puts "clock balance: $delays delay buffers"
+puts "clock balance: $delays trunk delay buffers"
 foreach corner $::env(CORNERS) {
     clock_offset $corner
 }
@@ -166,10 +255,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # Timing repair
-# Setup repair is capped, because the tree's spread leaves hundreds of endpoints to work through. Hold is
-# not repaired: with this spread 2,300 endpoints miss, and the repair had not ended after ten minutes.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
     -max_iterations $::env(REPAIR_ITERATIONS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

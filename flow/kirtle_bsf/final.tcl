@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] ../common/open.tcl]
+source [file join [file dirname [info script]] ../common/extract.tcl]
 set ::clock_tree_built 1
 open_stage 8_route.odb
 
@@ -15,12 +16,7 @@ write_verilog $::env(RESULTS_DIR)/final.v
 
 # Extracted timing
 # The parasitics are read back for each corner, as sign-off reads them.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/final.spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/final.spef
-}
+extract_for_timing $::env(RESULTS_DIR)/final.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -17,11 +17,11 @@ report_worst_slack -min
 report_tns
 
 # Repair on routed wires
-# Only the electrical limits are repaired here. Timing repair on these wires made the gate enables worse
-# (-401 to -426 ps), and hold repair of 2,100 endpoints had not ended after six minutes: both wait for
-# a clock tree with less spread.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+    -max_iterations $::env(REPAIR_ITERATIONS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
