@@ -12,9 +12,9 @@ from pathlib import Path
 STEPS = [
     ("model-tests", "python3 -m pytest -q model", []),
     ("check-scripts", "make check-scripts", []),
-    ("function-dim_probe", "signoff run signoff/dim_probe.toml --only lock,design,bench,mutants -j 4 "
+    ("function-dim_probe", "signoff run signoff/dim_probe.toml --only lock,design,bench,mutants,coverage -j 4 "
                            "--out build/signoff/ci_dim_probe", []),
-    ("function-kirtle_bsf", "signoff run signoff/kirtle_bsf.toml --only lock,design,bench,mutants -j 4 "
+    ("function-kirtle_bsf", "signoff run signoff/kirtle_bsf.toml --only lock,design,bench,mutants,coverage -j 4 "
                             "--out build/signoff/ci_kirtle_bsf", []),
     ("flow-dim_probe", "make dim_probe-gpl", []),
     ("early-dim_probe", "make dim_probe-early", ["flow-dim_probe"]),

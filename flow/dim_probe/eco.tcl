@@ -69,7 +69,6 @@ puts "clock leaves over [set ::env(CLOCK_SLEW_TARGET)] ps: [dict size $slow_leav
 # Repair on extracted wires
 # The routed wires are shorter than the global route's, so hold at the fast corner lost what the repair at
 # global route had given it.
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -89,27 +88,22 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of the nets whose pins were added or moved
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] $net
-        }
-    }
-}
-dict for {name net} $changed {
-    if {[$net getWire] ne "NULL"} {
+# New routes
+# Destroying only the wires of the changed nets left the router with a broken port net (checkConnectivity
+# on ld_data[20]) in its first pass, so every signal wire goes and the whole block is routed again from a
+# fresh global route.
+set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/9_eco_congestion.rpt
+puts "eco: $added cells added"
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+    -congestion_report_file $::env(REPORTS_DIR)/9_eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/9_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 global_connect
 write_db $::env(RESULTS_DIR)/9_eco.odb

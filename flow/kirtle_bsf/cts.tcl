@@ -246,6 +246,12 @@ foreach corner $::env(CORNERS) {
 report_clock_spread core_clk
 report_clock_spread reg_clk
 
+# Port budgets from the finished tree
+# The SDC took its port references from the tree before padding, 30 ps earlier at the fast corner, which
+# showed as hold misses on every input port.
+read_constraints
+estimate_parasitics -placement
+
 # Legal places for the tree
 # The tree builder clones clock gates and leaves their enable nets long and unbuffered.
 detailed_placement
