@@ -299,3 +299,8 @@ The base revision is built so that the change fits as an ECO:
 - At most 2% of the partition's cells, about 440, may be moved.
 
 The change needs about 16 XOR2 cells in the bank decode of the four lanes, 3 in the pair index and the 64 MUX2 cells of the swap. The partition outline, pins, macro placement and clock tree are frozen, as is the top database. The ECO is a script on the routed partition, proved equivalent to the changed RTL, and the RTL and test changes are a patch in eco/. ``make`` builds both revisions from the frozen database and the patch, and the revised partition has a sign-off configuration of its own with the same limits and a table of the frozen items. All eight instances and the top are signed off again on it.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen from commit 45f2cb5 on, with 100% of lines and branches covered in the partition and 99.5% and 98.9% at the top. A later RTL change needs a reason from a report, a review or a failing test. The top's clock structure is unchanged by the freeze: the storage gate stays, and synthesis keeps the enables of the registers behind it and of the key skid in the data path, so that no leaf gate nests under it.

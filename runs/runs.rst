@@ -182,3 +182,47 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - 1,318 after the third pass
      -
      - dim_probe_floorplan.rst
+   * - Detailed route and final, split floorplan
+     - 13dde49
+     - dim_probe
+     - routed, GDS, sign-off run
+     - -22.9 (sign-off)
+     - -142 (sign-off)
+     - -4.4 (sign-off)
+     - 0
+     - 1 (M3 spacing)
+     - 24,541 cells, die 150.39 x 116.10 um, 235,411 um of wire
+     - dim_probe_route.rst
+   * - ECO on the routed partition, rerouted (not taken)
+     - 45f2cb5
+     - dim_probe
+     - routed
+     - -39.5
+     - -626.6
+     - -19.2
+     - 0
+     - 1
+     - 297 cells added, 37 clock-leaf copies
+     - dim_probe_route.rst
+   * - Padded clock tree
+     - 45f2cb5
+     - kirtle_bsf
+     - clock tree
+     - -114.5
+     - -3,635
+     - +14.0
+     -
+     -
+     - 73% utilization; registers -15.1 to +32.6 ps (SS) about the mean
+     - kirtle_bsf_cts.rst
+   * - Global route of the padded tree (stopped in hold repair)
+     - 45f2cb5
+     - kirtle_bsf
+     - global route
+     - -158.3
+     - -15,187
+     - -104.9
+     - 0
+     -
+     -
+     - kirtle_bsf_cts.rst

@@ -1,0 +1,41 @@
+Partition detailed route, first sign-off run and ECO
+====================================================
+
+The split floorplan's detailed route (route stage of 13dde49, 12 threads, 64 iterations at most) converged: 16,996 markers after the first pass, 1,318 after the fourth, 28 after the tenth and one from the 27th pass on, an M3 spacing marker beside ``u_crossbar.g_bank[7].u_sram``. The final stage placed fillers and streamed the GDS (runs/dim_probe_final.png).
+
+.. image:: dim_probe_final.png
+
+First sign-off run
+------------------
+
+``signoff run signoff/dim_probe.toml -j 8`` on that layout (configuration of ba26f23, before the ``test_mode`` allowance) ended in SIGNOFF FAIL with 18 checks passed. Passed: lock, size, placement, design, grid, parasitics, corners, equiv, macros, exceptions, constrained, sdc, crossings, rtl, coverage (100% lines and branches), bench (15 of 15), gatesim (24 of 24), mutants. DRC, LVS and power passed too, and failed only because their pending rows were stale, which are now removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -22.9 ps at SS (u_pool.valid[5] to the gating check of ``_42006_``, 16 endpoints, -142 ps in all); hold -4.4 ps at FF (req_keys_pin[19] to u_fifo.entries[223], 1 endpoint)
+   * - electrical
+     - 88 pins over 320 ps of slew at SS, on the scan_en tree
+   * - clocks
+     - clock-pin slew 111.8 ps at TT against 60 ps, 52 pins on four leaves; port skew 29.1 ps (limit 44.45)
+   * - routing
+     - 1 M3 spacing marker
+   * - ir
+     - 0.61% VDD, 0.58% VSS against 0.5%
+   * - structure
+     - ``test_mode`` unread (now allowed with its reason)
+
+Figures: die 150.39 x 116.10 um (17,460 um2), core 148.23 x 113.94 um, 24,541 placed cells, 50.8% utilization, 235,411 um of wire, 28.4 mW on the bench's workload (23.9 mW in the SRAMs), clock latency 445.6 ps at SS.
+
+Cause of the flow's optimism
+----------------------------
+
+The flow's final report read +77.3 ps setup and -25.5 ps hold on the same layout. ``extract_parasitics`` alone does not annotate the timer, so those figures carried no wire parasitics (16 ps of slew at req_keys_pin[11]/CLK, against 115 ps once the same SPEF is read). Extraction now goes through a SPEF that is read back for every corner (flow/common/extract.tcl), and the flow's figures then equal sign-off's (-22.89 ps, -4.35 ps). The views written from that layout carry the same fault and are to be written again.
+
+ECO stage
+---------
+
+The ECO stage (flow/dim_probe/eco.tcl, 45f2cb5) split the 38 clock leaves over 50 ps (37 driver copies), repaired slew, setup and hold on extracted wires (223 hold buffers, 297 cells in all) and routed the block again. Its first form, which destroyed only the changed nets' wires, stopped in the router on a broken port net (checkConnectivity on ld_data[20]). Rerouted from a fresh global route it ends with one marker, but at -39.5 ps setup and -19.2 ps hold (flow timer, now annotated), worse than before, with the port registers -38.6 to +5.5 ps about the mean at SS. The rerouted wires differ from the ones the repair saw, so the ECO is not taken yet: the next round repairs on the rerouted database and keeps the original routes of untouched nets.
