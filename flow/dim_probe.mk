@@ -1,4 +1,4 @@
-DIM_PROBE_BUILD := build/dim_probe
+DIM_PROBE_BUILD ?= build/dim_probe
 DIM_PROBE_RESULTS := $(CURDIR)/$(DIM_PROBE_BUILD)
 DIM_PROBE_FLOW := flow/dim_probe
 NUM_CORES ?= 4

@@ -1,4 +1,4 @@
-KIRTLE_BSF_BUILD := build/kirtle_bsf
+KIRTLE_BSF_BUILD ?= build/kirtle_bsf
 KIRTLE_BSF_RESULTS := $(CURDIR)/$(KIRTLE_BSF_BUILD)
 KIRTLE_BSF_FLOW := flow/kirtle_bsf
 NUM_CORES ?= 4

@@ -46,13 +46,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
 # Power grid
-export STRAP_PITCH = 5.4
+export STRAP_PITCH = 3.78
 
 # Placement
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
-export SPARE_CELLS_PER_GROUP = 12
 
 # Clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -62,7 +61,7 @@ export PORT_CLOCK_LEAD = 5
 export CLOCK_ROUTING_LAYERS = M4-M5
 
 # Routing
-export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.15 M4 0.15 M5 0.15
+export GRT_LAYER_ADJUSTMENTS = M2 0.22 M3 0.15 M4 0.10 M5 0.15
 export GRT_CONGESTION_ITERATIONS = 30
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

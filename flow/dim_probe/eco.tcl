@@ -15,6 +15,23 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Global route kept
+# The round keeps every wire that it does not touch: the guides of the routed database are loaded for an
+# incremental global route, and only the nets whose pins change lose their wires.
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Port nets stay as routed
+# A round that rerouted a port net left the router with a broken net (checkConnectivity on ld_data[20]), so
+# the nets on the partition's pins and their port buffers are not touched.
+set port_nets [lmap bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    expr {$net eq "NULL" || [$net isSpecial] ? [continue] : [$net getName]}
+}]
+set_dont_touch [get_nets $port_nets]
+
 # Cells before the repair
 set before {}
 foreach inst [$block getInsts] {
@@ -67,13 +84,13 @@ dict for {name net} $slow_leaves {
 puts "clock leaves over [set ::env(CLOCK_SLEW_TARGET)] ps: [dict size $slow_leaves], driver copies: $copies"
 
 # Repair on extracted wires
-# The routed wires are shorter than the global route's, so hold at the fast corner lost what the repair at
-# global route had given it.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_dont_touch [get_nets $port_nets]
 
 # Only new and resized cells move
+set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -88,22 +105,33 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# New routes
-# Destroying only the wires of the changed nets left the router with a broken port net (checkConnectivity
-# on ld_data[20]) in its first pass, so every signal wire goes and the whole block is routed again from a
-# fresh global route.
-set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+# Changed nets lose their wires
+# A net is changed if it is new, or if one of its cells is new, resized or moved.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set changed [$net getName] $net
+    }
+}
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: $added cells added"
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
-    -congestion_report_file $::env(REPORTS_DIR)/9_eco_congestion.rpt
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/9_eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/9_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 global_connect
 write_db $::env(RESULTS_DIR)/9_eco.odb
@@ -114,3 +142,4 @@ report_clock_spread core_clk
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -violators

@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] ../common/open.tcl]
 set ::clock_tree_built 1
 open_stage 6_cts.odb
 set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The tree was built against M5's resistance (set_wire_rc -clock), so its nets stay on M4 to M7, whose
+# resistance is at most M5's; M3 and M2 have 1.9 and 2.4 times it.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 
 # Global route
 # The spine and channels hold every cell, so M2 and M3 carry most local wiring there; over the partitions
