@@ -118,4 +118,4 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - medium
      - One spare group per lower channel, found from that lane's key-bit registers, sized to the change's cell counts. Cells may also be added in the ECO, so a shortfall costs placement moves rather than function.
      - the change order's ECO run
-     - open
+     - open: one group per lower channel, 16 XOR2 and 64 AO22 in all, placed from 40b3534; the change order's ECO run not made

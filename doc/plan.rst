@@ -191,7 +191,7 @@ The static IR limit of 3% per rail is shared between the levels, because their d
 
 The SRAMs dominate. Sign-off adds the specified 1.0 mW per macro to what the Liberty gives. With uniform keys a cycle touches 16 x (1 - (15/16)^4) = 3.6 of the 16 banks, so about a quarter of the bank gates open, and the Liberty adds about 0.25 x 3.0 = 0.8 mW. A macro then counts about 1.8 mW, and a partition's 16 macros about 29 mW. With about 11 mW of cells, a partition draws about 40 mW, and eight of them with a top of about 20 mW give about 340 mW. Over the die of 644 x 322 um that is 1.6 W/mm^2 on average. The bank rows are denser, with about 34 mW (the SRAMs and the channel logic) over two rows of 149 x 42 um, which is about 2.7 W/mm^2, and the top's grid is sized for that density. These figures rest on the SRAM's typical-only view and are estimates. The sign-off power check on the ``+test=workload`` activity will measure them.
 
-The top is fed from the die's bumps, modelled as 16 um pads on a 40 um pitch per rail, with a source point on the M9 straps under each pad. Over the die that is about 16 x 8 = 128 pads per rail, each feeding about 2.7 mW. The drop inside a partition is expected well below 0.5%, because no point of it lies more than half a strap pitch from an M5 strap. The sign-off IR check at each level will measure both shares.
+The top is fed from the die's bumps, modelled as 16 um pads on a 40 um pitch per rail, with a source point on the M9 straps under each pad. Over the die that is about 16 x 8 = 128 pads per rail, each feeding about 2.7 mW. The drop inside a partition is set by the M1 and M2 rails between the M5 straps: at a strap pitch of 5.4 um the partition's sign-off run read 0.61% (runs/dim_probe_route.rst), so the straps now stand 3.78 um apart, which shortens the longest rail run from 2.7 to 1.89 um. The sign-off IR check at each level will measure both shares.
 
 Floorplans
 ----------
@@ -295,7 +295,7 @@ Load data stays in key order in both revisions, and the loader must not change. 
 The base revision is built so that the change fits as an ECO:
 
 - The bank-index paths (request register through the bank decode into the pick) and the load-write paths (load register through the bank select to the SRAM pins) keep 60 ps of setup margin at SS.
-- Spare XOR2, MUX2 and buffer cells are placed near the request and load registers.
+- Spare cells are placed in four groups, one in each channel under the lower bank row, at the centroid of the request and load pin registers in that channel (the middle of the channel where it has none). Each group holds 4 XOR2, 16 AO22 (a MUX2 with a shared inverted select), 2 inverters, 2 buffers and a tie cell, so that together they match the change's 16 XOR2 and 64 MUX2 (flow/dim_probe/global_place.tcl).
 - At most 2% of the partition's cells, about 440, may be moved.
 
 The change needs about 16 XOR2 cells in the bank decode of the four lanes, 3 in the pair index and the 64 MUX2 cells of the swap. The partition outline, pins, macro placement and clock tree are frozen, as is the top database. The ECO is a script on the routed partition, proved equivalent to the changed RTL, and the RTL and test changes are a patch in eco/. ``make`` builds both revisions from the frozen database and the patch, and the revised partition has a sign-off configuration of its own with the same limits and a table of the frozen items. All eight instances and the top are signed off again on it.

@@ -46,8 +46,11 @@ $(DIM_PROBE_BUILD)/stamps/route: FORCE
 	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/route.tcl,Clock tree|Routing|Detailed route)
 $(DIM_PROBE_BUILD)/stamps/eco: FORCE
 	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/eco.tcl,Clock tree|Routing|Detailed route|Repair after routing)
+# The final stage starts from the ECO round's database, or from the detailed route where DIM_PROBE_ECO is 0.
+DIM_PROBE_ECO ?= 0
+DIM_PROBE_FINAL_FROM := $(if $(filter 1,$(DIM_PROBE_ECO)),9_eco.odb,8_route.odb)
 $(DIM_PROBE_BUILD)/stamps/final: FORCE
-	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/final.tcl flow/common/picture.py,Routing)
+	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/final.tcl flow/common/picture.py,Routing,$(DIM_PROBE_FINAL_FROM))
 
 # Stages
 $(DIM_PROBE_BUILD)/1_synth.odb: $(DIM_PROBE_BUILD)/stamps/synth
@@ -75,9 +78,9 @@ $(DIM_PROBE_BUILD)/8_route.odb: $(DIM_PROBE_BUILD)/7_grt.odb $(DIM_PROBE_BUILD)/
 $(DIM_PROBE_BUILD)/9_eco.odb: $(DIM_PROBE_BUILD)/8_route.odb $(DIM_PROBE_BUILD)/stamps/eco
 	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/eco.tcl,9_eco)
 # The GDS is streamed by the final stage, with the .lyt that ORFS writes for this results folder.
-$(DIM_PROBE_BUILD)/final.odb: $(DIM_PROBE_BUILD)/9_eco.odb $(DIM_PROBE_BUILD)/stamps/final
+$(DIM_PROBE_BUILD)/final.odb: $(DIM_PROBE_BUILD)/$(DIM_PROBE_FINAL_FROM) $(DIM_PROBE_BUILD)/stamps/final
 	$(DIM_PROBE_ORFS) do-klayout_tech do-klayout
-	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/final.tcl,final)
+	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/final.tcl,final) FINAL_FROM=$(DIM_PROBE_FINAL_FROM)
 
 # Views
 # They come from the newest database (placed, with its clock tree, or routed) without building it, each corner

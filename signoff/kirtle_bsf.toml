@@ -27,10 +27,10 @@ gds = "build/dim_probe/final.gds"
 lib = { slow = "build/dim_probe/views/dim_probe_slow.lib", fast = "build/dim_probe/views/dim_probe_fast.lib", typical = "build/dim_probe/views/dim_probe_typical.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_dim*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement, so the RTL has the scan ports but no chains"
+reason = "scan chains are stitched after placement, so the RTL has the scan ports but no chains; each partition's scan inputs are rewired from the top's scan inputs to the lockup latch at the end of the top's share of the chain, and are compared held at 0 as in function"
 
 # Clock-domain crossings
 [[crossing]]

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] ../common/open.tcl]
 source [file join [file dirname [info script]] ../common/extract.tcl]
 source [file join [file dirname [info script]] ../common/clock_spread.tcl]
 set ::clock_tree_built 1
-open_stage 9_eco.odb
+open_stage $::env(FINAL_FROM)
 set results $::env(RESULTS_DIR)
 
 # Filler cells

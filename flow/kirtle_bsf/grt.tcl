@@ -20,9 +20,12 @@ report_tns
 
 # Repair on routed wires
 global_route -start_incremental
+# Buffer removal is left out: on the global routes it took out 131 buffers of long port wires, after which
+# a key input's wire ran 300 um unbuffered (657 ps of slew) and the worst slack fell from -162 to -306 ps.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-    -max_iterations $::env(REPAIR_ITERATIONS)
+    -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
