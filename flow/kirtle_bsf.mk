@@ -47,8 +47,12 @@ $(KIRTLE_BSF_BUILD)/stamps/grt: FORCE
 	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/grt.tcl,Global route)
 $(KIRTLE_BSF_BUILD)/stamps/route: FORCE
 	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/route.tcl,)
+$(KIRTLE_BSF_BUILD)/stamps/eco: FORCE
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/eco.tcl,Global route|Repair after routing)
+# The final stage starts from the database that config.mk names in FINAL_FROM: the ECO round's or the detailed route's.
+KIRTLE_BSF_FINAL_FROM := $(shell awk '$$1 == "export" && $$2 == "FINAL_FROM" {print $$4}' $(KIRTLE_BSF_FLOW)/config.mk)
 $(KIRTLE_BSF_BUILD)/stamps/final: FORCE
-	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/final.tcl,)
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/final.tcl,Final)
 
 # Synthesis of the top alone
 # Each partition is a black box with its RTL ports, so synthesis runs without the partition views.
@@ -81,7 +85,11 @@ $(KIRTLE_BSF_BUILD)/7_grt.odb: $(KIRTLE_BSF_BUILD)/6_cts.odb $(KIRTLE_BSF_BUILD)
 	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/grt.tcl,7_grt)
 $(KIRTLE_BSF_BUILD)/8_route.odb: $(KIRTLE_BSF_BUILD)/7_grt.odb $(KIRTLE_BSF_BUILD)/stamps/route
 	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/route.tcl,8_route)
-$(KIRTLE_BSF_BUILD)/final.odb: $(KIRTLE_BSF_BUILD)/8_route.odb $(KIRTLE_BSF_BUILD)/stamps/final
+# Timing repair on the routed database, with its own incremental route
+$(KIRTLE_BSF_BUILD)/9_eco.odb: $(KIRTLE_BSF_BUILD)/8_route.odb $(KIRTLE_BSF_BUILD)/stamps/eco
+	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/eco.tcl,9_eco)
+$(KIRTLE_BSF_BUILD)/final.odb: $(KIRTLE_BSF_BUILD)/$(KIRTLE_BSF_FINAL_FROM) $(KIRTLE_BSF_BUILD)/stamps/final
+	@test -n "$(KIRTLE_BSF_FINAL_FROM)" || { echo "config.mk names no FINAL_FROM"; exit 1; }
 	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/final.tcl,9_final)
 
 # Pictures
@@ -96,7 +104,7 @@ $(KIRTLE_BSF_BUILD)/final.gds: $(KIRTLE_BSF_BUILD)/final.odb $(DIM_PROBE_GDS)
 	cp $(KIRTLE_BSF_BUILD)/6_final.gds $@
 
 .PHONY: kirtle_bsf-synth kirtle_bsf-floorplan kirtle_bsf-pdn kirtle_bsf-scan kirtle_bsf-place kirtle_bsf-cts kirtle_bsf-grt \
-	kirtle_bsf-route kirtle_bsf-final kirtle_bsf-gds kirtle_bsf-signoff kirtle_bsf-early FORCE
+	kirtle_bsf-route kirtle_bsf-eco kirtle_bsf-final kirtle_bsf-gds kirtle_bsf-signoff kirtle_bsf-early FORCE
 kirtle_bsf-synth: $(KIRTLE_BSF_BUILD)/synth.v
 kirtle_bsf-floorplan: $(KIRTLE_BSF_BUILD)/2_floorplan.odb
 kirtle_bsf-pdn: $(KIRTLE_BSF_BUILD)/3_pdn.odb
@@ -105,6 +113,7 @@ kirtle_bsf-place: $(KIRTLE_BSF_BUILD)/5_place.odb $(KIRTLE_BSF_BUILD)/5_place.pn
 kirtle_bsf-cts: $(KIRTLE_BSF_BUILD)/6_cts.odb
 kirtle_bsf-grt: $(KIRTLE_BSF_BUILD)/7_grt.odb
 kirtle_bsf-route: $(KIRTLE_BSF_BUILD)/8_route.odb
+kirtle_bsf-eco: $(KIRTLE_BSF_BUILD)/9_eco.odb
 kirtle_bsf-final: $(KIRTLE_BSF_BUILD)/final.odb $(KIRTLE_BSF_BUILD)/final.png
 kirtle_bsf-gds: $(KIRTLE_BSF_BUILD)/final.gds
 kirtle_bsf-signoff: $(KIRTLE_BSF_BUILD)/final.gds

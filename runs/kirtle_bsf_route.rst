@@ -1,6 +1,32 @@
 Top clock tree, routing and sign-off
 ===================================
 
+Full pass to GDS (40b3534 to 9bd126b)
+-------------------------------------
+
+This run took the top from synthesis to the routed database in its own build folder, against partition views written from the rebuilt partition's clock-tree database (``make dim_probe-views DIM_PROBE_VIEWS_DB=6_cts.odb``, copied to ``build/dim_probe/views_cts``; ``make kirtle_bsf-route KIRTLE_BSF_BUILD=build/kirtle_bsf_cts DIM_PROBE_VIEWS=.../views_cts``). The routed partition came too late for the top's three hours, so its final views were not the ones this layout was built and balanced against; the sign-off run reads the final views. Outline and pins are the same in both.
+
+Flow timer, slow corner for setup and fast for hold:
+
+==============================  ==========  ==========  ==========  ========
+Stage                           WNS (ps)    TNS (ps)    hold (ps)   overflow
+==============================  ==========  ==========  ==========  ========
+placed (ideal clock)            0.0         0           +14.7
+clock tree, repaired            -181.9      -8,661      +11.8
+global route, before repair     -198.8      -28,148     -8.9        0
+global route, repaired          -138.3      -7,231      +5.5        0
+==============================  ==========  ==========  ==========  ========
+
+Clock tree: the top's registers lie -12.7 to +49.7 ps about their mean at SS (682.0 ps) and -16.4 to +36.9 ps at FF; the port registers -10.8 to +16.8 ps and -16.4 to +18.3 ps. The partitions' registers, from their pins (320 to 340 ps) and the views' own insertion delay, come at 673.3 ps, so no trunk delay buffer was needed. Hold repair after the tree fixed 2,051 endpoints; the stage took 69 minutes.
+
+Global route runs the clock nets on M4 to M7 now. The stage's first run repaired setup with buffer removal allowed: it took out 131 buffers on long port wires, a key input's wire then ran about 300 um unbuffered (657 ps of slew) and the worst slack fell from -162 to -306 ps. Without buffer removal, and with a second repair_design after setup repair, the stage ends at -138.3 ps. The global route has no overflow (421,954 um; M2 17.9%, M3 6.6%, M4 11.5%, M5 3.6%, M6 1.6%, M7 0.2%).
+
+What the remaining paths show:
+
+* Port paths lose about 10% of the clock latency to the on-chip-variation derates. An input's reference is the mean arrival taken late (774.7 ps at SS after global route, for ``key_data[534]``), and the capturing register's clock is taken early (661.5 ps), with no reconvergence credit between the two, so about 110 ps of the 889 ps goes before the first gate. The latency itself, about 680 ps, is set by the partitions: their pins are reached at 330 ps and their registers 340 ps later.
+* The lockup latch before each partition's scan input is opened by the falling edge of the top's clock (about 700 ps late), while the partition's scan-input check counts from its clock pin (about 340 ps): ``scan_lockup_3`` to ``u_dim0/scan_in[3]`` misses by 138 ps in the functional mode, whose check on SI has no condition on SE.
+* Each chain through a partition starts with a wire from its scan-in port at the south edge to the first of its top flops beside the partition, up to 750 um for chains 2 and 3 (stitch order in flow/common/scan_stitch.tcl).
+
 This run took the placed top (``runs/kirtle_bsf_place.rst``, WNS -13.9 ps at SS) through the clock
 tree and global routing into detailed routing, with ``make kirtle_bsf-route``. The partitions are
 still the views of the placed partition with an ideal clock, and no routed partition GDS existed.

@@ -71,5 +71,4 @@ export CLOCK_SLEW_TARGET = 50
 export CLOCK_LEAF_SPLIT = 4
 
 # Detailed route
-# The router stops after this many passes, with the markers that are left, which the sign-off run lists.
 export DROUTE_END_ITER = 14

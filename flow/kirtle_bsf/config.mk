@@ -73,3 +73,9 @@ export REPAIR_ITERATIONS = 600
 # Global route
 export CLOCK_ROUTING_LAYERS = M4-M7
 export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.1 M7 0.1
+# Repair after routing
+export ECO_HOLD_MARGIN = 10
+export ECO_DROUTE_END_ITER = 20
+
+# Final
+export FINAL_FROM = 9_eco.odb

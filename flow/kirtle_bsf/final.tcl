@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] ../common/open.tcl]
 source [file join [file dirname [info script]] ../common/extract.tcl]
 set ::clock_tree_built 1
-open_stage 8_route.odb
+open_stage $::env(FINAL_FROM)
 
 # Filler cells
 filler_placement $::env(FILL_CELLS)
