@@ -40,19 +40,19 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - high
      - The root gate's enable includes the reset and a few cycles after its release, and comes only from registered state.
      - ``core_reset`` (reset in mid-traffic, then a load and a group in the first cycle after it), sign-off gatesim from random starts
-     - open: ``core_reset`` passes on RTL (54499dc), gatesim not yet run
+     - shown, 9bd126b: ``core_reset`` passes on RTL and sign-off gatesim passes 24 of 24 at both levels, on the synthesized and the final netlists
    * - R5
      - The wake-up term ran from the ``req_valid`` pin to the root gate, ahead of the pin registers that the 40% inside budget counts to. About 218 ps remain at SS for the gate and a tree of 260 to 300 ps, so setup fails by 30 to 100 ps in all eight partitions.
      - high
      - The pin registers sit on an ungated branch of the tree, and the root gate is enabled from their registered valid one cycle ahead of the pick.
      - sign-off timing (gating check at SS on the routed partition), flat-timing script, idle-power script
-     - open: no routed partition yet
+     - open: sign-off of the routed partition (9bd126b) misses setup by 40.3 ps at SS; the five worst paths in its report end at ``stat_replay`` and ``u_pool.ahead``, not at a bank gate, but the report lists only 5 of the 32 failing endpoints; flat timing -76 ps; idle-power script misses (59.7%, on 1.3% of pins annotated)
    * - R6
      - The SRAM Liberty charges 1.345 pJ on each clock edge, so an ungated macro draws 3.0 mW rather than the 1.0 mW planned, and sign-off adds the specified 1.0 mW on top. The 16 macros of a partition alone would then draw 16 x 4.0 = 64 mW, over 5 W/mm^2 across the bank rows, and the drop would pass the 3% limit.
      - high
      - A clock gate per SRAM, enabled by the bank's access. The IR limit is split 0.5% partition and 2.5% top, bumps are modelled on a 40 um pitch per rail, and the top grid is sized for the bank rows.
      - sign-off power and ir at both levels on the ``workload`` activity, IR-sum script
-     - open: no sign-off power or IR run yet
+     - shown for IR, 9bd126b: sign-off ir 0.172% (partition), 0.628% (top), IR-sum script 0.793% worst rail against 3%; sign-off power passes at both levels (partition 28.43 mW, 23.94 mW of it in the SRAMs); open: the idle-power script misses
    * - R7
      - The latency table left out the top's request register per dimension, so the base was 9 cycles and the allowed extra stages reached 12, past the limit of 11.
      - medium
@@ -76,13 +76,13 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - medium
      - Port registers are never behind a leaf gate, and their enables go through the data input.
      - sign-off clocks at both levels, port-skew script
-     - open: no clock tree signed off yet
+     - open: sign-off port skew passes at both levels (40.1 ps partition, 37.7 ps top, 9bd126b), but the clock-report script reads 59.3 ps among the top's port registers at SS and 69.1 ps flat
    * - S1
      - A reset synchronizer asserts asynchronously, so its output reaches synchronous-reset registers at any point in the cycle. An output register can then capture a half-cleared beat with ``out_valid`` high.
      - high
      - Two more flip-flops follow each synchronizer, so assertion as well as release reaches the logic on a clock edge.
      - ``core_reset``, ``reg_reset``, sign-off crossings
-     - open: ``core_reset`` and ``reg_reset`` pass on RTL (54499dc), crossings not yet run
+     - shown, 9bd126b: ``core_reset`` and ``reg_reset`` pass on RTL, sign-off crossings pass at both levels
    * - S2
      - A loader that adopts a changed bitmap layout for the change order gets wrong results, because the hardware already applies the XOR to the key.
      - high

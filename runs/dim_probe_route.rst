@@ -21,6 +21,39 @@ After the tree the registers lie -32.3 to +31.2 ps about the mean at SS and the 
 
 The detailed route converged more slowly than on the 5.4 um straps: markers after each pass were 19,498, 9,156, 8,445, 2,841, 1,738, 1,405, 1,021, 855, 716, 566, 462, 338, 317, 245, 227, 181, 137 and 143, at 3 to 9 minutes a pass on 8 threads (with the top's router beside it). At 64 passes it would not have ended within the session, so it was stopped and rerun with the router capped at 14 passes (DROUTE_END_ITER). The ECO round (9_eco) is switched off until a base route ends clean, since its router would spend its passes on the base route's markers (DIM_PROBE_ECO).
 
+The capped route ended after 15 passes with 227 markers (the sign-off router check counts 219). The final stage's extracted timing read -40.3 ps setup (TNS -443.9 ps) and -4.9 ps hold, with the registers -40.1 to +41.5 ps about the mean at SS.
+
+.. image:: dim_probe_final.png
+
+Second sign-off run
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/dim_probe.toml -j 8 --record`` (configuration of 9bd126b, layout of this rebuild, 8 minutes) ended in SIGNOFF FAIL with 19 checks passed, among them IR, power, placement, grid, equiv, crossings, gatesim (24 of 24), bench, coverage (100% lines and branches) and mutants (96.7%, control 90%). Its figures are in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ir
+     - pass: 0.172% on VDD, 0.165% on VSS (limit 0.5%), at clkbuf_0_core_clk_regs; it was 0.61% with straps 5.4 um apart
+   * - slack
+     - setup -40.3 ps at SS (u_fifo.read_pointer[0] to stat_replay[0], 32 of 4,031 endpoints, -363 ps in all); hold -4.9 ps at FF and -2.9 ps at SS, one endpoint each; TT and FF setup +130.8 and +180.0 ps
+   * - electrical
+     - 80 pins over 320 ps of slew at SS, 46 at TT, 63 at FF, all on the scan_en net (worst 592 ps)
+   * - clocks
+     - clock-pin slew 149.4 ps at TT (limit 60), 92 of 1,652 pins; port skew 40.1 ps at SS (limit 44.45), clock latency 450.5 ps at SS
+   * - routing
+     - 219 router markers
+   * - drc
+     - 22 markers in four rules (M4.AUX.3, M4.S.1, M4.S.2, V4.S.1-2-3), all in the band where the router left its markers
+   * - lvs
+     - 28 shorts at the router's markers
+   * - structure, record
+     - failed only on stale pending rows (test_mode is allowed; the record was written by this run); the rows are removed
+
+Figures: die 150.39 x 116.10 um, core 148.23 x 113.94 um, 24,756 placed cells (19,596 logic cells), 50.9% utilization, 237,491 um of wire, 28.43 mW on the bench's workload (23.94 mW in the SRAMs), SLVT 0.5% of the cells (scripts/check_vt_share.py on the sign-off netlist).
+
 The split floorplan's detailed route (route stage of 13dde49, 12 threads, 64 iterations at most) converged: 16,996 markers after the first pass, 1,318 after the fourth, 28 after the tenth and one from the 27th pass on, an M3 spacing marker beside ``u_crossbar.g_bank[7].u_sram``. The final stage placed fillers and streamed the GDS (runs/dim_probe_final.png).
 
 .. image:: dim_probe_final.png

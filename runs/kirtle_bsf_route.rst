@@ -27,6 +27,62 @@ What the remaining paths show:
 * The lockup latch before each partition's scan input is opened by the falling edge of the top's clock (about 700 ps late), while the partition's scan-input check counts from its clock pin (about 340 ps): ``scan_lockup_3`` to ``u_dim0/scan_in[3]`` misses by 138 ps in the functional mode, whose check on SI has no condition on SE.
 * Each chain through a partition starts with a wire from its scan-in port at the south edge to the first of its top flops beside the partition, up to 750 um for chains 2 and 3 (stitch order in flow/common/scan_stitch.tcl).
 
+Detailed route ended clean: 4,674 markers after the first pass, 593 after the second, 312 after the third, 10 and then none (64 passes allowed). The final stage's extracted timing read -57.0 ps setup (TNS -198 ps) and -29.6 ps hold. The merged GDS takes the routed partition's GDS (``make kirtle_bsf-gds``).
+
+.. image:: kirtle_bsf_final.png
+
+An ECO round on the routed top (flow/kirtle_bsf/eco.tcl) repaired setup to 0 and hold to -0.7 ps on the extracted wires (6 clones, 13 resizes, 219 hold buffers, 440 nets to reroute). Its router first stopped on a broken port net (checkConnectivity on ``key_data[113]``); with the port nets kept, its first pass reported 496,720 markers at 90%, so it was stopped and the final stage takes the detailed route (FINAL_FROM in config.mk).
+
+Sign-off run
+~~~~~~~~~~~~
+
+``signoff run signoff/kirtle_bsf.toml -j 7 --record``, with ``build/kirtle_bsf`` linked to this build folder, on 9bd126b's configuration plus the pending list of this commit's predecessor, ended in SIGNOFF FAIL with 18 checks passed in 39 minutes, among them lock, size, structure, design, parasitics, corners, crossings, placement, grid, rtl, coverage, constrained, exceptions, sdc, bench (16 of 16), gatesim (24 of 24) and mutants. equiv, routing, power and ir failed only on stale pending rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -57.0 ps at SS (u_core_reset.retime[1] to the storage gate copy's enable, 8 of 7,368 endpoints, -243 ps in all); hold -22.4 ps at FF (24 endpoints, -239 ps in all), -20.2 ps at SS, -21.0 ps at TT
+   * - electrical
+     - 7 pins over 320 ps of slew at SS (worst 366 ps); 157 ports meet logic with no buffer between
+   * - clocks
+     - clock-pin slew 67.7 ps at TT on 3 reg_clk pins (limit 60); port skew 37.7 ps (limit 44.45); latency 627 ps at SS
+   * - macros
+     - the partition LEF of the clock-tree database, which this layout was made with, differs from the routed partition's in 11 obstructions
+   * - lvs
+     - 2 shorts, one of them into u_dim3, where the top's wires cross obstructions of the routed partition that the earlier LEF lacked
+   * - drc
+     - 45 markers in three rules in the sampled windows (416 of 2,080), most inside the partitions at their router's markers
+   * - ir
+     - pass: 0.458% on VDD, 0.628% on VSS, from the 384 bump points per rail
+   * - levels
+     - open: the partition's own run fails
+
+Figures: die 640.71 x 319.95 um, core 631.21 x 310.23 um, 19,623 placed cells at the top (11,808 logic cells) around eight partitions of 24,756, so 217,671 in all, 72.9% utilization, 383,346 um of wire, 9.23 mW in the top's own cells on the workload, SLVT 7.5% of the top's cells (scripts/check_vt_share.py on build/kirtle_bsf_cts/final.v).
+
+Own checks on the routed levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run on the sign-off runs' netlists and parasitics of both levels, after the two sign-off runs above:
+
+============================  ======  =================================================================
+Check                         Result  Figures
+============================  ======  =================================================================
+make scan-sim-dim_probe       pass    4 chains of 413 flops, 477 shift cycles, 37 s
+make scan-sim-kirtle_bsf      pass    33 chains (32 of 506 or 507 flops with one lockup latch, one of 36), 571 shift cycles, 119 s
+make flat-timing              miss    func SS setup -76 ps (TNS -4.43 ns), hold -5 ps; func FF setup +66 ps, hold -22 ps; shift hold -4 ps (SS), -1 ps (FF)
+make clock-report             miss    mean arrival at SS: partition alone 450.5 ps (skew 81.6), top's own registers 626.6 ps (skew 99.9), flat 664.0 ps (skew 162.5); port registers spread 40.1 (partition), 59.3 (top), 69.1 ps (flat) against 44
+make power-workload           pass    the bench's workload on both final netlists, 4.00 rows a cycle
+make check-idle-power         miss    idle 19.47 mW against 32.62 mW under load (59.7%, limit 15%), with only 10,507 of 795,352 pins annotated from the VCD
+make check-ir-sum             pass    VDD 0.172% + 0.458% = 0.629%, VSS 0.165% + 0.628% = 0.793% (limit 3%)
+check_vt_share.py             pass    SLVT 0.5% (partition), 7.5% (top), limit 28%
+make check-xprop              pass    no control output unknown over 136 core cycles after reset (RTL)
+============================  ======  =================================================================
+
+Each of these checks reported its miss on its bad input in this session (``make check-scripts``, ``make scan-sim-bad``, ``make hier-checks-bad``). The idle-power figure is not yet a measurement: the VCD names too few of the netlists' pins, which the script does not refuse.
+
 This run took the placed top (``runs/kirtle_bsf_place.rst``, WNS -13.9 ps at SS) through the clock
 tree and global routing into detailed routing, with ``make kirtle_bsf-route``. The partitions are
 still the views of the placed partition with an ideal clock, and no routed partition GDS existed.

@@ -226,3 +226,58 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      -
      -
      - kirtle_bsf_cts.rst
+   * - Rebuild, straps at 3.78 um, global route repaired
+     - 40b3534
+     - dim_probe
+     - global route
+     - -1.6
+     - -2.3
+     - +2.7
+     - 0
+     -
+     - 51% utilization
+     - dim_probe_route.rst
+   * - Rebuild, router capped at 14 passes, sign-off
+     - 9bd126b
+     - dim_probe
+     - routed
+     - -40.3 (sign-off)
+     - -363 (sign-off)
+     - -4.9 (sign-off)
+     - 0
+     - 219 router markers, 22 DRC, 28 LVS shorts
+     - 24,756 cells, die 150.39 x 116.10 um, IR 0.172%
+     - dim_probe_route.rst
+   * - Top on clock-tree partition views, clock tree
+     - 40b3534
+     - kirtle_bsf
+     - clock tree
+     - -181.9
+     - -8,661
+     - +11.8
+     -
+     -
+     - registers -12.7 to +49.7 ps (SS) about the mean
+     - kirtle_bsf_route.rst
+   * - Top, global route without buffer removal
+     - 9bd126b
+     - kirtle_bsf
+     - global route
+     - -138.3
+     - -7,231
+     - +5.5
+     - 0
+     -
+     - 421,954 um
+     - kirtle_bsf_route.rst
+   * - Top routed, merged GDS, sign-off
+     - 9bd126b
+     - kirtle_bsf
+     - routed
+     - -57.0 (sign-off)
+     - -243 (sign-off)
+     - -22.4 (sign-off)
+     - 0
+     - 0 router markers, 45 DRC (sampled), 2 LVS shorts
+     - die 640.71 x 319.95 um, 19,623 top cells, IR 0.628%
+     - kirtle_bsf_route.rst

@@ -24,13 +24,22 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 global_route -start_incremental
 
 # Port nets stay as routed
-# A round that rerouted a port net left the router with a broken net (checkConnectivity on ld_data[20]), so
-# the nets on the partition's pins and their port buffers are not touched.
-set port_nets [lmap bterm [$block getBTerms] {
+# Rounds that rerouted port nets stopped the router on a broken port net (checkConnectivity on ld_data[20]
+# in the partition, on key_data[113] at the top). Repair may not buffer the nets on the pins, and a cell
+# on them that it resized takes its old master back before legalization (set dont_touch, such cells stop
+# repair_design with ODB-0370 when it buffers their other pins).
+set port_nets {}
+set port_cells {}
+foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    expr {$net eq "NULL" || [$net isSpecial] ? [continue] : [$net getName]}
-}]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    lappend port_nets [$net getName]
+    foreach iterm [$net getITerms] {
+        lappend port_cells [[$iterm getInst] getName]
+    }
+}
 set_dont_touch [get_nets $port_nets]
+set port_cells [lsort -unique $port_cells]
 
 # Cells before the repair
 set before {}
@@ -88,6 +97,16 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_touch [get_nets $port_nets]
+set restored 0
+foreach name $port_cells {
+    set inst [$block findInst $name]
+    set master [lindex [dict get $before $name] 1]
+    if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr restored
+    }
+}
+puts "eco: $restored cells on port nets restored to their size"
 
 # Only new and resized cells move
 set locked {}

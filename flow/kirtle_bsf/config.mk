@@ -78,4 +78,4 @@ export ECO_HOLD_MARGIN = 10
 export ECO_DROUTE_END_ITER = 20
 
 # Final
-export FINAL_FROM = 9_eco.odb
+export FINAL_FROM = 8_route.odb

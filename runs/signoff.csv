@@ -1,0 +1,42 @@
+name,figure,value
+dim_probe,bench_cycles,3318
+dim_probe,bench_hot_latency_cycles,41
+dim_probe,bench_idle_end_ns,2708
+dim_probe,bench_idle_start_ns,2174
+dim_probe,bench_latency_cycles,8
+dim_probe,bench_load_end_ns,2134
+dim_probe,bench_load_start_ns,799
+dim_probe,bench_rows_per_cycle,4
+dim_probe,cell_area_um2,2898.97
+dim_probe,core_area_um2,16889.3
+dim_probe,die_area_um2,17460.3
+dim_probe,excepted_endpoints,0
+dim_probe,exceptions,1
+dim_probe,hold_slack_ns,-0.004907
+dim_probe,period_ns,0.889
+dim_probe,power_mw,28.4269
+dim_probe,setup_slack_ns,-0.040264
+dim_probe,synth_cells,22417
+dim_probe,timed_endpoints,8090
+dim_probe,wire_length_um,237491
+kirtle_bsf,bench_cycles,3318
+kirtle_bsf,bench_hot_latency_cycles,41
+kirtle_bsf,bench_idle_end_ns,2708
+kirtle_bsf,bench_idle_start_ns,2174
+kirtle_bsf,bench_latency_cycles,8
+kirtle_bsf,bench_load_end_ns,2134
+kirtle_bsf,bench_load_start_ns,799
+kirtle_bsf,bench_rows_per_cycle,4
+kirtle_bsf,cell_area_um2,2761.38
+kirtle_bsf,core_area_um2,195819
+kirtle_bsf,die_area_um2,204995
+kirtle_bsf,excepted_endpoints,444
+kirtle_bsf,exceptions,11
+kirtle_bsf,hold_slack_ns,-0.022381
+kirtle_bsf,max_delays_ns,42.778
+kirtle_bsf,period_ns,0.889
+kirtle_bsf,power_mw,9.2317
+kirtle_bsf,setup_slack_ns,-0.056966
+kirtle_bsf,synth_cells,12781
+kirtle_bsf,timed_endpoints,15146
+kirtle_bsf,wire_length_um,383346
