@@ -158,6 +158,8 @@ Resets
 
 Each reset, ``core_rst_n`` and ``reg_rst_n``, enters a two-stage reset synchronizer in its own domain, which asserts asynchronously and releases on a clock edge. Two more flip-flops follow each synchronizer. Their output reaches the logic on a clock edge for assertion as well as release, so no synchronous-reset register sees a reset that starts in mid-cycle. All other registers use synchronous reset, because ASAP7's scan flip-flops have no asynchronous reset. A fall of ``core_rst_n`` thus reaches the top's logic on the third rising edge of ``core_clk``.
 
+The core reset's last flip-flop has a twin with the same input, which drives only the enable of the storage clock gate. The gate's copies are clocked about 300 ps before the reset's flip-flop, and through the main reset's buffer tree that enable missed setup by 57 ps at SS in the top's first sign-off. Both flip-flops carry a keep attribute, since synthesis would otherwise merge them into one.
+
 Each partition's ``rst_n`` comes from a register in the top, driven by the core reset, and is captured in the partition's pin register like the other inputs. The clocks must run while a reset is asserted, because the registers are reset synchronously.
 
 A core reset alone clears every pipeline, FIFO, counter and register, drops the groups in flight, and holds ``key_ready``, ``load_ready`` and ``out_valid`` low. The register port gives no acknowledge until the core is out of reset. A register-port reset alone clears only the port's side of the handshake. The core keeps filtering, and a half-finished access is abandoned without a second write. The port-level rules, including the words of a load that a core reset may lose, are in doc/interface.rst.
@@ -165,7 +167,7 @@ A core reset alone clears every pipeline, FIFO, counter and register, drops the 
 Scan
 ----
 
-Every register is on a scan chain except the reset synchronizers and the two flip-flops that follow each of them. ``test_mode`` takes each reset around these four flip-flops, so in test the top's logic sees the reset port directly. A partition has four chains, and the top has 33. Chain ``4d + c`` runs through chain ``c`` of partition ``u_dimd`` and a share of the top's core-clock registers, and chain 32 holds the ``reg_clk`` registers alone, so no chain mixes clocks. A lockup latch is placed wherever a chain crosses between the top and a partition. The scan flip-flops are swapped in by our own script on the synthesized netlist, since the flow's scan replacement does not work on ASAP7, and the chains are stitched after placement in placement order. The first scan stitch will give the chain lengths, and the scan shift simulation runs through each of them.
+Every register is on a scan chain except the reset synchronizers and the flip-flops that follow them, two after the ``reg_clk`` synchronizer and three after the core one. ``test_mode`` takes each reset around these flip-flops, so in test the top's logic sees the reset port directly. A partition has four chains, and the top has 33. Chain ``4d + c`` runs through chain ``c`` of partition ``u_dimd`` and a share of the top's core-clock registers, and chain 32 holds the ``reg_clk`` registers alone, so no chain mixes clocks. A lockup latch is placed wherever a chain crosses between the top and a partition. The scan flip-flops are swapped in by our own script on the synthesized netlist, since the flow's scan replacement does not work on ASAP7, and the chains are stitched after placement in placement order. The first scan stitch will give the chain lengths, and the scan shift simulation runs through each of them.
 
 Each clock gate is an ``ICGx*`` cell behind the ``clock_gate`` wrapper, with its test enable driven by ``scan_en``.
 

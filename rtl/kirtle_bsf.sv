@@ -40,6 +40,7 @@ module kirtle_bsf (
 );
 
   logic             core_rst_sync_n;
+  logic             storage_rst_n;
   logic             reg_rst_sync_n;
   logic             dim_rst_n;
   logic             storage_clk;
@@ -82,11 +83,13 @@ module kirtle_bsf (
   logic [31:0]      port_rdata;
 
   // Resets
-  reset_sync u_core_reset (
+  reset_sync #(
+    .COPIES (2)
+  ) u_core_reset (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
-    .sync_rst_n (core_rst_sync_n)
+    .sync_rst_n ({storage_rst_n, core_rst_sync_n})
   );
 
   reset_sync u_reg_reset (
@@ -102,8 +105,10 @@ module kirtle_bsf (
 
   // Storage clock
   // The tracker and alignment FIFOs only change while a group is in the skid
-  // or in flight, and they need edges during and just after reset.
-  assign storage_enable = !core_rst_sync_n || waking || head_valid || tracker_valid;
+  // or in flight, and they need edges during and just after reset. The enable
+  // takes its own copy of the core reset, because the gate's copies are clocked
+  // early and the main reset's buffer tree left this path short of setup.
+  assign storage_enable = !storage_rst_n || waking || head_valid || tracker_valid;
 
   clock_gate u_storage_gate (
     .clk         (core_clk),

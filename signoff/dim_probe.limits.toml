@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 48% starting utilization, 1:1.3 (die 150.39 x 116.10 um)
+[[goal]]
+figure = "die_area_um2"
+max = 17500

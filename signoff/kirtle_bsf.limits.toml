@@ -79,3 +79,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_rows_per_cycle"
 min = 3.4
+
+# Outline at RTL freeze: eight partitions, 10 um channels and the spine (die 640.71 x 319.95 um)
+[[goal]]
+figure = "die_area_um2"
+max = 205000

@@ -8,6 +8,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # guessed without a layout are taken out first.
 remove_buffers
 
+# Port buffers
+# Every port meets a buffer at its pin. buffer_ports passes over inputs under case analysis, so the test
+# controls are freed while it runs.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # Global placement
 global_placement -density $::env(PLACE_DENSITY) -timing_driven \
     -pad_left $::env(CELL_PAD_IN_SITES) -pad_right $::env(CELL_PAD_IN_SITES)
