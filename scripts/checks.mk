@@ -10,17 +10,25 @@ CHECK_CASES := tests/cases
 expect_miss = if $(2); then status=0; else status=$$?; fi; \
 	if [ $$status -ne 1 ]; then echo "check-scripts: $(1) gave exit $$status on its bad input, not a miss"; exit 1; fi
 
+# A bad activity file must stop a check (exit 2) for the given reason, since it gives no figure to judge.
+expect_cannot_run = status=0; $(2) >$(3) || status=$$?; cat $(3); \
+	if [ $$status -ne 2 ] || ! grep -q "$(4)" $(3); then echo "check-scripts: $(1) gave exit $$status without '$(4)'"; exit 1; fi
+
+IDLE_TOGGLE = python3 scripts/check_idle_power.py --netlist $(CHECK_CASES)/check_idle_power/idle_toggle.v --top idle_toggle \
+	$(foreach liberty,$(wildcard $(ASAP7_LIBERTY)/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*) $(ASAP7_LIBERTY)/fakeram7_256x32.lib,--liberty $(liberty)) \
+	--sdc $(CHECK_CASES)/check_idle_power/idle_toggle.sdc --scope idle_toggle_tb/dut --load-ns 20 120 --idle-ns 140 240
+
 check-scripts:
 	@$(call expect_miss,check_vt_share,python3 scripts/check_vt_share.py $(CHECK_CASES)/check_vt_share/slvt_heavy.v)
 	@$(call expect_miss,check_xprop,python3 scripts/check_xprop.py --files $(CHECK_CASES)/check_xprop/unreset_ready.sv --top unreset_ready)
 	@$(call expect_miss,check_ir_sum,python3 scripts/check_ir_sum.py \
 		--partition $(CHECK_CASES)/check_ir_sum/dim_probe.report.json --top $(CHECK_CASES)/check_ir_sum/kirtle_bsf.report.json)
-	@$(call expect_miss,check_idle_power,python3 scripts/check_idle_power.py \
-		--netlist $(CHECK_CASES)/check_idle_power/idle_toggle.v --top idle_toggle \
-		$(foreach liberty,$(wildcard $(ASAP7_LIBERTY)/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*) $(ASAP7_LIBERTY)/fakeram7_256x32.lib,--liberty $(liberty)) \
-		--sdc $(CHECK_CASES)/check_idle_power/idle_toggle.sdc --vcd $(CHECK_CASES)/check_idle_power/idle_toggle.vcd \
-		--scope idle_toggle_tb/dut --load-ns 20 120 --idle-ns 140 240 --out build/checks/idle_toggle)
-	@echo "check-scripts: every check reported a miss on its bad input"
+	@$(call expect_miss,check_idle_power,$(IDLE_TOGGLE) --vcd $(CHECK_CASES)/check_idle_power/idle_toggle.vcd \
+		--out build/checks/idle_toggle)
+	@mkdir -p build/checks
+	@$(call expect_cannot_run,check_idle_power,$(IDLE_TOGGLE) --vcd $(CHECK_CASES)/check_idle_power/idle_toggle_ports.vcd \
+		--out build/checks/idle_toggle_ports,build/checks/idle_toggle_ports.txt,too few pins take their activity from the VCD.*register pins)
+	@echo "check-scripts: every check failed on its bad input as it should"
 
 # Threshold voltage share
 VT_INPUTS ?= build/dim_probe/synth.v build/kirtle_bsf/synth.v
@@ -38,7 +46,8 @@ check-ir-sum:
 
 # Idle power on the final netlists of both levels, from the workload's activity
 POWER_NETLISTS ?= build/signoff/dim_probe/layout/final.v build/signoff/kirtle_bsf/layout/final.v
-POWER_SPEF ?=
+POWER_SPEF ?= build/signoff/kirtle_bsf/parasitics/TT.spef \
+	$(foreach dim,0 1 2 3 4 5 6 7,u_dim$(dim)=build/signoff/dim_probe/parasitics/TT.spef)
 POWER_VCD ?= build/power/workload.vcd
 POWER_LOG ?= build/power/workload.log
 POWER_SCOPE ?= kirtle_bsf_tb/dut

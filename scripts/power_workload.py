@@ -102,7 +102,8 @@ def main():
         started = time.time()
         models = write_cell_models(sources, Path(arguments.liberty_folder), out)
         files = [models, *sources, HARNESS / "fakeram7_256x32.v", BENCH, HARNESS / "workload_dump.v"]
-        run(["verilator", "--binary", "--trace", "-O1", "-j", str(arguments.threads), "--build-jobs", str(arguments.threads),
+        # Synthesis names most nets with a leading underscore, which Verilator leaves out of the trace unless told.
+        run(["verilator", "--binary", "--trace", "--trace-underscore", "-O1", "-j", str(arguments.threads), "--build-jobs", str(arguments.threads),
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "--trace-max-array", "32",
              "-Mdir", str(out / "obj"), "-o", "workload", *map(str, files)], out / "build.log")
         built = time.time()

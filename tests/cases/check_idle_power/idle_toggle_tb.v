@@ -1,4 +1,5 @@
 // Writes idle_toggle.vcd: a load window and an idle window with nearly the same input activity
+// With +ports_only it writes idle_toggle_ports.vcd, which holds the ports of dut alone
 `timescale 1ns/1ps
 
 module idle_toggle_tb;
@@ -15,8 +16,13 @@ module idle_toggle_tb;
   always #0.5 clk = ~clk;
 
   initial begin
-    $dumpfile("idle_toggle.vcd");
-    $dumpvars(0, dut);
+    if ($test$plusargs("ports_only")) begin
+      $dumpfile("idle_toggle_ports.vcd");
+      $dumpvars(0, dut.clk, dut.enable, dut.data_in, dut.data_out, dut.parity);
+    end else begin
+      $dumpfile("idle_toggle.vcd");
+      $dumpvars(0, dut);
+    end
     repeat (20) @(negedge clk);
     enable = 1'b1;
     $display("FIGURE load_start_ns %0d", $time);
