@@ -38,6 +38,7 @@ model-test:
 -include scripts/checks.mk
 -include scripts/scan.mk
 -include scripts/hier.mk
+-include eco/eco.mk
 
 # Early constraint checks on the placed partition (CI places it through global placement)
 dim_probe-early: build/dim_probe/reports/checks.txt

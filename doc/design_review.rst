@@ -87,8 +87,8 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - A loader that adopts a changed bitmap layout for the change order gets wrong results, because the hardware already applies the XOR to the key.
      - high
      - The interface specifies that load data stays in key order in both revisions and that the loader must not change.
-     - the change order's testbench runs, which load in key order
-     - open: the interface states the rule; no change-order revision yet
+     - the change order's testbench runs with ``+revision=xor``, which load in key order, and ``remap`` among them, which looks up every bit of a load burst across ``load_addr[6:3]``
+     - open: every run of the change order's bench passes on the patched RTL at both levels, in a working copy that is not yet committed
    * - S3
      - Words accepted just before a core reset can still be in the load pipeline when the reset reaches it, and are then lost.
      - medium

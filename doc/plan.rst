@@ -302,6 +302,12 @@ The base revision is built so that the change fits as an ECO:
 
 The change needs about 16 XOR2 cells in the bank decode of the four lanes, 3 in the pair index and the 64 MUX2 cells of the swap. The partition outline, pins, macro placement and clock tree are frozen, as is the top database. The ECO is a script on the routed partition, proved equivalent to the changed RTL, and the RTL and test changes are a patch in eco/. ``make`` builds both revisions from the frozen database and the patch, and the revised partition has a sign-off configuration of its own with the same limits and a table of the frozen items. All eight instances and the top are signed off again on it.
 
+The revision lives in eco/ as three patches: the RTL change (``bank_of`` in ``bsf_pkg``), the testbench, and tests of the reference model. ``make rev_xor`` copies rtl/, tb/ and model/ to build/rev_xor and applies them, and a hunk that needs fuzz stops it. Synthesis of the copy (``make rev_xor-synth``) maps 1,652 flip-flops, as the base does. Elaborated, ``bank_of`` stands in 22 places: the four lanes, the two halves of a load and the 16 pool slots, whose bank registers load ``bank_of`` of the parked key. In the RTL, bits 8:5 of a parked key feed nothing but that register, so the ECO can drive the slots' existing select of those bits from the lanes' new bank decode instead of adding 64 XOR2 in the slots.
+
+The testbench takes ``+revision=xor``. Its default is the base revision, and on the base RTL its runs give the same figures as before. The ``remap`` run covers the new conflict pattern and the revised layout. Groups whose four keys of a dimension share bits 8:5 but not bits 12:9 replay three lookups per dimension in the base and none in the revision, and groups that share only the revised bank do the reverse. The run checks the ``REPLAYS`` counters after one group of each kind at idle and after back-to-back streams of each, and a stream that spreads must be taken one group a cycle. It then loads a burst of 16 words in each dimension, one for each value of ``load_addr[6:3]``, which reaches every bank pair in both half orders, and reads back every bit of every word. The bench allows twelve runs, so the revision's configurations (signoff/dim_probe_xor.toml and signoff/kirtle_bsf_xor.toml) hold ``reg_reset``, which tests only the top's register port, as an extra bench that counts for mutants and coverage. They also list the frozen items against the start database and carry the revision's own targets: at most 2% of the partition's cells moved, and no negative setup slack at SS once the change has used its 60 ps.
+
+On the patched RTL the bench passes at both levels, with 4.00 rows a cycle on the workload. The mutant check catches 29 of 30 and 18 of 20 in control logic in the partition, and 29 of 30 and 19 of 20 at the top, with the same survivors as the base revision (the reset into the completion buffer, the root-gate enable, the load term of ``busy`` and one age bit of the pool). The runs ``remap``, ``hotbank`` and ``registers`` fail when the bench is told the wrong revision, and ``remap`` also fails on RTL that keeps the base mapping in the load path alone.
+
 RTL freeze
 ----------
 
