@@ -40,6 +40,7 @@ export CORE_MARGIN = 1.08
 export BANK_CHANNEL_WIDTH = 15
 export BANK_CHANNEL_DENSITY = 0.5
 export BAND_HEIGHT = 28
+export BRIDGE_DENSITY = 0.3
 export MACRO_PIN_HALO = 1.0
 export PIN_LAYER = M5
 export MIN_ROUTING_LAYER = M2
@@ -52,6 +53,8 @@ export STRAP_PITCH = 3.78
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+export SCAN_EN_LEAF = 15
+export SCAN_EN_FANOUT = 24
 
 # Clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -69,6 +72,7 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 # Repair after routing
 export CLOCK_SLEW_TARGET = 50
 export CLOCK_LEAF_SPLIT = 4
+export ECO_HOLD_MARGIN = 10
 
 # Detailed route
-export DROUTE_END_ITER = 14
+export DROUTE_END_ITER = 64

@@ -10,41 +10,72 @@ set_false_path -from [get_ports scan_en]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 
 # Extracted timing
-extract_for_timing $::env(RESULTS_DIR)/8_route.spef
+# Extraction rewrites the wires of the session that runs it, and the router then finds markers on every
+# net (at the top, 58,110 in a tenth of its first pass on an unchanged database). The routed database
+# is therefore extracted in a session of its own, and this one only reads the parasitics.
+set spef $::env(RESULTS_DIR)/8_route.spef
+exec $::env(OPENROAD_EXE) -no_init -no_splash << "
+    read_db $::env(RESULTS_DIR)/8_route.odb
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    exit
+" >@ stdout 2>@1
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Global route kept
-# The round keeps every wire that it does not touch: the guides of the routed database are loaded for an
-# incremental global route, and only the nets whose pins change lose their wires.
+# Incremental global route
+# Started before any change, so that the router records every net that the round touches.
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
 
 # Port nets stay as routed
-# Rounds that rerouted port nets stopped the router on a broken port net (checkConnectivity on ld_data[20]
-# in the partition, on key_data[113] at the top). Repair may not buffer the nets on the pins, and a cell
-# on them that it resized takes its old master back before legalization (set dont_touch, such cells stop
-# repair_design with ODB-0370 when it buffers their other pins).
+# Repair may not buffer the nets on the pins, and a cell on them that it resized takes its old master
+# back before legalization (set dont_touch, such cells stop repair_design with ODB-0370 when it buffers
+# their other pins).
 set port_nets {}
 set port_cells {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
-    lappend port_nets [$net getName]
+    dict set port_nets [$net getName] 1
     foreach iterm [$net getITerms] {
         lappend port_cells [[$iterm getInst] getName]
     }
 }
-set_dont_touch [get_nets $port_nets]
+set_dont_touch [get_nets [dict keys $port_nets]]
 set port_cells [lsort -unique $port_cells]
 
-# Cells before the repair
-set before {}
+# Pins of every net
+# A net keeps its wires only if it has the same pins, on cells of the same footprint at the same place.
+# Comparing whole pin lists also catches clones, swapped pins and removed buffers, which leave the
+# driver and the loads of a net where they were.
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] $footprint]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend terms [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+set pins_before [net_pins $block]
+set masters_before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
 # Clock leaves over the slew limit
@@ -93,14 +124,37 @@ dict for {name net} $slow_leaves {
 puts "clock leaves over [set ::env(CLOCK_SLEW_TARGET)] ps: [dict size $slow_leaves], driver copies: $copies"
 
 # Repair on extracted wires
+# Hold is repaired to ECO_HOLD_MARGIN, since hold inside the partition reads a few ps worse in flat
+# timing at the top. Buffer removal stays off: it leaves long routed wires undriven.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-unset_dont_touch [get_nets $port_nets]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Hold leftovers
+# repair_timing -hold can leave a few endpoints below zero (RSZ-0064). Each such endpoint with setup
+# slack to spare gets a buffer in front of it, unless it sits on a port net.
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    lappend hold_pins [[$path_end path] pin]
+}
+set hold_buffers 0
+foreach pin $hold_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [dict exists $port_nets [[$iterm getNet] getName]]} continue
+    if {[get_property $pin slack_max] < 50} continue
+    incr hold_buffers
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_full_name $pin] \
+        -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+}
+puts "eco: [llength $hold_pins] hold endpoints left below zero, $hold_buffers buffered"
+report_worst_slack -min
+
+# Port cells back to their masters
+unset_dont_touch [get_nets [dict keys $port_nets]]
 set restored 0
 foreach name $port_cells {
     set inst [$block findInst $name]
-    set master [lindex [dict get $before $name] 1]
+    set master [dict get $masters_before $name]
     if {[[$inst getMaster] getName] ne $master} {
         $inst swapMaster [[ord::get_db] findMaster $master]
         incr restored
@@ -109,53 +163,80 @@ foreach name $port_cells {
 puts "eco: $restored cells on port nets restored to their size"
 
 # Only new and resized cells move
+# A Vt swap keeps the footprint and the pins, so such cells stay locked like unchanged ones.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    regsub {_ASAP7_75t_(L|R|SL)$} [dict get $masters_before $name] {} footprint_before
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+    if {$footprint eq $footprint_before} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
+
+# New and resized cells keep a site from their neighbours. Abutted, they took the access points of
+# routed pins beside them, and the router stopped on those pins (DRT-1231) in its third pass.
+set moving [lmap inst [$block getInsts] {
+    expr {[$inst getPlacementStatus] eq "PLACED" ? [$inst getName] : [continue]}
+}]
+set_placement_padding -instances [get_cells $moving] -left 1 -right 1
 detailed_placement
+set_placement_padding -instances [get_cells $moving] -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
 # Changed nets lose their wires
-# A net is changed if it is new, or if one of its cells is new, resized or moved.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
+set pins_after [net_pins $block]
+set rerouted 0
+dict for {name pins} $pins_after {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] $net
-        }
-    }
+    incr rerouted
 }
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        dict set changed [$net getName] $net
-    }
-}
-dict for {name net} $changed {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets rerouted"
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/9_eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/9_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+
+# Detailed route
+# The router can stop on a pin without an access point (DRT-1231) on a net that kept its wires. That
+# net then loses its wires too, and the route runs again.
+file delete $::env(REPORTS_DIR)/9_eco_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $::env(REPORTS_DIR)/9_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+    } message]
+    set router_log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $router_log -> pin_name]} {
+        error $message
+    }
+    set net [[$block findITerm $pin_name] getNet]
+    puts "eco: $pin_name has no access point, [$net getName] loses its wires"
+    odb::dbWire_destroy [$net getWire]
+}
+set markers 0
+if {[file exists $::env(REPORTS_DIR)/9_eco_drc.rpt]} {
+    set drc_report [open $::env(REPORTS_DIR)/9_eco_drc.rpt]
+    set markers [regexp -all {violation type} [read $drc_report]]
+    close $drc_report
+}
+puts "eco: $markers router markers"
+
+# Filler cells
+# Plain fillers only: decap cells placed after routing can break spacing to the wires.
+filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 global_connect
+check_placement -verbose
 write_db $::env(RESULTS_DIR)/9_eco.odb
 
-# Timing after the repair
+# Timing after the round
 extract_for_timing $::env(RESULTS_DIR)/9_eco.spef
 report_clock_spread core_clk
 report_worst_slack -max

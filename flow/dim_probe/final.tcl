@@ -6,7 +6,9 @@ open_stage $::env(FINAL_FROM)
 set results $::env(RESULTS_DIR)
 
 # Filler cells
-filler_placement $::env(FILL_CELLS)
+# The platform appends its decap cells to FILL_CELLS, and decaps placed after routing can break spacing
+# to the wires, so only the plain fillers are taken.
+filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 global_connect
 check_placement -verbose
 

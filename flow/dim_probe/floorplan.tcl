@@ -101,6 +101,17 @@ foreach channel {0 1 2 3} {
     }
 }
 
+# Bridge density
+# The band over each inner bank pair is the only horizontal way between two channels, and the detailed
+# router failed there with the placer's logic on top of the through wires. Placement over the pairs is
+# held to partial density, so the logic moves to the band over the channels.
+foreach pair [expr {$::env(BRIDGE_DENSITY) < 1 ? {1 2 3} : {}}] {
+    set x0 [expr {$core_x0 + $pair * (2 * $bank_width + $channel_width) - $bank_width}]
+    set band_y0 [expr {$south_y + $bank_height}]
+    create_blockage -region [list $x0 $band_y0 [expr {$x0 + 2 * $bank_width}] $north_y] \
+        -max_density [expr {round(100 * $::env(BRIDGE_DENSITY))}]
+}
+
 # Rows and taps
 # Rows stop MACRO_PIN_HALO short of every bank, which keeps cells off the pin edges.
 tapcell -distance 25 \
