@@ -52,8 +52,8 @@ $(DIM_PROBE_XOR_BUILD)/start.odb: $(DIM_PROBE_XOR_START)
 	mkdir -p $(@D)
 	cp $< $@
 
-# Router passes of the ECO route: three that route the touched nets, and repair passes after them
-XOR_DROUTE_END_ITER ?= 4
+# Router passes of the ECO route: three that route the touched nets, then repair passes
+XOR_DROUTE_END_ITER ?= 10
 
 $(DIM_PROBE_XOR_BUILD)/9_xor.odb: $(DIM_PROBE_XOR_BUILD)/start.odb $(DIM_PROBE_FLOW)/change_order.tcl
 	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/change_order.tcl,9_xor) XOR_DROUTE_END_ITER=$(XOR_DROUTE_END_ITER)
@@ -64,7 +64,9 @@ $(DIM_PROBE_XOR_BUILD)/final.odb: $(DIM_PROBE_XOR_BUILD)/9_xor.odb $(DIM_PROBE_F
 
 # At most 2% of the start's placed cells may move.
 $(DIM_PROBE_XOR_BUILD)/reports/moved_cells.txt: $(DIM_PROBE_XOR_BUILD)/final.odb scripts/moved_cells.py
-	python3 scripts/moved_cells.py $(@D)/../start.def $(@D)/../final.def --max-percent 2 >$@.new; \
-		status=$$?; cat $@.new; mv $@.new $@; [ $$status -eq 0 ] || { rm $@; exit 1; }
+	python3 scripts/moved_cells.py $(DIM_PROBE_XOR_BUILD)/start.def $(DIM_PROBE_XOR_BUILD)/final.def \
+		--max-percent 2 >$@.new || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
 
 dim_probe-xor-eco: $(DIM_PROBE_XOR_BUILD)/reports/moved_cells.txt

@@ -21,6 +21,8 @@ IDLE_TOGGLE = python3 scripts/check_idle_power.py --netlist $(CHECK_CASES)/check
 check-scripts:
 	@$(call expect_miss,check_vt_share,python3 scripts/check_vt_share.py $(CHECK_CASES)/check_vt_share/slvt_heavy.v)
 	@$(call expect_miss,check_xprop,python3 scripts/check_xprop.py --files $(CHECK_CASES)/check_xprop/unreset_ready.sv --top unreset_ready)
+	@$(call expect_miss,moved_cells,python3 scripts/moved_cells.py \
+		$(CHECK_CASES)/moved_cells/start.def $(CHECK_CASES)/moved_cells/shifted.def --max-percent 2)
 	@$(call expect_miss,check_ir_sum,python3 scripts/check_ir_sum.py \
 		--partition $(CHECK_CASES)/check_ir_sum/dim_probe.report.json --top $(CHECK_CASES)/check_ir_sum/kirtle_bsf.report.json)
 	@$(call expect_miss,check_idle_power,$(IDLE_TOGGLE) --vcd $(CHECK_CASES)/check_idle_power/idle_toggle.vcd \
