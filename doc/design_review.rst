@@ -46,13 +46,13 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - high
      - The pin registers sit on an ungated branch of the tree, and the root gate is enabled from their registered valid one cycle ahead of the pick.
      - sign-off timing (gating check at SS on the routed partition), flat-timing script, idle-power script
-     - open: sign-off of the routed partition (9bd126b) misses setup by 40.3 ps at SS; the five worst paths in its report end at ``stat_replay`` and ``u_pool.ahead``, not at a bank gate, but the report lists only 5 of the 32 failing endpoints; flat timing -76 ps; idle-power script misses (59.7%, on 1.3% of pins annotated)
+     - open: sign-off of the routed partition (04c437e layout) misses setup by 48.5 ps at SS on the pick loop (``u_pool.valid`` to ``grant_valid``, 56 endpoints), not at a bank gate; idle power is 12.5% of load with every net traced (b15e518); flat timing not rerun on this layout
    * - R6
      - The SRAM Liberty charges 1.345 pJ on each clock edge, so an ungated macro draws 3.0 mW rather than the 1.0 mW planned, and sign-off adds the specified 1.0 mW on top. The 16 macros of a partition alone would then draw 16 x 4.0 = 64 mW, over 5 W/mm^2 across the bank rows, and the drop would pass the 3% limit.
      - high
      - A clock gate per SRAM, enabled by the bank's access. The IR limit is split 0.5% partition and 2.5% top, bumps are modelled on a 40 um pitch per rail, and the top grid is sized for the bank rows.
      - sign-off power and ir at both levels on the ``workload`` activity, IR-sum script
-     - shown for IR, 9bd126b: sign-off ir 0.172% (partition), 0.628% (top), IR-sum script 0.793% worst rail against 3%; sign-off power passes at both levels (partition 28.43 mW, 23.94 mW of it in the SRAMs); open: the idle-power script misses
+     - open: the top's static drop is 2.87% on VDD and 4.96% on VSS against 2.5% in its run on the 4d10586 rebuild, now that sign-off counts each partition's 28.43 mW at the top (runs/kirtle_bsf_closure.rst); the partition's own drop is 0.172% (9bd126b); idle power is 12.5% of load on the workload with every net traced (b15e518, 9bd126b netlists, TT parasitics), against 15%
    * - R7
      - The latency table left out the top's request register per dimension, so the base was 9 cycles and the allowed extra stages reached 12, past the limit of 11.
      - medium
@@ -88,7 +88,7 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - high
      - The interface specifies that load data stays in key order in both revisions and that the loader must not change.
      - the change order's testbench runs with ``+revision=xor``, which load in key order, and ``remap`` among them, which looks up every bit of a load burst across ``load_addr[6:3]``
-     - open: every run of the change order's bench passes on the patched RTL at both levels, in a working copy that is not yet committed
+     - shown on RTL, 0091ee6: every run of the change order's bench, ``remap`` among them, passes on the patched RTL at both levels, and ``remap`` fails when the bench is told the wrong revision
    * - S3
      - Words accepted just before a core reset can still be in the load pipeline when the reset reaches it, and are then lost.
      - medium
@@ -100,22 +100,22 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - high
      - One row of banks on the north edge and one on the south edge, with the band between them, at the same core size and 48% utilization. A gap between the rows and per-bank placement were tried and did not help.
      - partition global route (runs/dim_probe_floorplan.rst), floorplan check
-     - open: global route with the tree and repair has no overflow (4088c3e); detailed route not finished
+     - open: the split floorplan routes globally without overflow, and with placement held to 30% over the inner bank pairs (04c437e) the detailed route reached 26 markers at pass 41 and 48 after a 30-pass cap, against 227 after 14 passes before; it has not yet ended at 0 on its own
    * - F2
      - After the change, 74 of the 168 pins stood over lower banks. The router took their wires sideways through the 1 um strip between the die edge and the lower row, outside the core, where no buffer can stand, and ``core_clk`` put the root gate inside a bank, 43 um below its loads.
      - high
      - The pins stand only over the four channels, grouped by bus, with ``core_clk`` at the middle of the second channel, where the root gate now stands beside the port registers.
      - partition global route and clock tree on the new floorplan, sign-off clocks
-     - open: global route has no overflow and the root gate stands beside the port registers (4088c3e); sign-off clocks not run
+     - shown, 9bd126b: global route has no overflow, the root gate stands beside the port registers, and sign-off port skew passes at 40.1 ps (SS); the clock-pin slew miss on the port-register leaves is a separate item in signoff/pending
    * - F3
      - The port registers now sit in all four lower channels rather than one cluster in the band, and the port branch of the tree is only trimmed on one chain, so the 44 ps rule for port registers is unproven on the new floorplan.
      - medium
      - Trim the port branch per channel and check the spread's minimum and maximum as well as its mean.
      - clock tree run of the new floorplan, clock report script, sign-off clocks
-     - open: on global-route wires the port registers lie -20.5 to +16.6 ps (SS) and -10.8 to +30.0 ps (FF) about the mean (4088c3e); sign-off clocks not run
+     - shown, 9bd126b: sign-off port skew 40.1 ps at SS, 26.3 ps at TT and 23.5 ps at FF against 44.45 ps, 0 of 157 port registers over
    * - F4
      - The change order's spare cells are placed at the centroid of each register group, against a bank's pin-edge halo, while the key bits of lanes 2 and 3 are registered in another channel, about 40 um away, which would use up the 60 ps ECO margin. Each group also holds 12 XOR2 and 12 AO22, while the change needs 16 XOR2 in the request path and 64 MUX2 in the load path.
      - medium
      - One spare group per lower channel, found from that lane's key-bit registers, sized to the change's cell counts. Cells may also be added in the ECO, so a shortfall costs placement moves rather than function.
      - the change order's ECO run
-     - open: one group per lower channel, 16 XOR2 and 64 AO22 in all, placed from 40b3534; the change order's ECO run not made
+     - open: the change order's ECO (16986ea, on the routed partition of 9bd126b) used 28 spares (16 AO22 of the load path in one group, 4 XOR2, 8 buffers and inverters), but the bank-bit registers that the XOR must follow stood at y 60 to 80 um, 40 to 70 um from the lower channels, so 77 new XNOR2 cells were placed beside them; setup fell from -40.3 to -86.8 ps on the partner wires

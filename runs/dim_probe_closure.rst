@@ -37,3 +37,50 @@ with bridges (b2)            30%          331,696      40.8/44.5%    +0.5       
 ===========================  ===========  ===========  ============  ===========  ==========  ===========
 
 The bridges cost 18% more wire, because the logic moves away from the shortest path, but they halve the cells over the pairs (214 and 65 cells in the two places above) while the nets across the cuts stay as many (947 and 742). Both runs ended global route with no overflow.
+
+Detailed route without a pass cap
+---------------------------------
+
+``make dim_probe-route`` on the bridge placement (8 threads, DROUTE_END_ITER 64) converged faster than the route of 9bd126b at every pass:
+
+===========  =======  =======  =====  =====  =====  =====  =====  =====
+Pass         0        2        5      10     14     20     30     41
+===========  =======  =======  =====  =====  =====  =====  =====  =====
+9bd126b      19,498   8,445    1,405  462    227    (capped)
+bridges      18,481   7,212    882    217    103    41     30     26
+===========  =======  =======  =====  =====  =====  =====  =====  =====
+
+It did not end on its own: from pass 21 it held between 26 and 50 markers (metal spacing, shorts and end-of-line on M2 to M4), with the router's wider rip-up passes (208 at pass 25) in between. At pass 42, after 141 minutes, the kernel stopped it for lack of memory, because a second router (the top's ECO round) and a sign-off run had started beside it (``Out of memory: Killed process ... openroad.bin, anon-rss 14.0 GB``), so no database was written. The route was started again from the same global route with the pass count held to 30 on the command line (``DROUTE_END_ITER=30``), so that the partition could be streamed and signed off within the session. Its figures are below.
+
+The capped route ended after 30 passes with 48 markers (the last passes read 208, 117, 50, 48 and 48), in 111 minutes on 8 threads. The final stage's extracted timing read -48.5 ps setup (TNS -690 ps) and -3.2 ps hold.
+
+.. image:: dim_probe_final.png
+
+Sign-off
+--------
+
+``signoff run signoff/dim_probe.toml -j 10 --record`` (configuration of 16986ea, 5 minutes) ended in SIGNOFF FAIL with 14 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - drc
+     - no deck markers (was 22); the check failed only on its stale pending row, which is removed
+   * - routing
+     - 48 router markers, at x 66 to 84 um and y 72 to 74 um, at the foot of the upper bank pair over the second channel's east side, no longer in the band's centre
+   * - lvs
+     - 7 shorts at those markers (was 28)
+   * - slack
+     - setup -48.5 ps at SS (``u_pool.valid[0]`` to ``grant_valid[15]``, 56 endpoints, -690 ps in all); hold -3.2 ps at FF (``req_keys_pin[26]`` to ``u_fifo.entries[26]``, 3 endpoints)
+   * - clocks
+     - clock-pin slew 116.9 ps at TT, 141 of 1,652 pins; port skew 33.4 ps at SS (limit 44.45)
+   * - electrical
+     - 105 pins over 320 ps at SS, worst 404 ps at ``load_slew6706/A``
+   * - parasitics, gatesim, equiv, rtl, structure, crossings, power, ir
+     - could not run: the scan_en tree's nets were created with the names of their buffers (``scan_en_branch_0`` is a cell and a net), and Yosys stops on the netlist (``Cannot add cell `\scan_en_branch_0' because a signal with the same name was already created``); the 114 nets also read no parasitics. The nets are now named with ``_net`` in flow/dim_probe/place.tcl, which reruns the partition from placement.
+
+Figures: die 150.39 x 116.10 um (17,460 um2, goal at most 17,500), 25,442 placed cells, 51.3% utilization, 284,405 um of wire.
+
+Not run on this layout: the ECO round (off), the views' use at the top (the top's run used 9bd126b's views), and the project's own checks.

@@ -281,3 +281,80 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - 0 router markers, 45 DRC (sampled), 2 LVS shorts
      - die 640.71 x 319.95 um, 19,623 top cells, IR 0.628%
      - kirtle_bsf_route.rst
+   * - Partition, leaf clusters capped at 20 um (taken back)
+     - 04c437e
+     - dim_probe
+     - global route
+     - +0.2
+     - 0
+     - -32.9
+     - 0
+     -
+     - 331,696 um
+     - dim_probe_closure.rst
+   * - Partition, no bridge blockages
+     - 04c437e
+     - dim_probe
+     - global route
+     - -15.0
+     - -34.5
+     - +13.2
+     - 0
+     -
+     - 277,051 um
+     - dim_probe_closure.rst
+   * - Partition, bridges at 30%, scan_en tree
+     - 04c437e
+     - dim_probe
+     - global route
+     - +0.5
+     - 0
+     - +10.4
+     - 0
+     -
+     - 331,696 um
+     - dim_probe_closure.rst
+   * - Partition, bridges, uncapped route (killed at pass 42 for memory)
+     - 04c437e
+     - dim_probe
+     - detailed route
+     -
+     -
+     -
+     -
+     - 26 router markers at pass 41
+     -
+     - dim_probe_closure.rst
+   * - Top rebuilt on the routed partition views of 9bd126b, reset copy, port buffers
+     - 4d10586
+     - kirtle_bsf
+     - routed
+     - -68.8 (sign-off)
+     - -233 (sign-off)
+     - -24.9 (sign-off)
+     - 0
+     - 0 router markers, 45 DRC (sampled), 0 LVS shorts
+     - die 640.71 x 319.95 um, 19,558 top cells, IR 4.96%
+     - kirtle_bsf_closure.rst
+   * - Top ECO round (not taken)
+     - 04c437e
+     - kirtle_bsf
+     - ECO
+     - -95.4
+     - -681
+     - -2.2
+     -
+     - 0 router markers
+     - 233 cells added
+     - kirtle_bsf_closure.rst
+   * - Change-order layout ECO on the 9bd126b partition
+     - 16986ea
+     - dim_probe (revision)
+     - ECO
+     - -86.8
+     - -2,113
+     - -14.7
+     -
+     - 106 router markers (base 227)
+     - 225 cells added, 0 moved, equiv passes
+     - dim_probe_change_order.rst

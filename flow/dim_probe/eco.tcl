@@ -204,8 +204,9 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] ce
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/9_eco_congestion.rpt
 
 # Detailed route
-# The router can stop on a pin without an access point (DRT-1231) on a net that kept its wires. That
-# net then loses its wires too, and the route runs again.
+# The router can stop on a pin without an access point (DRT-1231) on a net that kept its wires. Every
+# signal net on the cells within 5 um of that pin then loses its wires too, since the first retry of a
+# single net stopped on the same pin again, and the route runs again.
 file delete $::env(REPORTS_DIR)/9_eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -217,9 +218,23 @@ for {set attempt 1} {1} {incr attempt} {
     if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $router_log -> pin_name]} {
         error $message
     }
-    set net [[$block findITerm $pin_name] getNet]
-    puts "eco: $pin_name has no access point, [$net getName] loses its wires"
-    odb::dbWire_destroy [$net getWire]
+    set box [[[$block findITerm $pin_name] getInst] getBBox]
+    set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+    set cleared {}
+    foreach inst [$block getInsts] {
+        set other [$inst getBBox]
+        if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach
+                || [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $cleared [$net getName]]} continue
+            dict set cleared [$net getName] 1
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    puts "eco: $pin_name has no access point, [dict size $cleared] nets around it lose their wires"
 }
 set markers 0
 if {[file exists $::env(REPORTS_DIR)/9_eco_drc.rpt]} {

@@ -21,7 +21,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # Repair only sees scan_en at estimated wire lengths, and its routed port net reached 592 ps. The tree that
 # timing-driven placement buffered is taken out and placed again by location: a leaf buffer for each
 # SCAN_EN_LEAF square of scan enables, a branch buffer for each sixth of the core, and a trunk buffer beside
-# the port buffer.
+# the port buffer. Each net takes its driver's name with _net, since a net named like a cell breaks the
+# netlist readers.
 set scan_net [[$block findBTerm scan_en] getNet]
 foreach iterm [$scan_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -68,7 +69,7 @@ foreach iterm $scan_loads {
 proc place_driver {master name loads} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / double([llength $loads]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
     foreach load $loads {

@@ -1,0 +1,25 @@
+Change order: layout ECO on the routed partition
+================================================
+
+The revision's RTL differs from the base in one function, ``bank_of`` in bsf_pkg (``key[8:5] ^ key[12:9]``), which the pick path applies at the request FIFO's head and the load path to the bank pair. flow/dim_probe/change_order.tcl (``make dim_probe-xor-eco``) makes the change on a routed base partition, finding every object by register name and connectivity:
+
+- Request path. Synthesis merged the FIFO head's mux for key bits 5 to 8 into the bank compare, so there is no head net to cut. Each of the 80 registers that hold those bits (16 pin registers and 64 FIFO entries) gets an XOR with the same lane's bit four places up, so the head passes the revised bank. The pins that must keep the stored bit (the FIFO's D and the scan inputs) stay on the register's own output, for which 22 buffers and inverters were copied.
+- Load path. Each of the three pair bits gets an XOR with address bit j+4, at the D pins of ``load_row``, and the half swap on address bit 3 takes 64 AO22 with a select and its complement on each side.
+
+On a copy of the routed partition of 9bd126b (4 threads, 41 minutes, 11 router passes):
+
+==========================  ==============  ==============
+Figure                      Base            Revision
+==========================  ==============  ==============
+Cells added                 -               225 (28 of them spares)
+Cells moved                 -               0 of 24,756 (scripts/moved_cells.py)
+Router markers              227             106, none on a touched net
+Setup, flow, SS             -40.3 ps        -86.8 ps (TNS -2,113 ps)
+Hold, flow, FF              -4.9 ps         -14.7 ps
+Equivalence                 -               passes (sign-off equiv, 6 of 6)
+Frozen items                -               pass (ports, pins, pin order, outline, clock tree)
+==========================  ==============  ==============
+
+The spares served the load path (16 AO22, one XOR2 and three buffers in the group of the third channel) but not the request path: the bank-bit registers stand at y 60 to 80 um in the band, 40 to 70 um from the lower channels' spares, so 77 new XNOR2 cells went beside them. The partner bits come from registers about 94 um away, which costs about 0.2 ns of setup, and hold fell on the scan paths of the 80 changed registers, whose outputs now carry less load. A trial with repeaters on the partner wires did not help the bank paths (-96.7 ps) and slowed the unchanged reset path into the root gate, so it was not kept. Equivalence was also run on the unchanged base against the revised RTL, where it fails with 470 of 1,669 registers' next states differing.
+
+Not done: the run must be made again on the final base partition; the revision's timing, DRC, LVS and goals, its top, and the hand-off views are not run; ``make signoff`` does not call the ECO yet.

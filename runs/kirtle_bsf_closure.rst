@@ -1,0 +1,54 @@
+Top closure: reset copy, port buffers and the routed partition's views
+======================================================================
+
+Rebuild (4d10586)
+-----------------
+
+The top was rebuilt from synthesis in its own folder (``make kirtle_bsf-final KIRTLE_BSF_BUILD=build/kirtle_bsf_r``, 6 threads, 141 minutes to the final stage) with two changes:
+
+- The storage clock gate's enable takes its own kept copy of the core reset's last flip-flop (rtl/reset_sync.sv, ``COPIES = 2``). In the first sign-off the enable path ran from ``u_core_reset.retime[1]`` through the reset's buffer tree (fanout 67 and 55) to the gate copies, which are clocked about 300 ps earlier, and missed setup by 57 ps on 8 endpoints. The bench (16 of 16), the four-state check and the early check pass on the new RTL.
+- Every port is buffered at its pin (``buffer_ports`` with the test controls freed from case analysis), which inserted 703 input and 200 output buffers.
+
+It was built against the routed partition's views of 9bd126b (a copy in build/views_route_9bd126b), since the partition's new route was still running. Detailed route ended clean after 5 passes (4,812, 467, 201, 6 and 0 markers). The flow's extracted timing read -67.6 ps setup and -25.7 ps hold; the storage gate's paths are gone from the list.
+
+Sign-off
+--------
+
+``signoff run signoff/kirtle_bsf.toml -j 6 --out build/signoff/kirtle_bsf_r_oldpart`` (configuration of 16986ea, 9bd126b's partition views and GDS) ended in SIGNOFF FAIL with 21 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - macros, lvs
+     - pass: the LEF mismatch and the two shorts into u_dim3 are gone with the routed partition's views; they failed only on their stale pending rows, which are removed
+   * - electrical
+     - port buffers: only ``scan_out[32]`` (was 157 ports); 12 slew pins at SS, worst 430 ps at ``_16648_/A2``
+   * - slack
+     - setup -68.8 ps at SS, ``key_data[106]`` to ``head_keys[106]``, 14 endpoints (-233 ps in all); hold -24.9 ps at FF, ``load_dim[1]`` to ``u_arbiter.word_dim[1]``, 26 endpoints; -20.3 ps at SS, -14.6 ps at TT. The storage gate's paths pass.
+   * - clocks
+     - clock-pin slew 301.4 ps at TT on ``reg_rdata[2]`` (``reg_clk``), 54 pins over 60 ps; port skew passes
+   * - ir
+     - 2.87% on VDD and 4.96% on VSS at u_dim7 (560.4, 62.9), limit 2.5%. The sign-off command now counts each partition's 28.43 mW at the top (power 236.6 mW, 227.4 of it in the partitions; the first run counted the top's own 9.23 mW and read 0.46% and 0.63%), so the top's grid now carries the whole block's current.
+   * - drc
+     - 45 sampled markers (M4.AUX.3 14, M4.S.2 26, V4.S.1-2-3 5), most inside the partitions at 9bd126b's router markers
+   * - levels
+     - the partition's own run is older than the RTL change to reset_sync.sv, which the partition lists but does not use
+
+Both remaining timing misses are at the ports. The key inputs (west edge) are captured by ``head_keys`` and ``u_key_skid.spill_keys``, whose clock arrives about 100 ps before the mean arrival that the port budgets use (626 against 725 ps at SS in the tree stage's report), and the load inputs (south edge) by ``u_arbiter``, whose clock arrives late. That is the port-register balance that the clock report already read as 59 to 73 ps; the tree needs balanced branches for the port registers, and the ECO round can only patch the paths.
+
+Figures: die 640.71 x 319.95 um (204,995 um2, goal at most 205,000), 19,558 placed cells at the top (11,796 logic), 72.9% utilization, 388,001 um of wire.
+
+ECO round on the rebuilt top
+----------------------------
+
+The first ECO round (9bd126b) reported 496,720 markers in its router's first pass. Two probes on a copy of the routed top, with no change at all, found the cause: extracting parasitics in the routing session cut the wire shapes from 807,940 to 149,432, and the router then saw 58,110 markers in a tenth of its first pass, against none without extraction. The round now extracts in a child session and only reads the SPEF (04c437e). A second stop remained: in its third pass the router stopped on a pin without an access point (DRT-1231, ``u_registers.replays[107]/SE``) on a net that kept its wires, and wiping that one net and routing again stopped on the same pin. The round now wipes every signal net on the cells within 5 um of such a pin before it routes again.
+
+``make kirtle_bsf-eco KIRTLE_BSF_BUILD=build/kirtle_bsf_r`` (4 threads, beside the partition's router, 70 minutes) on the rebuilt top:
+
+- repair: 24 slew buffers, 9 resized cells and 5 pin swaps for setup, 207 hold buffers and 2 more on leftover endpoints; 233 cells added, 442 nets rewired
+- detailed route: 2,081, 210, 207, 2, 2 and 0 markers; it ended clean without a DRT-1231 stop
+- flow's extracted timing: hold from -25.7 to -2.2 ps, but setup from -67.6 to -95.4 ps (TNS -681 ps)
+
+Setup got worse because hold repair put chains of up to five buffers on the load inputs (``load_data[24]`` to ``ld_data[24]``: the port buffer, then ``hold12778``, ``hold12602``, ``hold12779``, ``hold12603`` and ``hold12604``), whose setup budget they then use up. Both misses come from the same port registers being clocked away from the mean arrival, so the round is not taken (FINAL_FROM stays 8_route.odb) and the fix belongs in the tree: balanced branches for the port registers of the west, east and south edges.
