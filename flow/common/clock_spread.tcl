@@ -44,3 +44,24 @@ proc report_clock_spread {clock} {
         }
     }
 }
+
+# Slew at the register clock pins, the worst over the loaded corners, in ps: the count over a limit and the
+# worst few with their nets. Sign-off judges the typical corner; the flow loads the slow and fast ones, so the
+# figure here is the slow corner's and reads above sign-off's.
+proc report_clock_pin_slew {limit {count 5}} {
+    set slews {}
+    foreach pin [all_registers -clock_pins] {
+        lappend slews [list [get_property $pin slew_max] [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
+    }
+    set slews [lsort -real -decreasing -index 0 $slews]
+    set over 0
+    foreach entry $slews {
+        if {[lindex $entry 0] > $limit} {
+            incr over
+        }
+    }
+    puts [format "clock-pin slew: worst %.1f ps, %d of %d pins over %s ps" [lindex $slews 0 0] $over [llength $slews] $limit]
+    foreach entry [lrange $slews 0 [expr {$count - 1}]] {
+        puts [format "  %6.1f %s (%s)" {*}$entry]
+    }
+}

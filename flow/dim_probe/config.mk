@@ -61,12 +61,15 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
 export BANK_GATE_CELL = ICGx4_ASAP7_75t_R
 export PORT_CLOCK_LEAD = 5
+export SCAN_ORDER_WEIGHT = 2
+export SCAN_ORDER_SLACK = 15
 export CLOCK_ROUTING_LAYERS = M4-M5
 
 # Routing
 export GRT_LAYER_ADJUSTMENTS = M2 0.22 M3 0.15 M4 0.10 M5 0.15
 export GRT_CONGESTION_ITERATIONS = 30
-# Plain fillers only: decap cells placed after routing can break spacing to the wires.
+export GRT_SETUP_SLACK_MARGIN = 25
+## Plain fillers only: decap cells placed after routing can break spacing to the wires.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 # Repair after routing

@@ -25,18 +25,24 @@ global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
     -congestion_report_file $::env(REPORTS_DIR)/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_spread core_clk
+report_clock_pin_slew 60
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
 # Repair on routed wires
-global_route -start_incremental
+# The first route needed its extra iterations to clear overflow, and the repair's changes then left a few
+# gcells over capacity, which stops an incremental route (GRT-0232). Congestion is allowed in the
+# incremental route, and the final report below shows what overflow is left for the detailed router.
+global_route -start_incremental -allow_congestion
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+# Setup is repaired with a margin: the routed and extracted partition read 49 ps worse than this estimate
+# (04c437e: +0.5 ps here, -48.5 ps at sign-off, most of it on high-fanout nets that detailed routing lengthened).
+repair_timing -setup -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/7_congestion_repaired.rpt
 estimate_parasitics -global_routing
 
 # Reports
@@ -47,6 +53,7 @@ foreach corner $::env(CORNERS) {
     report_checks -corner $corner -path_delay min -group_path_count 10 -digits 1 > $reports/7_grt_hold_$corner.txt
 }
 report_clock_spread core_clk
+report_clock_pin_slew 60
 report_worst_slack -max
 report_worst_slack -min
 report_tns
