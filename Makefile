@@ -13,6 +13,7 @@ help:
 	@echo "make bench       sign-off function checks on the RTL at both levels"
 	@echo "make model       Murphi models of the pool and the links (needs rumur)"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+	@echo "make handoff     hand-off views of both levels in build/handoff/base (REVISION=xor: the change order)"
 
 # Function checks
 bench:
@@ -39,6 +40,7 @@ model-test:
 -include scripts/scan.mk
 -include scripts/hier.mk
 -include eco/eco.mk
+-include flow/handoff.mk
 
 # Early constraint checks on the placed partition (CI places it through global placement)
 dim_probe-early: build/dim_probe/reports/checks.txt
