@@ -81,7 +81,7 @@ Each level has one SDC file under constraints/, ``kirtle_bsf.sdc`` and ``dim_pro
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of both levels from the routed databases. It builds the base revision from the frozen database and the change-order revision from the same database with the ECO script and the patch in eco/.
+``make handoff`` collects the hand-off views of both levels from the routed databases into ``build/handoff/base``, and ``make handoff REVISION=xor`` does the same for the change-order revision into ``build/handoff/xor``. The target fails and names every missing input if a level has not been built yet. Each Liberty view and each SPEF file is written in an OpenROAD session of its own, because with several corners loaded a view takes the slow corner's delays.
 
 .. list-table::
    :header-rows: 1
@@ -90,22 +90,22 @@ Hand-off views
      - File
      - Made from
    * - GDS
-     - ``build/LEVEL/final.gds``
+     - ``LEVEL.gds``
      - routed database, with the partitions merged into the top
    * - LEF
-     - ``build/LEVEL/views/LEVEL.lef``
-     - routed database
+     - ``LEVEL.lef``
+     - routed database (abstract with obstructions on every layer used)
    * - Liberty
-     - ``build/LEVEL/views/LEVEL_CORNER.lib``
-     - routed database and its parasitics
+     - ``LEVEL_CORNER.lib``
+     - routed database and its parasitics, from an SDC without the port driving cell
    * - netlist
-     - ``build/LEVEL/views/LEVEL.v``
-     - final netlist, with the partitions as instances in the top
+     - ``LEVEL.v``
+     - routed database, with the partitions as instances in the top
    * - SPEF
-     - ``build/LEVEL/views/LEVEL.spef``
-     - extraction of the routed database
+     - ``LEVEL_CORNER.spef``
+     - extraction of the routed database (the kit has one rule set, so the corners' files are equal)
    * - SDC
-     - ``build/LEVEL/views/LEVEL_MODE.sdc``
-     - the level's file in constraints/, one for each mode
+     - ``LEVEL_MODE.sdc``
+     - the level's file in constraints/ for the mode, written out with the port budgets resolved
 
 ``LEVEL`` is ``kirtle_bsf`` or ``dim_probe``, ``CORNER`` is ``slow``, ``fast`` or ``typical``, and ``MODE`` is ``func`` or ``shift``. The chip normally needs only the top's views, and the partition's views are used to rebuild or re-time the top. Timing inside the SRAM rests on its typical-only view with a 10% derate, so the block's Liberty is an estimate to that extent.

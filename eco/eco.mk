@@ -46,7 +46,7 @@ DIM_PROBE_XOR_START ?= $(DIM_PROBE_BUILD)/$(DIM_PROBE_FINAL_FROM)
 
 .PHONY: dim_probe-xor-eco
 
-$(DIM_PROBE_XOR_BUILD)/9_xor.odb $(DIM_PROBE_XOR_BUILD)/final.odb: DIM_PROBE_RESULTS = $(CURDIR)/$(DIM_PROBE_XOR_BUILD)
+$(DIM_PROBE_XOR_BUILD)/9_xor.odb $(DIM_PROBE_XOR_BUILD)/final.odb: private DIM_PROBE_RESULTS = $(CURDIR)/$(DIM_PROBE_XOR_BUILD)
 
 $(DIM_PROBE_XOR_BUILD)/start.odb: $(DIM_PROBE_XOR_START)
 	mkdir -p $(@D)
@@ -70,3 +70,23 @@ $(DIM_PROBE_XOR_BUILD)/reports/moved_cells.txt: $(DIM_PROBE_XOR_BUILD)/final.odb
 	cat $@
 
 dim_probe-xor-eco: $(DIM_PROBE_XOR_BUILD)/reports/moved_cells.txt
+
+# Revised partition views
+# Written from the revised partition's own folder, one corner a session, as the base's are.
+.PHONY: dim_probe-xor-views kirtle_bsf-xor-gds
+dim_probe-xor-views: $(DIM_PROBE_XOR_BUILD)/final.odb
+	$(MAKE) dim_probe-views DIM_PROBE_BUILD=$(DIM_PROBE_XOR_BUILD) DIM_PROBE_VIEWS_DB=final.odb
+
+# Revised top
+# The top's layout is the base revision's. Only its GDS changes, with the revised partition merged in.
+REV_XOR_TOP := $(REV_XOR)/kirtle_bsf
+$(REV_XOR_TOP)/final.gds: private KIRTLE_BSF_RESULTS = $(CURDIR)/$(REV_XOR_TOP)
+$(REV_XOR_TOP)/final.gds: $(KIRTLE_BSF_BUILD)/final.odb $(DIM_PROBE_XOR_BUILD)/final.gds
+	mkdir -p $(REV_XOR_TOP)/logs
+	cp $(KIRTLE_BSF_BUILD)/final.odb $(REV_XOR_TOP)/final.odb
+	cp $(KIRTLE_BSF_BUILD)/final.def $(REV_XOR_TOP)/6_final.def
+	$(KIRTLE_BSF_ORFS) do-klayout_tech do-klayout
+	$(KIRTLE_BSF_ORFS) ADDITIONAL_GDS=$(CURDIR)/$(DIM_PROBE_XOR_BUILD)/final.gds do-gds
+	cp $(REV_XOR_TOP)/6_final.gds $@
+
+kirtle_bsf-xor-gds: $(REV_XOR_TOP)/final.gds

@@ -5,7 +5,7 @@ HANDOFF_BUILD ?= $(BUILD)/handoff/$(REVISION)
 # The revision's folders are the ones that signoff/dim_probe_xor.toml and signoff/kirtle_bsf_xor.toml read.
 ifeq ($(REVISION),xor)
 HANDOFF_DIM_PROBE_BUILD ?= $(DIM_PROBE_XOR_BUILD)
-HANDOFF_DIM_PROBE_VIEWS ?= $(REV_XOR)/dim_probe/views
+HANDOFF_DIM_PROBE_VIEWS ?= $(DIM_PROBE_XOR_BUILD)/views
 HANDOFF_KIRTLE_BSF_BUILD ?= $(REV_XOR)/kirtle_bsf
 else
 HANDOFF_DIM_PROBE_BUILD ?= $(DIM_PROBE_BUILD)
