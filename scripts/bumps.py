@@ -33,12 +33,13 @@ def setting(config, name):
 
 
 def m9_strap(pdn):
-    match = re.search(r"add_pdn_stripe -grid top -layer M9 -width (\S+) -spacing (\S+) -pitch (\S+) -offset (\S+)", pdn)
+    match = re.search(r"add_pdn_stripe -grid top -layer M9 -width (\S+) -spacing (\S+) -pitch (.+?) -offset (\S+)", pdn)
     if not match:
         raise CannotRun("pdn.tcl has no M9 stripe of the top grid")
     width, spacing, pitch, offset = match.groups()
-    if pitch != "$::env(BUMP_PITCH)":
-        raise CannotRun(f"the M9 straps in pdn.tcl are on a pitch of {pitch}, not BUMP_PITCH")
+    # The pads stand on every strap pair at the bump pitch, or on every other pair at half of it.
+    if pitch not in ("$::env(BUMP_PITCH)", "[expr {$::env(BUMP_PITCH) / 2}]"):
+        raise CannotRun(f"the M9 straps in pdn.tcl are on a pitch of {pitch}, not BUMP_PITCH or half of it")
     return float(width), float(spacing), float(offset)
 
 

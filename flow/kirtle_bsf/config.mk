@@ -53,6 +53,9 @@ export PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES = 1
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+export KEY_REGISTER_OFFSET = 225
+export KEY_REGISTER_DEPTH = 60
+export KEY_REGISTER_COLUMNS = 6
 
 # Clock tree
 export CLOCK_LAYER = M5
@@ -69,6 +72,7 @@ export CTS_PAD_BUF = BUFx2_ASAP7_75t_L
 export CTS_PAD_STEP = 20
 export CTS_PAD_QUANTILE = 0.95
 export REPAIR_ITERATIONS = 600
+export REG_CLOCK_GROUP_SPAN = 40
 
 # Global route
 export CLOCK_ROUTING_LAYERS = M4-M7

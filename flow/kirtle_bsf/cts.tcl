@@ -107,7 +107,7 @@ foreach gate $gates {
     }
 }
 puts "clock gates: [llength $gates], copies added: $copies"
-detailed_placement
+detailed_placement -max_displacement {500 300}
 
 # Register trees
 # Long-wire repair of the tree's nets added a buffer to single branches, which put their registers 80 ps
@@ -246,6 +246,61 @@ foreach corner $::env(CORNERS) {
 report_clock_spread core_clk
 report_clock_spread reg_clk
 
+# reg_clk leaves by location
+# The register port's registers lie along the south edge. The tree builder gave them four leaves of 10 to 14
+# registers, each over up to 163 x 106 um, and sign-off read 301 ps of slew at TT on their clock pins
+# (4d10586). Every leaf net of reg_clk is cut by halves along its longer side until each group spans at
+# most REG_CLOCK_GROUP_SPAN um (half perimeter), and each group gets its own buffer at its median. Every
+# leaf gets the buffer, split or not, so that all reg_clk registers keep the same depth.
+proc median_of {values} {
+    set values [lsort -integer $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+proc split_groups {members span} {
+    set xs [lmap member $members {lindex $member 0}]
+    set ys [lmap member $members {lindex $member 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $span || [llength $members] < 2} {
+        return [list $members]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $members]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [split_groups [lrange $sorted $half end] $span]]
+}
+set leaf_nets {}
+foreach pin [all_registers -clock reg_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set leaf_nets [[$iterm getNet] getName] 1
+}
+set span [expr {round($::env(REG_CLOCK_GROUP_SPAN) * $dbu)}]
+set group_count 0
+foreach name [dict keys $leaf_nets] {
+    set net [$block findNet $name]
+    set members {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend members [list $x $y $iterm]
+    }
+    foreach group [split_groups $members $span] {
+        set x [median_of [lmap member $group {lindex $member 0}]]
+        set y [median_of [lmap member $group {lindex $member 1}]]
+        set group_net [add_clock_buffer reg_clock_group$group_count [lindex $::env(CTS_BUF_LIST) 0] \
+            [microns $x] [microns $y] $net]
+        move_loads [lmap member $group {lindex $member 2}] $group_net
+        incr group_count
+    }
+}
+puts "reg_clk leaves: [dict size $leaf_nets], groups with their own buffer: $group_count"
+detailed_placement -max_displacement {500 300}
+estimate_parasitics -placement
+report_clock_spread reg_clk
+
 # Port budgets from the finished tree
 # The SDC took its port references from the tree before padding, 30 ps earlier at the fast corner, which
 # showed as hold misses on every input port.
@@ -254,17 +309,17 @@ estimate_parasitics -placement
 
 # Legal places for the tree
 # The tree builder clones clock gates and leaves their enable nets long and unbuffered.
-detailed_placement
+detailed_placement -max_displacement {500 300}
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
+detailed_placement -max_displacement {500 300}
 estimate_parasitics -placement
 
 # Timing repair
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
     -max_iterations $::env(REPAIR_ITERATIONS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
+detailed_placement -max_displacement {500 300}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -27,7 +27,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
     -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
+detailed_placement -max_displacement {500 300}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -18,8 +18,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$pitch / 2}] -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$pitch / 2}] -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch $pitch -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch $::env(BUMP_PITCH) -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch $::env(BUMP_PITCH) -offset 4.0
+# M8 and M9 pairs stand at half the bump pitch. At the full pitch, the M8 straps ran only under the VDD
+# bump rows, and each VSS bump fed its M9 strap 20 um from the nearest M8 crossing: sign-off read 4.96%
+# of drop on VSS against 2.87% on VDD (4d10586). At half the pitch both rails' bump rows lie on a crossing.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch [expr {$::env(BUMP_PITCH) / 2}] -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch [expr {$::env(BUMP_PITCH) / 2}] -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
