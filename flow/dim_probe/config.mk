@@ -76,6 +76,7 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export CLOCK_SLEW_TARGET = 50
 export CLOCK_LEAF_SPLIT = 4
 export ECO_HOLD_MARGIN = 10
+export ECO_DROUTE_END_ITER = 16
 
 # Detailed route
 export DROUTE_END_ITER = 64

@@ -211,7 +211,7 @@ file delete $::env(REPORTS_DIR)/9_eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-        detailed_route -output_drc $::env(REPORTS_DIR)/9_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+        detailed_route -output_drc $::env(REPORTS_DIR)/9_eco_drc.rpt -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1
     } message]
     set router_log [utl::teeStringEnd]
     if {!$failed} break
