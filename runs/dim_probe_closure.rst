@@ -84,3 +84,74 @@ Sign-off
 Figures: die 150.39 x 116.10 um (17,460 um2, goal at most 17,500), 25,442 placed cells, 51.3% utilization, 284,405 um of wire.
 
 Not run on this layout: the ECO round (off), the views' use at the top (the top's run used 9bd126b's views), and the project's own checks.
+
+Clock leaves, scan order and a route that converges (1b40c66)
+-------------------------------------------------------------
+
+Three causes were read on the signed-off layout of 04c437e and fixed before the partition was rebuilt from placement (needed anyway for the renamed scan_en nets).
+
+Clock-pin slew. The worst leaves (``clknet_3_0__leaf__21278_``, nine ``u_fifo.entries`` registers) have a BUFx12 with 11 ps of output slew, but 117 ps at the register pins at TT. Their wires are 72 um of M3 and 31 um of M2: the leaf nets route on the signal layers (the clock layer range binds only the levels above them), and the tree builder had left each leaf buffer at a branch point of its H-tree, up to 30 um from the registers it drives. Each leaf buffer now goes to the median of its registers after the tree is built (117 moved, 2,792 um in all), so that the long wire runs ahead of the buffer, where it drives one pin.
+
+Scan hold. Hold repair after the tree put 2,040 buffers on the shift paths, 8% of the partition's cells, because the serpentine stitch of placement chained registers of branches up to 90 ps apart. The chains are stitched again after the tree, each with its own flops and ports: nearest flop first from the scan input, with each step charged 2 um for every ps by which the next flop's clock comes more than 15 ps after the current one's (SCAN_ORDER_WEIGHT, SCAN_ORDER_SLACK). Grouping strictly by leaf was tried first and rejected at global route: it took 1,056 hold buffers but 60% more scan wire, and global routing then ended with 31 gcells over capacity.
+
+Setup after routing. Sign-off read 49 ps less than the global-route estimate on the pick loop (+0.5 ps at global route, -48.5 ps signed off), most of it on high-fanout nets that detailed routing lengthened (``place3796``, BUFx2 with fanout 21, from 150 to 181 ps). Global-route repair now aims at 25 ps (GRT_SETUP_SLACK_MARGIN).
+
+One probe failed on the way: a stage script was edited while its stage ran, and OpenROAD, which reads a script as it goes, stopped at the edited line after 25 minutes of work (``invalid command name "}"``).
+
+=====================================  ============  ============
+Global route, after repair             04c437e       1b40c66
+=====================================  ============  ============
+setup (slow / fast corners loaded)     +0.5 ps       +13.8 ps
+hold                                   +10.4 ps      +8.3 ps
+hold buffers at the tree               2,029 [#]_    1,473
+scan wire between flops                (serpentine)  4,640 um
+clock-pin slew estimate (slow)         (not read)    117 ps, 75 pins over 60
+gcells over capacity after repair      0             13, one track each
+=====================================  ============  ============
+
+.. [#] Today's rebuild from placement with the tree stage of 04c437e, before the changes above.
+
+Detailed route
+--------------
+
+``make dim_probe-route`` (8 threads, DROUTE_END_ITER 64) converged well ahead of the route of 04c437e: 1,321 markers after pass 4 (was 1,331 after pass 5), 83 after pass 13 (103 after 14), 12 after pass 29 (30). From pass 29 it held at 11 or 12, while its stubborn-tile passes grew to 19 and 20 minutes each (passes 43 and 46). It was stopped in pass 49 after 138 minutes, with no database written, so that the partition could be signed off in the session, and started again from the same global route with the pass count held to 30 on the command line (``DROUTE_END_ITER=30``; the setting stays at 64). On 8 threads the run repeats exactly: the same count at every pass, 12 markers after 30 passes, 64 minutes.
+
+The 12 markers (M2 to M4 spacing, end-of-line on M4 and two shorts) sit at the pin edges of the R0 banks 5, 7 and 11 (x 66.7 and 103.8 um, each a channel's east side) and under bank 6, on wires that reach the banks' M4 pins. They are no longer in the band. The next step is the global router's view of the pin edges (a macro extension, or less capacity beside the pins), judged at global route.
+
+The final stage's extracted timing read -12.7 ps setup and +4.2 ps hold.
+
+.. image:: dim_probe_final.png
+
+Sign-off
+--------
+
+``signoff run signoff/dim_probe.toml -j 10 --record`` (7 minutes) ended in SIGNOFF FAIL with 22 checks passed (14 before). Lines are in excerpts/signoff_dim_probe.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 04c437e
+     - 1b40c66
+   * - slack
+     - setup -48.5 ps (56 endpoints), hold -3.2 ps
+     - setup -12.7 ps at SS (``u_crossbar.read_bit[16]`` to ``u_completion.hits[40]``, 2 endpoints, -14.8 ps in all); hold passes, +4.2 ps at FF
+   * - routing, lvs
+     - 48 markers, 7 shorts
+     - 12 markers, 1 short (``grant_valid[2]`` at the foot of bank 7)
+   * - clocks
+     - clock-pin slew 116.9 ps at TT, 141 pins; port skew 33.4 ps
+     - clock-pin slew 112.0 ps at TT, 54 pins (worst ``source_tag[83]``); port skew 60.6 ps at SS on ``u_crossbar.read_bit[50]``, 1 of 161 port registers (limit 44.45)
+   * - electrical
+     - 105 pins at SS, worst 404 ps
+     - 52 pins at SS, worst 373 ps at ``place3162/A``; 3 at TT, 2 at FF
+   * - parasitics, gatesim, equiv, rtl, structure, crossings, power, ir
+     - could not run (scan_en net names)
+     - pass: gatesim 24 of 24, equivalence with scan_en and test_mode at 0, power 28.67 mW, IR 0.218%; parasitics failed only on its stale pending row, which is removed
+   * - drc, macros, bench, mutants, coverage
+     - pass
+     - pass
+
+Figures: die 150.39 x 116.10 um (17,460 um2), 25,101 placed cells (19,596 logic), 51.2% utilization, 283,329 um of wire, 12 router markers.
+
+The port-skew miss is new: sign-off counts ``u_crossbar.read_bit[50]`` among the 161 port registers, and its gated branch arrives at 505.8 ps against the mean of 445.2 ps at SS. SLVT is 0.6% of the cells (scripts/check_vt_share.py on final.odb). Not run on this layout: the ECO round in the default flow (it was measured on a copy, below), the views' use at the top, flat timing and the clock report.

@@ -52,3 +52,34 @@ The first ECO round (9bd126b) reported 496,720 markers in its router's first pas
 - flow's extracted timing: hold from -25.7 to -2.2 ps, but setup from -67.6 to -95.4 ps (TNS -681 ps)
 
 Setup got worse because hold repair put chains of up to five buffers on the load inputs (``load_data[24]`` to ``ld_data[24]``: the port buffer, then ``hold12778``, ``hold12602``, ``hold12779``, ``hold12603`` and ``hold12604``), whose setup budget they then use up. Both misses come from the same port registers being clocked away from the mean arrival, so the round is not taken (FINAL_FROM stays 8_route.odb) and the fix belongs in the tree: balanced branches for the port registers of the west, east and south edges.
+
+Key registers, grid and reg_clk leaves (275480e)
+------------------------------------------------
+
+The top was placed again in its own folder (build/kirtle_bsf_s, 4 threads, against the routed partition views of 9bd126b) with three changes, each aimed at one class of the sign-off of 4d10586.
+
+Key input setup. Placement had put each of the 1,092 registers that the key pins reach (``head_keys`` and ``u_key_skid.spill_keys``) near the partition of its dimension: their x ran from 10 to 443 um (median 333) while the pins are at x 0, and the 435 um wire of ``key_data[106]`` took 469 ps of the budget. A first try placed them against the pins (x 5 to 41 um) and held them there during global placement. That removed the long input wires but left the inputs with almost no delay against the zero minimum input delay, and hold repair in the tree stage stopped at its buffer limit (``RSZ-0060 Max buffer count reached`` after 5,064 buffers, 2,594 endpoints, -71.6 ps at ``u_key_skid.spill_keys[0]``). The head-load select from the tracker also had to cross 460 um to reach them (-142.9 ps at ``head_keys[516]`` after the tree's setup repair). The block now sits 225 um from the west edge (x 230 to 290 um, KEY_REGISTER_OFFSET), where the wire before the registers is long enough for hold at FF and short of the setup budget at SS. Placement read +19.2 ps before repair (was -25.9 ps), and the tree stage's setup repair ended at -90.2 ps on 6 endpoints (TNS -350 ps) against -101.2 ps on 245 (TNS -6,055 ps).
+
+IR drop. The M8 straps ran at the bump pitch under the VDD bump rows only, so each VSS bump fed its M9 strap 20 um from the nearest M8 crossing, which is why VSS read 4.96% against 2.87% on VDD. The M8 and M9 pairs now stand at half the bump pitch, which puts both rails' bump rows on a crossing. scripts/bumps.py accepts either pitch and still writes the same source points.
+
+reg_clk slew. The register port's 40 registers hung on four leaves of 10 to 14 registers each, and sign-off read 301 ps of slew at TT on their clock pins. Every reg_clk leaf is now cut into groups of at most 40 um half-perimeter, each with its own BUFx4 at the group's median: 8 groups, and the reg_clk registers spread from -5.1 to +4.5 ps about their mean at SS.
+
+Judged at global route (build/kirtle_bsf_s, 4 threads; placement 3 minutes, tree 73 minutes, global route 7 minutes), against the same stage of 4d10586:
+
+=========================================  =================  =================
+Global route, after repair                 4d10586            275480e
+=========================================  =================  =================
+worst setup, D pins                        -123.1 ps          -72.7 ps
+                                           (``head_keys``)    (``u_arbiter.word_dim[1]``)
+worst setup, all endpoints                 -132.1 ps          -169.8 ps
+TNS                                        -14,065 ps         -863 ps
+hold                                       +13.2 ps           +15.1 ps
+hold buffers at the tree                   3,077              565
+overflow                                   0                  0
+=========================================  =================  =================
+
+.. image:: kirtle_bsf_keyblock_grt.png
+
+The placement density at global route shows the key block in the spine west of the centre. The key paths are gone from the list, and TNS fell to a sixteenth. The worst endpoints at both commits are scan inputs timed at the functional period (``u_output.entry_row_id[217]/SI``, ``u_dim0/scan_in[3]``), which the flow's timer checks with the test controls free and sign-off's functional mode does not; the new block lengthened the chain hops into it. They belong at the shift period in the flow. The load input (``load_dim`` to ``u_arbiter.word_dim``, -72.7 ps) remains. The tree stage also left 2 hold endpoints on scan inputs of ``u_output`` that hold repair could not mend (-66.4 ps, RSZ-0064), which global-route repair then closed (+15.1 ps).
+
+This top was not routed or signed off in the session: its partition views are those of 9bd126b, and the routed partition's new abstract differs in its obstructions (``RECT 1.08 0 149.31 116.033`` against ``115.844``), so a top built on the old views would fail sign-off's macro check against the new ones. Sign-off of the top waits for a rebuild on the new partition's views. The IR and reg_clk changes are therefore not yet measured by sign-off.

@@ -358,3 +358,36 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - 106 router markers (base 227)
      - 225 cells added, 0 moved, equiv passes
      - dim_probe_change_order.rst
+   * - Partition tree with leaf buffers at their registers and the scan reorder
+     - 1b40c66
+     - dim_probe
+     - global route
+     - +13.8
+     - 0
+     - +8.3
+     - 13 gcells, one track each
+     -
+     - 1,473 hold buffers at the tree (was 2,029); clock-pin slew estimate 117 ps (slow)
+     - dim_probe_closure.rst
+   * - Partition route, held to 30 passes on the command line
+     - 1b40c66
+     - dim_probe
+     - routed
+     - -12.7 (sign-off)
+     - -14.8 (sign-off)
+     - +4.2 (sign-off)
+     - 13 gcells
+     - 12 router markers (uncapped: 11 or 12 from pass 29 to 48), DRC clean, 1 LVS short
+     - 25,101 cells, 283,329 um of wire, 64 minutes on 8 threads
+     - dim_probe_closure.rst
+   * - Top with the key register block, half-pitch M8/M9 and reg_clk groups
+     - 275480e
+     - kirtle_bsf
+     - global route
+     - -169.8 (-72.7 on D pins)
+     - -863
+     - +15.1
+     - 0
+     -
+     - 565 hold buffers at the tree (was 3,077); not routed
+     - kirtle_bsf_closure.rst

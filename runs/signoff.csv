@@ -7,17 +7,18 @@ dim_probe,bench_latency_cycles,8
 dim_probe,bench_load_end_ns,2134
 dim_probe,bench_load_start_ns,799
 dim_probe,bench_rows_per_cycle,4
-dim_probe,cell_area_um2,2960.61
+dim_probe,cell_area_um2,2937.01
 dim_probe,core_area_um2,16889.3
 dim_probe,die_area_um2,17460.3
 dim_probe,excepted_endpoints,0
 dim_probe,exceptions,1
-dim_probe,hold_slack_ns,-0.003172
+dim_probe,hold_slack_ns,0.004157
 dim_probe,period_ns,0.889
-dim_probe,setup_slack_ns,-0.048488
+dim_probe,power_mw,28.6734
+dim_probe,setup_slack_ns,-0.012743
 dim_probe,synth_cells,22417
 dim_probe,timed_endpoints,8090
-dim_probe,wire_length_um,284405
+dim_probe,wire_length_um,283329
 kirtle_bsf,bench_cycles,3318
 kirtle_bsf,bench_hot_latency_cycles,41
 kirtle_bsf,bench_idle_end_ns,2708
