@@ -155,3 +155,8 @@ Sign-off
 Figures: die 150.39 x 116.10 um (17,460 um2), 25,101 placed cells (19,596 logic), 51.2% utilization, 283,329 um of wire, 12 router markers.
 
 The port-skew miss is new: sign-off counts ``u_crossbar.read_bit[50]`` among the 161 port registers, and its gated branch arrives at 505.8 ps against the mean of 445.2 ps at SS. SLVT is 0.6% of the cells (scripts/check_vt_share.py on final.odb). Not run on this layout: the ECO round in the default flow (it was measured on a copy, below), the views' use at the top, flat timing and the clock report.
+
+ECO round on a copy
+-------------------
+
+``make dim_probe-eco DIM_PROBE_BUILD=build/dim_probe_eco DIM_PROBE_ECO=1`` (4 threads, beside the sign-off) on a copy of the new route. Its own extraction read the same timing as sign-off (-12.7 ps setup, +4.2 ps hold). The round split 39 clock leaves over 50 ps at the slow corner with 45 driver copies, repaired setup to +1.3 ps with 9 resized cells and hold to +10.0 ps with 92 buffers, and rewired 370 nets for 193 new cells. Its detailed route then read 25,656 markers after the first pass, where the base route had ended with 12, and it was stopped during the second pass to land the session. The round is not taken, and DIM_PROBE_ECO stays 0. Where those markers lie was not read; that comes before the round runs again.
