@@ -14,8 +14,8 @@ The design is **not signed off**. The partition was rebuilt from placement and s
 
 Open, by class (signoff/pending has every figure):
 
-- partition: setup -12.7 ps (SS) on 2 endpoints of the bit select (hold passes, +4.2 ps at FF); 12 router markers and 1 LVS short at the M4 pin edges of three banks; clock-pin slew 112.0 ps at TT on 54 pins against 60; port skew 60.6 ps on one read register against 44.45; 52 slew pins at SS. The route holds at 11 or 12 markers from pass 29, so a plain `make signoff` (64 passes) spends about two more hours there without a better result.
-- top (4d10586): setup -68.8 ps (SS) on the key inputs and hold -24.9 ps (FF) on the load inputs; static drop 2.87% (VDD) and 4.96% (VSS) against 2.5%; reg_clk clock-pin slew 301 ps at TT; 12 slew pins. The rebuild of 275480e addresses the first three (key paths gone from the list at global route, TNS -14,065 to -863 ps; grid pairs at half the bump pitch; reg_clk leaves in groups of at most 40 um) but is not routed or signed off, and it must be built on the new partition views.
+- partition: setup -12.7 ps (SS) on 2 endpoints of the bit select (hold passes, +4.2 ps at FF); 12 router markers and 1 LVS short at the M4 pin edges of three banks; clock-pin slew 112.0 ps at TT on 54 pins against 60; port skew 60.6 ps on one read register against 44.45; 52 slew pins at SS. The route holds at 11 or 12 markers from pass 29, and a plain `make signoff` (64 passes) spends over an hour more there: up to pass 48 it did not get below 11.
+- top (4d10586): setup -68.8 ps (SS) on the key inputs and hold -24.9 ps (FF) on the load inputs; static drop 2.87% (VDD) and 4.96% (VSS) against 2.5%; reg_clk clock-pin slew 301 ps at TT; 12 slew pins. The rebuild of 275480e addresses the key inputs, the drop and reg_clk (key paths gone from the list at global route, TNS -14,065 to -863 ps; grid pairs at half the bump pitch; reg_clk leaves in groups of at most 40 um) but is not routed or signed off, and it must be built on the new partition views.
 - ECO rounds: the partition's round, run on a copy of the new route, repaired setup to +1.3 ps and hold to +10.0 ps in its own timing, but its detailed route read 25,656 markers after the first pass and was stopped, so it stays off (runs/dim_probe_closure.rst); the top's round routes clean but is not taken. The change order's layout ECO is equivalent to the patched RTL and moved no cell, but was made on the 9bd126b partition only; the revision's views and top GDS now have make targets (`make dim_probe-xor-views kirtle_bsf-xor-gds`), which have not been run.
 - own checks: the partition's scan shift (4 chains of 413 flops) and SLVT share (0.6%) pass on the new layout; flat timing, the clock report, the IR sum and idle power wait for a top built on it, and their figures of 9bd126b are in signoff/pending.
 
