@@ -159,4 +159,4 @@ The port-skew miss is new: sign-off counts ``u_crossbar.read_bit[50]`` among the
 ECO round on a copy
 -------------------
 
-``make dim_probe-eco DIM_PROBE_BUILD=build/dim_probe_eco DIM_PROBE_ECO=1`` (4 threads, beside the sign-off) on a copy of the new route. Its own extraction read the same timing as sign-off (-12.7 ps setup, +4.2 ps hold). The round split 39 clock leaves over 50 ps at the slow corner with 45 driver copies, repaired setup to +1.3 ps with 9 resized cells and hold to +10.0 ps with 92 buffers, and rewired 370 nets for 193 new cells. Its detailed route then read 25,656 markers after the first pass, where the base route had ended with 12, and it was stopped during the second pass to land the session. The round is not taken, and DIM_PROBE_ECO stays 0. Where those markers lie was not read; that comes before the round runs again.
+``make dim_probe-eco DIM_PROBE_BUILD=build/dim_probe_eco DIM_PROBE_ECO=1`` (4 threads, beside the sign-off) on a copy of the new route. Its own extraction read the same timing as sign-off (-12.7 ps setup, +4.2 ps hold). The round split 39 clock leaves over 50 ps at the slow corner with 45 driver copies, repaired setup to +1.3 ps with 9 resized cells and hold to +10.0 ps with 92 buffers, and rewired 370 nets for 193 new cells. Its detailed route then read 25,656 markers after the first pass, where the base route had ended with 12, and it was stopped during the second pass for lack of time. The round is not taken, and DIM_PROBE_ECO stays 0. Where those markers lie was not read; that comes before the round runs again.
