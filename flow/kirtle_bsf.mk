@@ -40,19 +40,21 @@ $(KIRTLE_BSF_BUILD)/stamps/pdn: FORCE
 $(KIRTLE_BSF_BUILD)/stamps/scan: FORCE
 	@$(call kirtle_bsf_stamp,flow/common/scan.tcl,)
 $(KIRTLE_BSF_BUILD)/stamps/place: FORCE
-	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/place.tcl flow/common/scan_stitch.tcl,Placement)
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/place.tcl flow/common/scan_stitch.tcl flow/common/scan_timing.tcl,Placement)
 $(KIRTLE_BSF_BUILD)/stamps/cts: FORCE
-	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/cts.tcl flow/common/clock_spread.tcl,Clock tree)
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/cts.tcl $(KIRTLE_BSF_FLOW)/clock_balance.tcl flow/common/clock_spread.tcl flow/common/clock_pad.tcl flow/common/scan_timing.tcl,Clock tree)
+$(KIRTLE_BSF_BUILD)/stamps/clock: FORCE
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/clock_routed.tcl $(KIRTLE_BSF_FLOW)/clock_balance.tcl flow/common/clock_pad.tcl flow/common/clock_spread.tcl flow/common/scan_timing.tcl,Clock tree|Global route)
 $(KIRTLE_BSF_BUILD)/stamps/grt: FORCE
-	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/grt.tcl,Global route)
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/grt.tcl $(KIRTLE_BSF_FLOW)/clock_balance.tcl flow/common/clock_spread.tcl flow/common/scan_timing.tcl,Global route)
 $(KIRTLE_BSF_BUILD)/stamps/route: FORCE
 	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/route.tcl,)
 $(KIRTLE_BSF_BUILD)/stamps/eco: FORCE
-	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/eco.tcl,Global route|Repair after routing)
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/eco.tcl flow/common/scan_timing.tcl,Global route|Repair after routing)
 # The final stage starts from the database that config.mk names in FINAL_FROM: the ECO round's or the detailed route's.
 KIRTLE_BSF_FINAL_FROM := $(shell awk '$$1 == "export" && $$2 == "FINAL_FROM" {print $$4}' $(KIRTLE_BSF_FLOW)/config.mk)
 $(KIRTLE_BSF_BUILD)/stamps/final: FORCE
-	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/final.tcl,Final)
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/final.tcl flow/common/scan_timing.tcl,Final)
 
 # Synthesis of the top alone
 # Each partition is a black box with its RTL ports, so synthesis runs without the partition views.
@@ -81,7 +83,10 @@ $(KIRTLE_BSF_BUILD)/5_place.odb: $(KIRTLE_BSF_BUILD)/4_scan.odb $(KIRTLE_BSF_BUI
 	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/place.tcl,5_place)
 $(KIRTLE_BSF_BUILD)/6_cts.odb: $(KIRTLE_BSF_BUILD)/5_place.odb $(KIRTLE_BSF_BUILD)/stamps/cts
 	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/cts.tcl,6_cts)
-$(KIRTLE_BSF_BUILD)/7_grt.odb: $(KIRTLE_BSF_BUILD)/6_cts.odb $(KIRTLE_BSF_BUILD)/stamps/grt
+# The tree padded and balanced again on routed wires, in a session of its own
+$(KIRTLE_BSF_BUILD)/6_5_clock.odb: $(KIRTLE_BSF_BUILD)/6_cts.odb $(KIRTLE_BSF_BUILD)/stamps/clock
+	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/clock_routed.tcl,6_5_clock)
+$(KIRTLE_BSF_BUILD)/7_grt.odb: $(KIRTLE_BSF_BUILD)/6_5_clock.odb $(KIRTLE_BSF_BUILD)/stamps/grt
 	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/grt.tcl,7_grt)
 $(KIRTLE_BSF_BUILD)/8_route.odb: $(KIRTLE_BSF_BUILD)/7_grt.odb $(KIRTLE_BSF_BUILD)/stamps/route
 	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/route.tcl,8_route)

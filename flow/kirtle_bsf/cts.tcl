@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] ../common/open.tcl]
 source [file join [file dirname [info script]] ../common/clock_spread.tcl]
 source [file join [file dirname [info script]] ../common/clock_pad.tcl]
+source [file join [file dirname [info script]] ../common/scan_timing.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 open_stage 5_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -127,24 +129,6 @@ if {[llength $delay_buffers]} {
 }
 puts "[llength $delay_buffers] delay buffers of the tree builder removed"
 
-proc add_clock_buffer {name master x y input_net} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $input_net
-    [$inst findITerm Y] connect $output
-    return $output
-}
-
-proc move_loads {iterms net} {
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
-
 # Clock entry
 # core_clk comes in at the south end of the centre channel. One buffer at the pin drives the climb through
 # the channel to the spine centre, where the trunk and the register tree split.
@@ -184,42 +168,14 @@ foreach half {west east} pair [list [lrange $column_x 0 1] [lrange $column_x 2 3
 
 # Timing with the tree
 set ::clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
+read_constraints_again
 
 # Padding against the partitions
 # The partitions' registers sit their own insertion delay (the minimum clock tree path of their timing views)
 # behind their clock pins. Every leaf of the register tree is padded at the slow corner up to that latency,
 # or to the 95th percentile of the leaves if that is later; a pass measures again and pads what the last one
 # left short. Leaves later than the target are not touched.
-proc view_latency {corner} {
-    set text [read [set channel [open $::env(DIM_PROBE_VIEWS)/dim_probe_$corner.lib]]]
-    close $channel
-    if {![regexp {pin\("core_clk"\).*?min_clock_tree_path;.*?values\("([-0-9.]+)"\)} $text -> latency]} {
-        error "dim_probe_$corner.lib has no minimum clock tree path on core_clk"
-    }
-    return $latency
-}
-
-proc partition_latency {corner} {
-    set pins {}
-    foreach inst $::partitions {
-        set pin [get_pins [$inst getName]/core_clk]
-        lappend pins [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner] * 1e12}]
-    }
-    return [list [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] \
-        [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + [view_latency $corner]}]]
-}
-
-proc clock_offset {corner} {
-    lassign [::clock_arrival::measure core_clk] name latencies means
-    set registers [expr {[dict get $means $corner] * 1e12}]
-    lassign [partition_latency $corner] first last inside
-    puts [format "%s: top registers %.1f ps, partition pins from %.1f to %.1f ps, partition registers %.1f ps" $corner \
-        $registers $first $last $inside]
-    return [expr {$registers - $inside}]
-}
-
 clock_offset slow
 foreach pass {1 2 3} {
     pad_clock_tree core_clk $spine_net slow $::env(CTS_PAD_QUANTILE) $::env(CTS_PAD_STEP) $::env(CTS_PAD_BUF) \
@@ -304,8 +260,7 @@ report_clock_spread reg_clk
 # Port budgets from the finished tree
 # The SDC took its port references from the tree before padding, 30 ps earlier at the fast corner, which
 # showed as hold misses on every input port.
-read_constraints
-estimate_parasitics -placement
+read_constraints_again
 
 # Legal places for the tree
 # The tree builder clones clock gates and leaves their enable nets long and unbuffered.

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] ../common/open.tcl]
 source [file join [file dirname [info script]] ../common/extract.tcl]
+source [file join [file dirname [info script]] ../common/scan_timing.tcl]
 set ::clock_tree_built 1
 open_stage 8_route.odb
 set block [ord::get_db_block]
@@ -20,6 +21,7 @@ exec $::env(OPENROAD_EXE) -no_init -no_splash << "
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
+read_constraints_again
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -205,6 +207,7 @@ write_db $::env(RESULTS_DIR)/9_eco.odb
 
 # Timing after the round
 extract_for_timing $::env(RESULTS_DIR)/9_eco.spef
+read_constraints_again
 report_worst_slack -max
 report_worst_slack -min
 report_tns

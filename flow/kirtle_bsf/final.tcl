@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] ../common/open.tcl]
 source [file join [file dirname [info script]] ../common/extract.tcl]
+source [file join [file dirname [info script]] ../common/scan_timing.tcl]
 set ::clock_tree_built 1
 open_stage $::env(FINAL_FROM)
 
@@ -17,6 +18,7 @@ write_verilog $::env(RESULTS_DIR)/final.v
 # Extracted timing
 # The parasitics are read back for each corner, as sign-off reads them.
 extract_for_timing $::env(RESULTS_DIR)/final.spef
+read_constraints_again
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -1,6 +1,12 @@
 source [file join [file dirname [info script]] ../common/open.tcl]
+source [file join [file dirname [info script]] ../common/clock_spread.tcl]
+source [file join [file dirname [info script]] ../common/scan_timing.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 set ::clock_tree_built 1
-open_stage 6_cts.odb
+open_stage 6_5_clock.odb
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+set ::partitions [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 set_dont_use $::env(DONT_USE_CELLS)
 # The tree was built against M5's resistance (set_wire_rc -clock), so its nets stay on M4 to M7, whose
 # resistance is at most M5's; M3 and M2 have 1.9 and 2.4 times it.
@@ -12,8 +18,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
+# Resistance-aware layer assignment puts long nets on the low-resistance upper layers. On the tree of
+# 275480e it took the worst slack before repair from -109.8 to -39.3 ps and TNS from -7,078 to -98 ps.
+global_route -congestion_iterations 100 -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints_again
+report_clock_spread core_clk
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -31,10 +41,16 @@ detailed_placement -max_displacement {500 300}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
 estimate_parasitics -global_routing
+read_constraints_again
 
 # Reports
 report_design_area
 report_clock_skew
+report_clock_spread core_clk
+report_clock_spread reg_clk
+foreach corner $::env(CORNERS) {
+    clock_offset $corner
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

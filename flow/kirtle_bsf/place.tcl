@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] ../common/open.tcl]
+source [file join [file dirname [info script]] ../common/scan_timing.tcl]
 open_stage 4_scan.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -160,6 +161,7 @@ for {set chain 0} {$chain < 32} {incr chain} {
 }
 source [file join [file dirname [info script]] ../common/scan_stitch.tcl]
 estimate_parasitics -placement
+free_scan_setup
 
 # Electrical repair
 # Repair leaves a net under case analysis alone, which would leave scan_en's 2,900 scan enables on one
