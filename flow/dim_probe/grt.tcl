@@ -21,7 +21,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+# Resistance-aware layer assignment takes long nets to M4 and M5. On the tree of 1b40c66 it took the worst
+# slack before repair from -113.4 to -89.0 ps, TNS from -3,406 to -270 ps, the worst clock-pin slew from
+# 117.4 to 77.6 ps (40 pins over 60 ps against 75), and M2 and M3 demand down by 3%, with no overflow.
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -resistance_aware \
     -congestion_report_file $::env(REPORTS_DIR)/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_spread core_clk
@@ -34,7 +37,7 @@ report_tns
 # The first route needed its extra iterations to clear overflow, and the repair's changes then left a few
 # gcells over capacity, which stops an incremental route (GRT-0232). Congestion is allowed in the
 # incremental route, and the final report below shows what overflow is left for the detailed router.
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -resistance_aware
 repair_design
 # Setup is repaired with a margin: the routed and extracted partition read 49 ps worse than this estimate
 # (04c437e: +0.5 ps here, -48.5 ps at sign-off, most of it on high-fanout nets that detailed routing lengthened).
@@ -42,7 +45,20 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) -repair_tns 10
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/7_congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/7_congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+# Second round
+# Rerouting the repaired nets moved the estimate: repair ended at +25.4 ps and the rerouted database read
+# -34.3 ps (TNS -218 ps, 1b40c66's tree). A second round on the rerouted wires ended at +25.6 ps, hold
+# +13.4 ps, TNS 0.
+report_worst_slack -max
+report_tns
+global_route -start_incremental -allow_congestion -resistance_aware
+repair_timing -setup -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental -allow_congestion -resistance_aware
 estimate_parasitics -global_routing
 
 # Reports
