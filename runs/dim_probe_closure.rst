@@ -160,3 +160,56 @@ ECO round on a copy
 -------------------
 
 ``make dim_probe-eco DIM_PROBE_BUILD=build/dim_probe_eco DIM_PROBE_ECO=1`` (4 threads, beside the sign-off) on a copy of the new route. Its own extraction read the same timing as sign-off (-12.7 ps setup, +4.2 ps hold). The round split 39 clock leaves over 50 ps at the slow corner with 45 driver copies, repaired setup to +1.3 ps with 9 resized cells and hold to +10.0 ps with 92 buffers, and rewired 370 nets for 193 new cells. Its detailed route then read 25,656 markers after the first pass, where the base route had ended with 12, and it was stopped during the second pass for lack of time. The round is not taken, and DIM_PROBE_ECO stays 0. Where those markers lie was not read; that comes before the round runs again.
+
+The first pass of that round was read again on the same copy, with the router held to one pass (``ECO_DROUTE_END_ITER=1``, 4 threads): 7,681 markers, M2 and M3 shorts and end-of-line spacing most of them, and 90% of them in the band between y 40 and 80 um, most between x 50 and 90 um. The same router on the unchanged route, one pass, read the route's own 12. Clearing the guides of every net that the round did not touch (24,114 of them) changed nothing in the first pass (7,618 markers at the same point), so the router is not rerouting the untouched nets: the 370 rewired nets have to find new ways through the band, the partition's most crowded area, and the round meets the same congestion as the first route did. The round stays off until the band has room.
+
+Resistance-aware global route (ac40627)
+---------------------------------------
+
+The global router assigns layers by congestion alone, so long nets ran on M2 and M3, whose resistance is 2.4 and 1.9 times M5's. Its ``-resistance_aware`` option was judged at global route on the tree of 1b40c66 (4 threads, scratch folders), then built in build/dim_probe_r from the same tree (6 threads):
+
+=========================================  ==================  ==================
+Global route                               1b40c66             ac40627
+=========================================  ==================  ==================
+setup before repair                        -113.4 ps           -89.0 ps
+TNS before repair                          -3,406 ps           -270 ps
+hold before repair                         -44.3 ps            +1.8 ps
+clock-pin slew estimate (slow)             117.4 ps, 75 pins   77.6 ps, 40 pins
+port registers about the mean (SS)         -30.0 to +10.5 ps   -13.2 to +21.6 ps
+M2 / M3 demand                             40.6% / 43.9%       39.3% / 42.4%
+overflow                                   0                   0
+setup, hold after repair                   +13.8 / +8.3 ps     +25.6 / +13.4 ps
+=========================================  ==================  ==================
+
+With the option on the first route alone, rerouting the repaired nets incrementally moved the estimate from +25.4 ps (the repair's own) to -98.9 ps (TNS -3,092 ps). With the option on the incremental routes too it read -34.3 ps (TNS -218 ps), and a second repair round on the rerouted wires ended at +25.6 ps, hold +13.4 ps, TNS 0. Both are in the stage now.
+
+Detailed route, build/dim_probe_r (6 threads, held to 30 passes on the command line as before): 17,254, 7,158, 6,541, 2,069 and 1,120 markers after the first five passes (the route of 1b40c66: 18,650, 7,900, 7,058, 2,319, 1,321), 35 after pass 21 and 15 after pass 30 (12 for 1b40c66). Eight of the 15 are at the foot of bank 7 (x 66.7 to 66.8 um, y 72.98 to 73.12 um), the rest at the foot of bank 10 and the pin edges of banks 4 and 5. The north banks stand in R0, so their first read-data pins (``rd_out[0]`` 48 nm above the macro's lower edge, ``rd_out[1]``) face the band, where every channel's wiring turns; the router keeps missing the end-of-line and spacing rules between the wires to those pins, the banks' M4 supply strips and the wires that pass just under the bank. The final stage's extracted timing read +7.8 ps setup and +0.65 ps hold. The abstract is identical to that of 1b40c66 (``diff`` of the two LEF files is empty).
+
+``signoff run signoff/dim_probe.toml -j 6 --record --out build/signoff/dim_probe_r`` (10 minutes, with build/dim_probe linked to build/dim_probe_r) ended in SIGNOFF FAIL with 23 checks passed (22 for 1b40c66). Lines are in excerpts/signoff_dim_probe.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1b40c66
+     - ac40627
+   * - slack
+     - setup -12.7 ps at SS (2 endpoints); hold +4.2 ps at FF
+     - pass in both modes at every corner: setup +7.8 ps (SS), +133.2 (TT), +177.1 (FF); hold +14.4 (SS), +8.3 (TT), +0.6 ps (FF); it fails only on its pending row, which is removed
+   * - routing, lvs
+     - 12 markers, 1 short
+     - 15 markers, 3 shorts (M2 at x 62.1 y 68.2 um; M4 at x 66.6 y 43.2 um and x 83.6 y 72.3 um)
+   * - clocks
+     - clock-pin slew 112.0 ps at TT, 54 pins; port skew 60.6 ps
+     - clock-pin slew 71.9 ps at TT (``source_bit[82]``), 17 pins; port skew 60.1 ps at SS on ``u_crossbar.read_bit[50]``, as before
+   * - electrical
+     - 52 pins at SS, worst 373 ps
+     - 77 pins at SS (39 at TT and FF), worst 464 ps at ``_23211_/B``
+   * - ir, power
+     - 0.218%, 28.67 mW
+     - 0.191%, 28.64 mW
+   * - drc, equiv, gatesim, mutants, bench, parasitics, crossings, placement, grid, macros
+     - pass
+     - pass
+
+The electrical misses grew: the second repair round at global route repairs timing only, and the slew of the nets it rerouted was not repaired again; ``repair_design`` belongs in that round too. Hold at FF has 0.6 ps, and flat timing reads hold 4 to 6 ps worse than the block alone, so the margin has to come back in the ECO round. The top of this session (kirtle_bsf_closure.rst) was built on the views of 1b40c66, and the abstract of this build is identical to that one, but the top was not signed off again with these timing views and this GDS; its level check still reads the partition run of 1b40c66.

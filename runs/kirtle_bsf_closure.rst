@@ -83,3 +83,65 @@ overflow                                   0                  0
 The placement density at global route shows the key block in the spine west of the centre. The key paths are gone from the list, and TNS fell to a sixteenth. The worst endpoints at both commits are scan inputs timed at the functional period (``u_output.entry_row_id[217]/SI``, ``u_dim0/scan_in[3]``), which the flow's timer checks with the test controls free and sign-off's functional mode does not; the new block lengthened the chain hops into it. They belong at the shift period in the flow. The load input (``load_dim`` to ``u_arbiter.word_dim``, -72.7 ps) remains. The tree stage also left 2 hold endpoints on scan inputs of ``u_output`` that hold repair could not mend (-66.4 ps, RSZ-0064), which global-route repair then closed (+15.1 ps).
 
 This top was not routed or signed off in the session: its partition views are those of 9bd126b, and the routed partition's new abstract differs in its obstructions (``RECT 1.08 0 149.31 116.033`` against ``115.844``), so a top built on the old views would fail sign-off's macro check against the new ones. Sign-off of the top waits for a rebuild on the new partition's views. The IR and reg_clk changes are therefore not yet measured by sign-off.
+
+Top on the routed partition's views (b604fcb)
+---------------------------------------------
+
+The top was built again from synthesis in build/kirtle_bsf_t on the views of the partition of 1b40c66 (build/dim_probe/views at the time, the layout signed off in dim_probe_closure.rst), 8 threads, with 275480e's key block, grid and reg_clk groups and four flow changes, each judged first on the global-route database of 275480e:
+
+- Scan inputs lose their functional setup check in the flow (flow/common/scan_timing.tcl). With scan_en held at 0 the scan flop captures D, so the paths into SI pins, partition scan inputs and lockup latches carry data only at the shift period, where sign-off times them. They had been the flow's worst endpoints (-169.8 ps). Their hold check stays.
+- The SDC is read again once a stage's parasitics are in. Read before them, the port budgets counted from the register nearest the mean on unrouted wires (``u_key_skid.spill_row[13]``; the mean was 460.6 ps there and 701.0 ps on the global routes, where that register came at 709.0 ps). Read again, the reference became ``head_keys[66]``. The load input gained 8 ps from it (-72.7 to -64.5 ps).
+- Resistance-aware global route. Before repair it took the worst slack from -109.8 to -39.3 ps and TNS from -7,078 to -98 ps.
+- The register tree is balanced against the partitions again on routed wires, in a stage of its own (6_5_clock.odb), since new clock buffers made in the global-route session stopped its repair with inconsistent parasitics (``EST-0104``; four probes without new cells passed). Padding the leaves again on routed wires was tried and not taken: the port registers went from -11.8 to +64.4 ps about the mean to -19.0 to +56.6 ps, and the load input got worse.
+
+Stage figures (build/kirtle_bsf_t):
+
+- placement 3 minutes; tree 58 minutes, 669 hold buffers, hold -47.1 ps left at its end
+- routed balance: the top's registers 27.9 ps after the partitions' (646.3 against 618.4 ps at SS), one trunk delay buffer, then 645.2 against 647.7 ps
+- global route after repair: -99.4 ps on one endpoint (``load_dim[2]`` to ``u_arbiter.word_dim[2]``, TNS -99.4 ps), hold +15.0 ps, no overflow, no slew miss; core_clk registers -35.8 to +55.1 ps about their mean at SS, port registers -21.8 to +23.6 ps; reg_clk registers -3.7 to +3.0 ps
+- detailed route: 4,429, 470, 328, 5 and 0 markers, ended on its own after 5 passes in 45 minutes
+- final stage's extracted timing: -109.5 ps setup (TNS -150 ps), -32.1 ps hold (a scan input)
+
+.. image:: kirtle_bsf_final.png
+
+``signoff run signoff/kirtle_bsf.toml -j 7 --record`` (41 minutes, drc most of it) ended in SIGNOFF FAIL with 23 checks passed (21 for 4d10586). Lines are in excerpts/signoff_kirtle_bsf.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 4d10586 (9bd126b's partition)
+     - b604fcb (1b40c66's partition)
+   * - setup, func
+     - -68.8 ps at SS (``key_data[106]`` to ``head_keys[106]``, 14 endpoints)
+     - -109.2 ps at SS (``load_dim[2]`` to ``u_arbiter.word_dim[2]``, 7 endpoints, -147.6 ps in all); TT and FF pass
+   * - hold
+     - -24.9 ps at FF (``load_dim[1]`` to ``u_arbiter.word_dim[1]``, 26 endpoints)
+     - -32.6 ps at SS, -24.9 ps at TT, -22.6 ps at FF, in both modes, on scan inputs (``scan_in[25]`` to ``g_align[7].u_align_fifo.hits[0][1]/SI``; 2, 3 and 9 endpoints)
+   * - clocks
+     - clock-pin slew 301.4 ps at TT on reg_clk, 54 pins
+     - clock-pin slew 104.8 ps at TT (``u_output.write_index``), 16 of 3,069 pins; port skew passes
+   * - electrical
+     - 12 pins at SS, worst 430 ps
+     - 37 pins at SS, worst 440 ps at ``place9393/Y``; 4 at TT and 2 at FF (``ld_addr[1]/D``, 394 ps at TT)
+   * - ir
+     - 2.87% VDD, 4.96% VSS
+     - pass: 2.28% (16.0 mV); the check fails only on its pending row, which is removed
+   * - drc
+     - 45 markers in the sampled windows
+     - pass; fails only on its pending row, which is removed
+   * - lvs, routing, equiv, gatesim, macros, power, bench, mutants, coverage
+     - pass
+     - pass; power 238.9 mW
+   * - levels
+     - the partition's run fails
+     - the partition's run fails
+
+Figures: die 205,000 um2 (the limit is at most 205,000), 12,808 cells from synthesis, 474,690 um of wire.
+
+Causes of what is left:
+
+- Load input setup. The load pins stand on the south edge at x 236 to 315 um, under ``u_dim3`` (x 165 to 315, y 4.9 to 121 um), so every load wire crosses the partition, where no buffer can stand, to registers at the spine's lower edge 121 um up. With a zero minimum input delay the fast corner needs delay on these paths, and hold repair put its buffers at the pin end (``hold13625``, a BUFx2 driving the 27 fF wire, 138 ps at SS), which the setup budget cannot carry. The input budgets also count from a reference register, so the late derate on its 690 ps latency and the early derate on the capture register's cost about 65 ps that no common path gives back. Fixes to judge: the load pins moved to the centre channel beside core_clk, or the registers held at the pins with the hold delay after them.
+- Scan-input hold (2 to 9 endpoints, both modes). The chains' first wires run from the pins to the first flops; hold repair at the tree and at global route closed these paths (+15.0 ps at global route), and detailed routing took the margin. An ECO round on the routed top would mend them; the top's round (FINAL_FROM 8_route.odb) stays off since its last run (below 4d10586's record above).
+- Electrical: 37 pins at SS, most on the outputs of placement buffers on long spine nets (``place9393``, ``place9395``) and the load address registers' D pins; repair at global route saw none of them.
+- Clock-pin slew: 16 pins at 61 to 105 ps at TT.

@@ -391,3 +391,47 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      -
      - 565 hold buffers at the tree (was 3,077); not routed
      - kirtle_bsf_closure.rst
+   * - Partition ECO round, first pass only, on a copy
+     - 8023d98
+     - dim_probe
+     - ECO
+     -
+     -
+     -
+     -
+     - 7,681 router markers after one pass, 90% in the band (unchanged route: 12)
+     - 193 cells added, 370 nets rewired; not taken
+     - dim_probe_closure.rst
+   * - Partition with resistance-aware global route and a second repair round
+     - ac40627
+     - dim_probe
+     - global route
+     - +25.6
+     - 0
+     - +13.4
+     - 0
+     -
+     - clock-pin slew estimate 77.6 ps, 40 pins (was 117.4 ps, 75)
+     - dim_probe_closure.rst
+   * - Partition route of that build, held to 30 passes on the command line
+     - ac40627
+     - dim_probe
+     - routed
+     - +7.8 (sign-off)
+     - 0 (sign-off)
+     - +0.6 (sign-off)
+     - 0
+     - 15 router markers, DRC clean, 3 LVS shorts
+     - 281,491 um of wire, 6 threads; slack passes at sign-off, 23 checks passed
+     - dim_probe_closure.rst
+   * - Top on the routed partition's views, routed balance, resistance-aware global route
+     - b604fcb
+     - kirtle_bsf
+     - routed
+     - -109.2 (sign-off)
+     - -147.6 (sign-off)
+     - -32.6 at SS (sign-off, scan inputs)
+     - 0
+     - 0 router markers after 5 passes (45 minutes, 8 threads); DRC, LVS, IR (2.28%) pass
+     - die 205,000 um2, 474,690 um of wire, 238.9 mW; 23 checks passed
+     - kirtle_bsf_closure.rst
