@@ -145,3 +145,5 @@ Causes of what is left:
 - Scan-input hold (2 to 9 endpoints, both modes). The chains' first wires run from the pins to the first flops; hold repair at the tree and at global route closed these paths (+15.0 ps at global route), and detailed routing took the margin. An ECO round on the routed top would mend them; the top's round (FINAL_FROM 8_route.odb) stays off since its last run (below 4d10586's record above).
 - Electrical: 37 pins at SS, most on the outputs of placement buffers on long spine nets (``place9393``, ``place9395``) and the load address registers' D pins; repair at global route saw none of them.
 - Clock-pin slew: 16 pins at 61 to 105 ps at TT.
+
+Own checks on this layout (with the partition of 1b40c66, from the sign-off runs' netlists and parasitics): the IR sum passes (VDD 0.218% + 2.280% = 2.498%, VSS 2.423%, limit 3%); the scan shift passes (33 chains, 571 shift cycles); SLVT is 0.5% of the top's cells; ``make power-workload`` ran the bench on both final netlists at 4.00 rows a cycle, and ``make check-idle-power`` read idle at 11.6% of load (87.38 mW load, 10.1 mW idle, standard cells only) with all 81,361 register pins and 25,527 clock-network pins taking their activity from the VCD, so that pending row is removed. Flat timing misses setup by -184.3 ps at SS on the same load input and hold by -17 ps at FF into a partition (``head_keys[447]`` to ``u_dim2`` ``req_keys_pin[56]``); the clock report misses on the port registers as it counts them (152.9 ps among the top's own at SS, 96.1 ps flat), where sign-off's port-skew check of the top passes. Lines are in excerpts/flat_timing_clock_report.txt.

@@ -10,19 +10,19 @@ The specification is in doc/: the design (doc/plan.rst), the ports and registers
 
 ## Status
 
-The design is **not signed off**. In this session both levels were built and signed off again: the partition with a resistance-aware global route (ac40627, SIGNOFF FAIL, 23 checks passed; its slack now passes at every corner), and the top on the routed views of the 1b40c66 partition with the flow of b604fcb (SIGNOFF FAIL, 23 checks passed; DRC, LVS, routing and IR now pass). Records: runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst, runs/signoff.csv. Both partition routes were held to 30 passes on the command line. The top's sign-off read the partition run of 1b40c66; it was not signed off again with the ac40627 partition, whose abstract is identical. Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; the one change since, a kept copy of the core reset for the storage gate's enable at 4d10586, answers a sign-off report), the testbench at both levels and for the change-order revision, the constraints, the partition's timing, DRC, gate-level simulation, equivalence, power and IR, the top's DRC, LVS, routing and IR (2.28%, with the IR sum of both levels at 2.50% against 3%), the macro views at the top, and the hand-off target (`make handoff`).
+The design is **not signed off**. In this session both levels were built and signed off again: the partition with a resistance-aware global route (ac40627, SIGNOFF FAIL, 23 checks passed; its slack now passes at every corner), and the top on the routed views of the 1b40c66 partition with the flow of b604fcb (SIGNOFF FAIL, 23 checks passed; DRC, LVS, routing and IR now pass). Records: runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst, runs/signoff.csv. Both partition routes were held to 30 passes on the command line. The top's sign-off read the partition run of 1b40c66; it was not signed off again with the ac40627 partition, whose abstract is identical. Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; the one change since, a kept copy of the core reset for the storage gate's enable at 4d10586, answers a sign-off report), the testbench at both levels and for the change-order revision, the constraints, the partition's timing, DRC, gate-level simulation, equivalence, power and IR, the top's DRC, LVS, routing and IR (2.28%, with the IR sum of both levels at 2.50% against 3%), idle power (11.6% of load on the new final netlists), the macro views at the top, and the hand-off target (`make handoff`).
 
 Open, by class (signoff/pending has every figure):
 
 - partition (ac40627): 15 router markers and 3 LVS shorts, 8 of them at the foot of bank 7, where the R0 north banks' first read-data pins face the band; clock-pin slew 71.9 ps at TT on 17 pins against 60; port skew 60.1 ps on one read register against 44.45; 77 slew pins at SS (the second repair round at global route does not repair slew); hold at FF has only 0.6 ps.
 - top (b604fcb): setup -109.2 ps (SS) on the load inputs, whose pins stand under a partition so that each wire crosses it unbuffered; hold -32.6 ps (SS) on scan inputs, in both modes; clock-pin slew 104.8 ps at TT on 16 pins; 37 slew pins at SS.
 - ECO rounds: the partition's round stays off; one pass on a copy read 7,681 markers, 90% of them in the band, where the 370 rewired nets must find new ways (runs/dim_probe_closure.rst). The top's round is not taken. The change order's layout ECO was made on the 9bd126b partition only; `make dim_probe-xor-views kirtle_bsf-xor-gds` has not been run.
-- own checks on the layouts of this session: the IR sum (2.50% VDD, 2.42% VSS), the top's scan shift (33 chains) and SLVT share (0.5% top, 0.6% partition) pass; flat timing misses (setup -184.3 ps on the load input, hold -17 ps at FF into a partition) and so does the clock report (the port registers as it counts them spread 152.9 ps among the top's own registers at SS). Idle power was not measured on these layouts.
+- own checks on the layouts of this session: the IR sum (2.50% VDD, 2.42% VSS), the top's scan shift (33 chains) and SLVT share (0.5% top, 0.6% partition) pass; flat timing misses (setup -184.3 ps on the load input, hold -17 ps at FF into a partition) and so does the clock report (the port registers as it counts them spread 152.9 ps among the top's own registers at SS). Idle power passes on them: 11.6% of load, with every register and clock pin annotated from the workload's VCD.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Core clock 889 ps at SS and FF after routing | dim_probe sign-off: setup +7.8 ps (SS), hold +0.6 ps (FF), pass; kirtle_bsf sign-off: setup -109.2 ps, hold -32.6 ps | runs/dim_probe_closure.rst (ac40627), runs/kirtle_bsf_closure.rst (b604fcb) |
-| Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL of both revisions and on both final netlists of 9bd126b | sign-off bench, `make power-workload` |
+| Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL of both revisions and on the final netlists of b604fcb (top) and 1b40c66 (partition) | sign-off bench, `make power-workload` |
 | Latency at most 11 cycles without conflicts | 8 cycles; 41 with one hot bank | sign-off bench (b604fcb) |
 | About 22,000 cells per partition (limit 44,000) | 19,596 logic cells, 22,417 from synthesis | partition sign-off (ac40627) |
 | About 12,000 cells at the top (limit 24,000) | 12,808 cells from synthesis, 18,938 standard cells placed | top sign-off (b604fcb), scripts/check_vt_share.py |
@@ -31,7 +31,7 @@ Open, by class (signoff/pending has every figure):
 | SLVT at most 28% of cells at each level | 0.6% (partition, 1b40c66), 0.5% (top, b604fcb) | scripts/check_vt_share.py |
 | Static IR drop, partition 0.5%, top 2.5% | partition 0.191% (ac40627); top 2.28% with the partitions' power counted (b604fcb) | sign-off ir |
 | Port registers within 44 ps of the mean arrival | partition 60.1 ps (SS, one read register over; ac40627); top passes in sign-off (b604fcb) | sign-off clocks |
-| Idle standard-cell power at most 15% of full load | 12.5% (load 82.6 mW, idle 10.29 mW), every register and clock pin annotated; not measured on this session's layouts | `make check-idle-power` on a full-net VCD (b15e518, 9bd126b netlists) |
+| Idle standard-cell power at most 15% of full load | 11.6% (load 87.38 mW, idle 10.1 mW), all 81,361 register and 25,527 clock-network pins from the VCD | `make power-workload check-idle-power` on the final netlists of b604fcb (top) and 1b40c66 (partition) |
 | Function checks | bench 15 of 15 and 16 of 16; coverage 100%/100% (partition); mutants pass at both levels and for the revision; gatesim 24 of 24 at both levels | sign-off (b604fcb, ac40627) |
 
 Known weaknesses: the partition's detailed route does not end at 0 markers on its own (it holds at 11 to 15 at the banks' pin edges by the band); the top's load pins stand under a partition; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms. The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
