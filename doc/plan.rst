@@ -216,7 +216,7 @@ logic band                                  30 um, middle
 
 The first synthesis measured 2,608 um^2 of standard cells (23,910 cells with 16 macros and 2,873 buffers), and the floorplan came out at 149.3 x 115.0 um at 48.5% (runs/dim_probe_place.rst). All ports are on the south (long) edge, 168 pins on M5 over 149 um.
 
-The banks were planned in two rows of eight across the north 84 um, and now stand in one row on each edge (see below). Their pins lie on one 42 um side edge, on M4, so neighbouring banks are mirrored in pairs (MY and R0) with their pin edges facing a shared vertical channel, and the non-pin edges of neighbouring pairs abut. The plan gave the channels about 15 um and left about 11 um at each end of a row. The floorplan gives the whole width to the channels instead, which makes them 20.3 um. Each of the four channels serves four banks (a pair in each row) and holds their address registers, clock gates and bit selects at partial placement density. The macros keep R0 or MY, because the M4 pins need a horizontal exit. The request FIFO, pool, pick and completion buffer fill the band, and the load bus runs up and down the channels.
+The banks were planned in two rows of eight across the north 84 um, and now stand in one row on each edge (see below). Their pins lie on one 42 um side edge, on M4, so neighbouring banks are mirrored in pairs (MY and R0) with their pin edges facing a shared vertical channel, and the non-pin edges of neighbouring pairs abut. The plan gave the channels about 15 um and left about 11 um at each end of a row. The floorplan gives the whole width to the channels instead, which makes them 20.3 um. Each of the four channels serves four banks (a pair in each row) and holds their address registers, clock gates and bit selects at partial placement density. The plan kept the macros in R0 or MY, because the M4 pins need a horizontal exit. MX and R180 keep that exit too, and the north row now uses them (see below): in R0 the north banks turned their first read-data pin, 48 nm from the macro edge, to the band, and the router left 8 of its 15 markers there (ac40627). Mirrored, both rows turn the clock pin, 0.55 um from the edge, to the band. The request FIFO, pool, pick and completion buffer fill the band, and the load bus runs up and down the channels.
 
 The first global route showed a fault in this arrangement (runs/dim_probe_place.rst). The banks block M1 to M4, and M5 runs north and south, so no wire can cross a bank row horizontally. Every net that joins two channels must go down into the band and back up, and the band also carries the crossbar's fan-out from the pool to every channel. With the channels widened to 20 um to use the whole width, the first global route overflowed by 25,527, and 8,351 remained after the cross-channel nets were buffered at the channel mouths. A taller band at 42% utilization got down to 550, but the specification fixes the starting utilization at 48%. So the floorplan now stands one row of eight banks on the north edge and the other on the south edge, with the band of about 30 um between them (runs/dim_probe_floorplan.rst). Every channel opens into the band, no bank pin is more than 42 um from it, and the port registers sit in the lower channels next to their pins. The pins stand only over the four channels (the request bus over the first, clock, reset and test over the second, the load bus over the third, results and status over the fourth), so every port wire runs straight up its channel. ``core_clk`` is therefore at the middle of the second channel, about 18 um west of the edge's middle, and the top's clock taps follow it. On the same netlist the global route went from 4,318 overflow to none, and the wire fell by 31%. The core, the channels and the pin edge are unchanged.
 

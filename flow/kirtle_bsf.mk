@@ -44,9 +44,9 @@ $(KIRTLE_BSF_BUILD)/stamps/place: FORCE
 $(KIRTLE_BSF_BUILD)/stamps/cts: FORCE
 	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/cts.tcl $(KIRTLE_BSF_FLOW)/clock_balance.tcl flow/common/clock_spread.tcl flow/common/clock_pad.tcl flow/common/scan_timing.tcl,Clock tree)
 $(KIRTLE_BSF_BUILD)/stamps/clock: FORCE
-	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/clock_routed.tcl $(KIRTLE_BSF_FLOW)/clock_balance.tcl flow/common/clock_pad.tcl flow/common/clock_spread.tcl flow/common/scan_timing.tcl,Clock tree|Global route)
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/clock_routed.tcl $(KIRTLE_BSF_FLOW)/clock_balance.tcl flow/common/clock_pad.tcl flow/common/clock_spread.tcl $(KIRTLE_BSF_FLOW)/port_paths.tcl flow/common/scan_timing.tcl,Clock tree|Global route)
 $(KIRTLE_BSF_BUILD)/stamps/grt: FORCE
-	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/grt.tcl $(KIRTLE_BSF_FLOW)/clock_balance.tcl flow/common/clock_spread.tcl flow/common/scan_timing.tcl,Global route)
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/grt.tcl $(KIRTLE_BSF_FLOW)/port_paths.tcl $(KIRTLE_BSF_FLOW)/clock_balance.tcl flow/common/clock_spread.tcl flow/common/scan_timing.tcl,Global route)
 $(KIRTLE_BSF_BUILD)/stamps/route: FORCE
 	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/route.tcl,)
 $(KIRTLE_BSF_BUILD)/stamps/eco: FORCE

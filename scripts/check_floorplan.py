@@ -89,8 +89,10 @@ check("core aspect ratio", abs(width / height - ratio_target) <= ASPECT_TOLERANC
 
 # Macros
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-bad = [inst.getName() for inst in macros if inst.getOrient() not in ("R0", "MY")]
-check("macro orientation", macros and not bad, f"{len(macros)} macros, R0 or MY only" + (f", not {bad}" if bad else ""))
+# The four orientations that keep the M4 pins on a vertical edge, with a horizontal exit.
+bad = [inst.getName() for inst in macros if inst.getOrient() not in ("R0", "MY", "MX", "R180")]
+check("macro orientation", macros and not bad,
+      f"{len(macros)} macros, R0, MY, MX or R180 only" + (f", not {bad}" if bad else ""))
 
 
 def pin_edge(inst):

@@ -28,7 +28,8 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {LOCKED FIRM}} {
         lappend failures "$name is [$inst getPlacementStatus], not fixed"
     }
-    if {[$inst getOrient] ni {R0 MY}} {
+    # Pins stay on a vertical edge in these four, so the M4 pins keep a horizontal exit.
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
         lappend failures "$name has orientation [$inst getOrient]"
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {

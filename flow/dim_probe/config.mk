@@ -69,6 +69,10 @@ export CLOCK_ROUTING_LAYERS = M4-M5
 export GRT_LAYER_ADJUSTMENTS = M2 0.22 M3 0.15 M4 0.10 M5 0.15
 export GRT_CONGESTION_ITERATIONS = 30
 export GRT_SETUP_SLACK_MARGIN = 25
+export GRT_HOLD_SLACK_MARGIN = 22
+export GRT_SLEW_MARGIN = 10
+## Clock-pin slew on the global routes at the slow corner, about 1.3 times sign-off's TT figure
+export GRT_CLOCK_SLEW_TARGET = 70
 ## Plain fillers only: decap cells placed after routing can break spacing to the wires.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 

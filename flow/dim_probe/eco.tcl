@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] ../common/open.tcl]
 source [file join [file dirname [info script]] ../common/extract.tcl]
 source [file join [file dirname [info script]] ../common/clock_spread.tcl]
+source [file join [file dirname [info script]] ../common/clock_leaf_split.tcl]
 set ::clock_tree_built 1
 open_stage 8_route.odb
 set block [ord::get_db_block]
@@ -79,49 +80,8 @@ foreach inst [$block getInsts] {
 }
 
 # Clock leaves over the slew limit
-# Sign-off holds clock pins to 60 ps of slew. On a few leaves the routed wire alone gives 110 ps at every
-# corner, so each such leaf's driver is copied, and every copy drives a run of CLOCK_LEAF_SPLIT loads in
-# order of x from their centre.
-set slow_leaves {}
-foreach pin [sta::all_registers -clock_pins] {
-    set vertex [lindex [$pin vertices] 0]
-    set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
-    if {$slew > $::env(CLOCK_SLEW_TARGET)} {
-        set iterm [sta::sta_to_db_pin $pin]
-        dict set slow_leaves [[$iterm getNet] getName] [$iterm getNet]
-    }
-}
-set copies 0
-dict for {name net} $slow_leaves {
-    set driver [[$net getFirstOutput] getInst]
-    set input [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    set loads [lsort -integer -index 0 [lmap iterm [$net getITerms] {
-        expr {[$iterm isOutputSignal] ? [continue] : [list [lindex [$iterm getAvgXY] 1] $iterm]}
-    }]]
-    set groups [expr {int(ceil(double([llength $loads]) / $::env(CLOCK_LEAF_SPLIT)))}]
-    for {set group 1} {$group < $groups} {incr group} {
-        set members [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
-        set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$group]
-        set copy_net [odb::dbNet_create $block [$net getName]_split$group]
-        $copy_net setSigType CLOCK
-        [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
-        [$copy findITerm Y] connect $copy_net
-        set x 0
-        set y 0
-        foreach member $members {
-            set iterm [lindex $member 1]
-            lassign [$iterm getAvgXY] -> pin_x pin_y
-            incr x $pin_x
-            incr y $pin_y
-            $iterm disconnect
-            $iterm connect $copy_net
-        }
-        $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-        $copy setPlacementStatus PLACED
-        incr copies
-    }
-}
-puts "clock leaves over [set ::env(CLOCK_SLEW_TARGET)] ps: [dict size $slow_leaves], driver copies: $copies"
+# On a few leaves the routed wire alone gives 110 ps at every corner (clock_leaf_split.tcl).
+split_slow_clock_leaves $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_LEAF_SPLIT)
 
 # Repair on extracted wires
 # Hold is repaired to ECO_HOLD_MARGIN, since hold inside the partition reads a few ps worse in flat

@@ -58,6 +58,11 @@ source $::env(MAKE_TRACKS)
 # block M1 to M4 and M5 runs north and south, so the pins stand over the channels and their wires run up them.
 # Channel c serves banks 4c to 4c+3. Each load pair (2j, 2j+1) faces the same channel in one row, the
 # west bank mirrored so that both pin edges face the channel; the non-pin edges of neighbouring pairs abut.
+# The north row is also mirrored about x (MX, and R180 for the west bank), so that both rows turn the same
+# pin end to the band: the clock pin, 0.55 um from the macro edge. In R0 the north banks put their first
+# read-data pin 48 nm from the edge that faces the band, where every channel's wiring turns, and the
+# router left 8 of its 15 markers there (ac40627). Every orientation used keeps the pins on a vertical edge,
+# so the M4 pins keep their horizontal exit.
 # Rows sit on the pin layer's track lattice, so that every bank pin lies on a track.
 set channel_width [expr {0.054 * floor($channel_width / 0.054)}]
 foreach term [$bank_master getMTerms] {
@@ -69,25 +74,38 @@ foreach term [$bank_master getMTerms] {
 set pin_grid [$block findTrackGrid [$pin_shape getTechLayer]]
 lassign [$pin_grid getGridPatternY 0] track_origin track_count track_step
 set pin_offset [expr {([$pin_shape yMin] + [$pin_shape yMax]) / 2}]
-set north_steps [expr {int(floor((($core_y1 - $bank_height) * $dbu - $track_origin + $pin_offset) / $track_step))}]
+set mirrored_offset [expr {[$bank_master getHeight] - $pin_offset}]
+set north_steps [expr {int(floor((($core_y1 - $bank_height) * $dbu - $track_origin + $mirrored_offset) / $track_step))}]
 set south_steps [expr {int(ceil(($core_y0 * $dbu - $track_origin + $pin_offset) / $track_step))}]
-set north_y [expr {double($track_origin - $pin_offset + $track_step * $north_steps) / $dbu}]
+set north_y [expr {double($track_origin - $mirrored_offset + $track_step * $north_steps) / $dbu}]
 set south_y [expr {double($track_origin - $pin_offset + $track_step * $south_steps) / $dbu}]
 puts [format "bank rows at %.3f and %.3f um, band %.3f um" $south_y $north_y [expr {$north_y - $south_y - $bank_height}]]
 foreach inst $banks {
     set index [lsearch -exact $banks $inst]
     set pair_x [expr {$core_x0 + ($index / 4) * (2 * $bank_width + $channel_width)}]
-    set y [expr {$index % 4 < 2 ? $south_y : $north_y}]
+    set north [expr {$index % 4 >= 2}]
+    set y [expr {$north ? $north_y : $south_y}]
     if {$index % 2 == 0} {
-        place_macro -macro_name [$inst getName] -location [list $pair_x $y] -orientation MY -exact
+        place_macro -macro_name [$inst getName] -location [list $pair_x $y] -orientation [expr {$north ? "R180" : "MY"}] -exact
     } else {
         place_macro -macro_name [$inst getName] -location [list [expr {$pair_x + $bank_width + $channel_width}] $y] \
-            -orientation R0 -exact
+            -orientation [expr {$north ? "MX" : "R0"}] -exact
     }
     $inst setPlacementStatus LOCKED
     set box [$inst getBBox]
     puts [format "bank %2d %-40s %s at %.3f %.3f" $index [$inst getName] [$inst getOrient] \
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+# Every signal pin must lie on a track of its layer.
+foreach inst $banks {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {($y - $track_origin) % $track_step} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] at y [expr {double($y) / $dbu}] lies off the M4 tracks"
+        }
+    }
 }
 
 # Channel density

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] ../common/open.tcl]
 source [file join [file dirname [info script]] ../common/clock_spread.tcl]
+source [file join [file dirname [info script]] ../common/clock_leaf_split.tcl]
 set ::clock_tree_built 1
 open_stage 6_cts.odb
 set_dont_use $::env(DONT_USE_CELLS)
@@ -38,11 +39,19 @@ report_tns
 # gcells over capacity, which stops an incremental route (GRT-0232). Congestion is allowed in the
 # incremental route, and the final report below shows what overflow is left for the detailed router.
 global_route -start_incremental -allow_congestion -resistance_aware
-repair_design
+# Clock leaves
+# The gated leaves of the port registers (source_tag, source_bit) route on the signal layers and read
+# 65 to 72 ps at TT at sign-off (limit 60; ac40627), 17 pins; their drivers are copied on these wires.
+split_slow_clock_leaves $::env(GRT_CLOCK_SLEW_TARGET) $::env(CLOCK_LEAF_SPLIT)
+# Slew and capacitance are repaired with a margin: at sign-off 77 pins of ac40627 were over the slew
+# limit at SS on wires that this estimate read just under it.
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
 # Setup is repaired with a margin: the routed and extracted partition read 49 ps worse than this estimate
 # (04c437e: +0.5 ps here, -48.5 ps at sign-off, most of it on high-fanout nets that detailed routing lengthened).
 repair_timing -setup -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Hold gets more margin than in placement: ac40627 ended at +13.4 ps here and +0.6 ps at FF at
+# sign-off, and hold inside the partition reads 4 to 6 ps worse in flat timing at the top.
+repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/7_congestion_repaired.rpt
@@ -55,8 +64,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 global_route -start_incremental -allow_congestion -resistance_aware
+# The second round repairs slew too: without it the rerouted nets left 77 slew pins at sign-off (ac40627).
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -allow_congestion -resistance_aware
 estimate_parasitics -global_routing

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] ../common/clock_spread.tcl]
 source [file join [file dirname [info script]] ../common/clock_pad.tcl]
 source [file join [file dirname [info script]] ../common/scan_timing.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] port_paths.tcl]
 set ::clock_tree_built 1
 open_stage 6_cts.odb
 set block [ord::get_db_block]
@@ -41,6 +42,27 @@ report_clock_spread core_clk
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Clock leaves over the slew limit
+# Sign-off read clock-pin slew of 104.8 ps at TT on u_output.write_index and 16 pins over 60 ps in all
+# (b604fcb): leaves of 14 to 21 loads spread over the spine (u_output's index registers, the lockup
+# latches), and the column taps, each of which drives the clock pins of two partitions. Splitting those
+# leaves by copies of their drivers here (clock_leaf_split.tcl; 6 leaves and 4 taps, 21 copies) was tried
+# and not kept: the copies hang far out on their parents' nets, so the port registers went from +23.6 to
+# +100.7 ps about the mean at SS, hold fell from -22.0 to -86.7 ps, and the worst pin still read 102.9 ps
+# on these routes, with 12 pins over 60 ps. The leaves need clustering by place in the tree
+# stage instead.
+
+# Scan-input hold, with its wider margin (port_paths.tcl)
+pad_scan_input_hold $::env(SCAN_INPUT_HOLD_MARGIN) $::env(SCAN_INPUT_HOLD_BUF) $::env(SCAN_INPUT_HOLD_STEP)
+detailed_placement -max_displacement {500 300}
+global_route -congestion_iterations 100 -resistance_aware
+estimate_parasitics -global_routing
+read_constraints_again
+report_clock_pin_slew 60
+report_clock_spread core_clk
+report_worst_slack -max
+report_worst_slack -min
 
 # The global-route stage routes again from this placement.
 check_placement -verbose

@@ -77,6 +77,11 @@ export REG_CLOCK_GROUP_SPAN = 40
 # Global route
 export CLOCK_ROUTING_LAYERS = M4-M7
 export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.1 M7 0.1
+## Repair margins on the global routes, against sign-off's extracted figures (grt.tcl, port_paths.tcl)
+export GRT_SLEW_MARGIN = 35
+export SCAN_INPUT_HOLD_MARGIN = 70
+export SCAN_INPUT_HOLD_BUF = BUFx2_ASAP7_75t_R
+export SCAN_INPUT_HOLD_STEP = 10
 # Repair after routing
 export ECO_HOLD_MARGIN = 10
 export ECO_DROUTE_END_ITER = 20

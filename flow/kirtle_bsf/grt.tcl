@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] ../common/open.tcl]
 source [file join [file dirname [info script]] ../common/clock_spread.tcl]
 source [file join [file dirname [info script]] ../common/scan_timing.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] port_paths.tcl]
 set ::clock_tree_built 1
 open_stage 6_5_clock.odb
 set block [ord::get_db_block]
@@ -32,14 +33,35 @@ report_tns
 global_route -start_incremental
 # Buffer removal is left out: on the global routes it took out 131 buffers of long port wires, after which
 # a key input's wire ran 300 um unbuffered (657 ps of slew) and the worst slack fell from -162 to -306 ps.
-repair_design -slew_margin 10 -cap_margin 10
+# Slew is repaired with a wide margin: long spine nets read 1.6 times this estimate at sign-off
+# (place9393/Y, a BUFx2 on 231 um of the key bus to u_dim1, next to its neighbours on M6: 273 ps here,
+# 440 ps at SS, b604fcb), and 37 pins broke the 320 ps limit.
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
     -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement -max_displacement {500 300}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
+estimate_parasitics -global_routing
+read_constraints_again
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Second round, on the rerouted wires and the references read again
+# Hold buffers that the routed clock no longer needs come off the setup misses (port_paths.tcl), and
+# slew, setup and hold are repaired once more.
+global_route -start_incremental
+remove_surplus_hold_buffers $::env(HOLD_SLACK_MARGIN)
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+    -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement -max_displacement {500 300}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired2.rpt
 estimate_parasitics -global_routing
 read_constraints_again
 
