@@ -48,10 +48,10 @@ report_tns
 # (b604fcb): leaves of 14 to 21 loads spread over the spine (u_output's index registers, the lockup
 # latches), and the column taps, each of which drives the clock pins of two partitions. Splitting those
 # leaves by copies of their drivers here (clock_leaf_split.tcl; 6 leaves and 4 taps, 21 copies) was tried
-# and not kept: the copies hang far out on their parents' nets, so the port registers went from +23.6 to
-# +100.7 ps about the mean at SS, hold fell from -22.0 to -86.7 ps, and the worst pin still read 102.9 ps
-# on these routes, with 12 pins over 60 ps. The leaves need clustering by place in the tree
-# stage instead.
+# and not kept. On these routes it took the pins over 60 ps from 82 to 12 (worst 143.8 to 102.9 ps),
+# but the copies hang far out on their parents' nets, so the port registers went from +23.6 to +100.7 ps
+# about the mean at SS and hold fell from -22.0 to -86.7 ps. The leaves need clustering by place in the
+# tree stage instead, where the balance still follows.
 
 # Scan-input hold, with its wider margin (port_paths.tcl)
 pad_scan_input_hold $::env(SCAN_INPUT_HOLD_MARGIN) $::env(SCAN_INPUT_HOLD_BUF) $::env(SCAN_INPUT_HOLD_STEP)
