@@ -23,3 +23,20 @@ Frozen items                -               pass (ports, pins, pin order, outlin
 The spares served the load path (16 AO22, one XOR2 and three buffers in the group of the third channel) but not the request path: the bank-bit registers stand at y 60 to 80 um in the band, 40 to 70 um from the lower channels' spares, so 77 new XNOR2 cells went beside them. The partner bits come from registers about 94 um away, which costs about 0.2 ns of setup, and hold fell on the scan paths of the 80 changed registers, whose outputs now carry less load. A trial with repeaters on the partner wires did not help the bank paths (-96.7 ps) and slowed the unchanged reset path into the root gate, so it was not kept. Equivalence was also run on the unchanged base against the revised RTL, where it fails with 470 of 1,669 registers' next states differing.
 
 Not done: the run must be made again on the final base partition; the revision's timing, DRC, LVS and goals, its top, and the hand-off views are not run; ``make signoff`` does not call the ECO yet.
+
+Again on the routed partition of d19aa08 (build/dim_probe_xor_m)
+-----------------------------------------------------------------
+
+``make dim_probe-xor-eco DIM_PROBE_XOR_BUILD=build/dim_probe_xor_m DIM_PROBE_XOR_START=build/dim_probe_m/8_route.odb NUM_CORES=4``, on the detailed route of the mirrored-bank build (dim_probe_closure.rst), 4 threads, 38 minutes for the change order stage and one more for the final stage.
+
+==========================  ==================  ==================
+Figure                      Base (d19aa08)      Revision
+==========================  ==================  ==================
+Cells added                 -                   225 (28 of them spares; 68 spares left)
+Cells moved                 -                   0 of 25,388 (scripts/moved_cells.py, limit 2%)
+Router markers              9                   9 (43 after the first repair passes, 9 from pass 7 on)
+Setup, final stage, SS      -21.8 ps            -28.2 ps (TNS -299 ps)
+Hold, final stage, FF       -9.0 ps             -9.0 ps
+==========================  ==================  ==================
+
+The same 80 request registers were folded and 22 buffers copied as on 9bd126b. The revision's setup is 6.4 ps under the base's here, against 46.5 ps on 9bd126b (-40.3 to -86.8 ps); the base's own miss (bank 2's read path) is most of it. The 9 markers are the base's, at bank 10. The revision's sign-off is recorded below if it ran.

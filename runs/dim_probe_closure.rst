@@ -213,3 +213,43 @@ Detailed route, build/dim_probe_r (6 threads, held to 30 passes on the command l
      - pass
 
 The electrical misses grew: the second repair round at global route repairs timing only, and the slew of the nets it rerouted was not repaired again; ``repair_design`` belongs in that round too. Hold at FF has 0.6 ps, and flat timing reads hold 4 to 6 ps worse than the block alone, so the margin has to come back in the ECO round. The top of this session (kirtle_bsf_closure.rst) was built on the views of 1b40c66, and the abstract of this build is identical to that one, but the top was not signed off again with these timing views and this GDS; its level check still reads the partition run of 1b40c66.
+
+Mirrored north banks and slew repair at global route (d19aa08, build/dim_probe_m)
+----------------------------------------------------------------------------------
+
+Cause taken on: 8 of the 15 markers of ac40627 sat at the foot of bank 7, where the R0 north banks turn their first read-data pin (48 nm from the macro edge) to the band; 77 slew pins at SS came from the second repair round at global route, which had no ``repair_design``; hold at FF had 0.6 ps.
+
+Changes, all in one build from the floorplan (synthesis of ac40627 reused):
+
+- The north row is mirrored about x (MX, and R180 for the west bank of each pair), so both rows turn the clock pin, 0.55 um from the edge, to the band. The pins stay on a vertical edge, so the M4 pins keep their horizontal exit; the plan's R0/MY rule was widened to the four orientations that keep it (doc/plan.rst, scripts/check_floorplan.py, flow/common/checks.tcl). The floorplan now also stops if any bank pin lies off the M4 tracks.
+- Both global-route repair rounds run ``repair_design -slew_margin 10``, and hold is repaired to 22 ps there (GRT_HOLD_SLACK_MARGIN).
+- A leaf split for clock nets over GRT_CLOCK_SLEW_TARGET (70 ps on the slow estimate) was added; on this build it found 16 leaves over, all single-load bank clocks, and split none.
+
+Global route: setup +25.0 ps, hold +22.0 ps, TNS 0, no overflow, clock-pin slew estimate 78.0 ps (37 pins over 60 ps).
+
+Detailed route, 8 threads, held to 40 passes on the command line (``DROUTE_END_ITER=40``; the setting stays at 64), on a machine shared with the top's route: 15,452, 7,364, 7,031, 1,890 and 1,376 markers after the first five passes, 22 after pass 25, 10 after pass 30 and 9 after pass 40, in 2 h 14 min. It did not end at 0 on its own. The final stage's extracted timing read -21.85 ps setup and -9.01 ps hold.
+
+``signoff run signoff/dim_probe.toml -j 5 --record --out build/signoff/dim_probe_m`` (15 minutes): SIGNOFF FAIL, 23 checks passed; failed: slack; open: routing, lvs, clocks, electrical. Lines are in excerpts/signoff_dim_probe.txt.
+
+=========================================  ====================  ====================
+Figure                                     ac40627 (R0 north)    d19aa08 (MX north)
+=========================================  ====================  ====================
+router markers (pass cap)                  15 (30)               9 (40)
+LVS shorts                                 3                     1
+setup func SS                              +7.8 ps               -21.8 ps, 14 endpoints
+hold func FF                               +0.6 ps               -9.0 ps, 1 endpoint
+slew pins SS / TT                          77 / 39               21 / 3
+clock-pin slew TT (limit 60)               71.9 ps, 17 pins      70.3 ps, 8 pins
+port skew SS (limit 44.45)                 60.1 ps               passes
+wire                                       281,491 um            272,918 um
+power                                      28.64 mW              28.59 mW
+=========================================  ====================  ====================
+
+Reading:
+
+- Routing. All 9 markers now sit at the foot of bank 10 (x 83.4 to 83.6 um, y 72.9 to 74.5 um): the R180 bank's pin edge faces the channel at x 83.5, and its lowest pins (``clk``, ``ce_in``, ``we_in``, from 0.55 um up) meet the band's wiring there, with 2 shorts (M2, M3) and M4 spacing to the bank. The markers at the feet of banks 4, 5 and 7 are gone. So the pin that faces the band moved the markers from four banks to one, but a pin 0.55 um from the edge still does not leave the router room at the busiest channel mouth. Not fixed.
+- Setup. All 14 misses start at bank 2 (``rd_out`` to ``u_completion.hits``). Mirrored, the north banks' read-data pins stand at the far (north) end of their edge, about 40 um further from the band, and the read path from the bank's clock to the completion buffer carries that wire. This is the cost of the orientation.
+- Hold at FF: one endpoint, ``ld_valid_pin`` to ``source_row[142]/SI`` (-9.0 ps), after 22 ps of margin at global route.
+- Electrical and clocks improved with the slew repair in both rounds; port skew now passes, and clock-pin slew is 70.3 ps on 8 pins (u_fifo.entries leaves).
+
+Next attempts, not run: keep the GRT changes and return the north banks to R0 with a routing keep-out in the band under their first pins; or keep MX and place the completion buffer's bank-2 registers by the channel mouth. The change-order ECO was run on this build (dim_probe_change_order.rst).

@@ -147,3 +147,43 @@ Causes of what is left:
 - Clock-pin slew: 16 pins at 61 to 105 ps at TT.
 
 Own checks on this layout (with the partition of 1b40c66, from the sign-off runs' netlists and parasitics): the IR sum passes (VDD 0.218% + 2.280% = 2.498%, VSS 2.423%, limit 3%); the scan shift passes (33 chains, 571 shift cycles); SLVT is 0.5% of the top's cells; ``make power-workload`` ran the bench on both final netlists at 4.00 rows a cycle, and ``make check-idle-power`` read idle at 11.6% of load (87.38 mW load, 10.1 mW idle, standard cells only) with all 81,361 register pins and 25,527 clock-network pins taking their activity from the VCD, so that pending row is removed. Flat timing misses setup by -184.3 ps at SS on the same load input and hold by -17 ps at FF into a partition (``head_keys[447]`` to ``u_dim2`` ``req_keys_pin[56]``); the clock report misses on the port registers as it counts them (152.9 ps among the top's own at SS, 96.1 ps flat), where sign-off's port-skew check of the top passes. Lines are in excerpts/flat_timing_clock_report.txt.
+
+Port paths at global route (d19aa08, build/kirtle_bsf_u)
+-------------------------------------------------------
+
+Built from the tree of b604fcb (its 6_cts.odb, copied), with the clock stage, global route, detailed route and final stage run again on 8 threads against the routed views of ac40627 (whose abstract differs from 1b40c66's in none of its pins). The stages were run straight from ORFS (``make ... run RUN_SCRIPT=...``), since the view stamp of this folder names the views by path.
+
+Causes read on b604fcb before the run, each with a query of the sign-off netlist and parasitics and of the flow's own global-route estimate:
+
+- Load-input setup (-109.2 ps). At FF, sign-off read +109 ps of hold on ``load_dim[2]`` through three hold buffers that the tree stage had put there against the tree's latencies, before the register tree was balanced again on routed wires; the flow's own estimate after rerouting read +85.5 ps. The buffers were no longer needed, and their 270 ps at SS was the setup miss.
+- Scan-input hold (-32.6 ps). On the global routes the wire from ``scan_in[25]`` read 23.0 fF, against 11.6 fF extracted, and its capture register 77 ps after the reference against 98 ps at sign-off, so the flow saw +26.9 ps (fast) where sign-off saw -22.6 ps (FF).
+- Slew (37 pins). The worst, ``place9393/Y``, is a BUFx2 on 231 um of the key bus to ``u_dim1`` on M6, beside its neighbours: 273 ps on the flow's estimate, 440 ps extracted (65.5 fF, about 1.6 times the flow's per-micron capacitance, the neighbours' coupling). A fit of all routed nets' extracted capacitance against their per-layer length gave 0.19 fF/um on M6, close to the platform's 0.18, so the gap is the bus's coupling rather than the layer figure.
+
+Changes (flow/kirtle_bsf/port_paths.tcl, grt.tcl, clock_routed.tcl):
+
+- Surplus hold buffers. After the reroute, each hold buffer on a setup miss is taken out while the hold slack through it, less its own fast delay, keeps the 15 ps margin; then slew, setup and hold are repaired once more and the nets routed again. It removed 3 of 3 (the ``load_dim[2]`` chain).
+- Scan-input hold. In the clock stage, each scan input's endpoint under 70 ps of hold gets a BUFx2 for every 10 ps missing: 10 endpoints, 31 buffers. These paths have no functional setup check and 10 ns in shift. ``insert_buffer`` crashed here twice (signal 11 in its name uniquifier; with names given, signal 8 in its legalizer), so the cells are made in odb, in the clock stage's session.
+- Slew repaired with a 35% margin in both rounds at global route (198 buffers in 239 nets in the first round).
+- Tried and not kept: splitting the slow clock leaves by copies of their drivers (6 leaves, 4 column taps, 21 copies). It took the clock pins over 60 ps on the global routes from 82 to 12, but the copies hang far out on their parents' nets, so the port registers went from +23.6 to +100.7 ps about the mean at SS and hold fell to -86.7 ps.
+
+Stages: clock stage 7 min, global route 11 min (setup +1.19 ps, hold -5.46 ps at ``ld_data[53]``, TNS 0, no overflow, 142,637 um2 of cells, 73%), detailed route 47 min to 0 markers in 5 passes (2,740, 352, 232, 2, 0), final stage: setup -13.8 ps, hold -13.5 ps.
+
+``signoff run signoff/kirtle_bsf.toml -j 8 --record --out build/signoff/kirtle_bsf_u`` (44 minutes): SIGNOFF OPEN, 25 checks passed; open: slack, clocks, electrical, levels (the level check reads the ac40627 partition's run, which failed). Lines are in excerpts/signoff_kirtle_bsf.txt. It ran with build/dim_probe linked to the ac40627 partition (its views and GDS, whose abstract this top was routed against):
+
+=========================================  ======================  ======================
+Figure                                     b604fcb                 d19aa08
+=========================================  ======================  ======================
+setup func SS                              -109.2 ps, 7 endpoints  -6.7 ps, 3 endpoints
+output setup func SS                       passes                  -12.2 ps (u_dim4/scan_out[1] to scan_out[17])
+hold func SS / TT / FF                     -32.6 / -24.9 / -22.6   -4.5 / -5.7 / -13.5 ps
+worst hold path                            scan_in[25] to SI       u_output.read_index to entry_row_id[2]/SI (FF)
+slew pins SS                               37, worst 440 ps        5, worst 369 ps
+clock-pin slew TT (limit 60)               104.8 ps, 16 pins       121.0 ps (scan_lockup_4), 16 pins
+DRC, LVS, routing, macros                  pass                    pass
+IR (limit 2.5%)                            2.28%                   2.28% (VDD 2.277%, VSS 2.280%)
+verdict                                    FAIL, 23 passed         OPEN, 25 passed (41 min)
+=========================================  ======================  ======================
+
+Sign-off was run against the partition of d19aa08 first (its views and GDS): the same setup, hold, slew and clock figures, output setup -2.4 ps, and macros failed on the abstract, whose obstruction heights differ from the ac40627 abstract that this top was routed against; it was stopped and run again as above.
+
+The scan-input and load-input misses are gone. What is left is within 14 ps: three load-data setup endpoints (``load_data[16]`` to ``ld_data[16]``, -6.7 ps), the partition's scan output to the top's port (-12.2 ps), a few hold endpoints on the top's own scan paths and one load input, all of which the flow's final stage already showed (-13.8 / -13.5 ps). They belong to a post-route ECO round, which is still off at the top. The clock-pin slew of the spine's leaves needs clustering by place in the tree stage.

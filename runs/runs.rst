@@ -435,3 +435,58 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - 0 router markers after 5 passes (45 minutes, 8 threads); DRC, LVS, IR (2.28%) pass
      - die 205,000 um2, 474,690 um of wire, 238.9 mW; 23 checks passed
      - kirtle_bsf_closure.rst
+   * - Partition with mirrored north banks and slew repair in both global-route rounds
+     - d19aa08
+     - dim_probe
+     - global route
+     - +25.0
+     - 0
+     - +22.0
+     - 0
+     -
+     - 8,652 um2 of cells (51%); clock-pin slew estimate 78.0 ps, 37 pins
+     - dim_probe_closure.rst
+   * - Partition route of that build, held to 40 passes on the command line
+     - d19aa08
+     - dim_probe
+     - routed
+     - -21.8 (sign-off)
+     - -147 (final stage)
+     - -9.0 (sign-off)
+     - 0
+     - 9 router markers, DRC clean, 1 LVS short
+     - 272,918 um of wire, 8 threads, 2 h 14 min on a shared machine; 23 checks passed
+     - dim_probe_closure.rst
+   * - Top port paths: surplus hold buffers off, scan-input hold padded, slew margin 35%
+     - d19aa08
+     - kirtle_bsf
+     - global route
+     - +1.2
+     - 0
+     - -5.5
+     - 0
+     -
+     - 142,637 um2 of cells (73%)
+     - kirtle_bsf_closure.rst
+   * - Top route of that build, on the ac40627 partition's views
+     - d19aa08
+     - kirtle_bsf
+     - routed
+     - -6.7 (sign-off)
+     - -13.0 (sign-off)
+     - -13.5 (sign-off)
+     - 0
+     - 0 router markers after 5 passes (47 minutes, 8 threads)
+     - clock-pin slew 121.0 ps; 5 slew pins
+     - kirtle_bsf_closure.rst
+   * - Change order on the routed partition of d19aa08
+     - d19aa08
+     - dim_probe (revision)
+     - routed
+     - -28.2 (final stage)
+     - -299 (final stage)
+     - -9.0 (final stage)
+     - 0
+     - 9 router markers (the base's)
+     - 225 cells added, 28 spares used, 0 of the base's cells moved
+     - dim_probe_change_order.rst

@@ -7,18 +7,18 @@ dim_probe,bench_latency_cycles,8
 dim_probe,bench_load_end_ns,2134
 dim_probe,bench_load_start_ns,799
 dim_probe,bench_rows_per_cycle,4
-dim_probe,cell_area_um2,2908.71
+dim_probe,cell_area_um2,2945.79
 dim_probe,core_area_um2,16889.3
 dim_probe,die_area_um2,17460.3
 dim_probe,excepted_endpoints,0
 dim_probe,exceptions,1
-dim_probe,hold_slack_ns,0.000646
+dim_probe,hold_slack_ns,-0.009015
 dim_probe,period_ns,0.889
-dim_probe,power_mw,28.6387
-dim_probe,setup_slack_ns,0.007805
+dim_probe,power_mw,28.5941
+dim_probe,setup_slack_ns,-0.021848
 dim_probe,synth_cells,22417
 dim_probe,timed_endpoints,8090
-dim_probe,wire_length_um,281491
+dim_probe,wire_length_um,272918
 kirtle_bsf,bench_cycles,3318
 kirtle_bsf,bench_hot_latency_cycles,41
 kirtle_bsf,bench_idle_end_ns,2708
@@ -27,16 +27,16 @@ kirtle_bsf,bench_latency_cycles,8
 kirtle_bsf,bench_load_end_ns,2134
 kirtle_bsf,bench_load_start_ns,799
 kirtle_bsf,bench_rows_per_cycle,4
-kirtle_bsf,cell_area_um2,2629.36
+kirtle_bsf,cell_area_um2,2683.76
 kirtle_bsf,core_area_um2,195819
 kirtle_bsf,die_area_um2,204995
 kirtle_bsf,excepted_endpoints,444
 kirtle_bsf,exceptions,11
-kirtle_bsf,hold_slack_ns,-0.032606
+kirtle_bsf,hold_slack_ns,-0.013499
 kirtle_bsf,max_delays_ns,42.778
 kirtle_bsf,period_ns,0.889
-kirtle_bsf,power_mw,238.929
-kirtle_bsf,setup_slack_ns,-0.109161
+kirtle_bsf,power_mw,238.696
+kirtle_bsf,setup_slack_ns,-0.012179
 kirtle_bsf,synth_cells,12808
 kirtle_bsf,timed_endpoints,15150
-kirtle_bsf,wire_length_um,474694
+kirtle_bsf,wire_length_um,474739

@@ -10,31 +10,32 @@ The specification is in doc/: the design (doc/plan.rst), the ports and registers
 
 ## Status
 
-The design is **not signed off**. In this session both levels were built and signed off again: the partition with a resistance-aware global route (ac40627, SIGNOFF FAIL, 23 checks passed; its slack now passes at every corner), and the top on the routed views of the 1b40c66 partition with the flow of b604fcb (SIGNOFF FAIL, 23 checks passed; DRC, LVS, routing and IR now pass). Records: runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst, runs/signoff.csv. Both partition routes were held to 30 passes on the command line. The top's sign-off read the partition run of 1b40c66; it was not signed off again with the ac40627 partition, whose abstract is identical. Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; the one change since, a kept copy of the core reset for the storage gate's enable at 4d10586, answers a sign-off report), the testbench at both levels and for the change-order revision, the constraints, the partition's timing, DRC, gate-level simulation, equivalence, power and IR, the top's DRC, LVS, routing and IR (2.28%, with the IR sum of both levels at 2.50% against 3%), idle power (11.6% of load on the new final netlists), the macro views at the top, and the hand-off target (`make handoff`).
+The design is **not signed off**. Figures come from the flow of d19aa08. In this session both levels were built and signed off again: the partition from its floorplan with the north bank row mirrored and slew repair in both global-route rounds (build of d19aa08: SIGNOFF FAIL, 23 checks passed; failed: slack), and the top from the tree of b604fcb with its port paths repaired at global route, on the routed views and GDS of the ac40627 partition, whose abstract it was routed against (SIGNOFF FAIL; slack, electrical and clocks open, see below). The change order was made again as a layout ECO on the new routed partition (225 cells, none of the base's moved). Records: runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst, runs/dim_probe_change_order.rst, runs/runs.rst, runs/signoff.csv. Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; the one change since, a kept copy of the core reset for the storage gate's enable at 4d10586, answers a sign-off report), the testbench at both levels and for the change-order revision, the constraints, the partition's DRC, gate-level simulation, equivalence, power, IR and port skew, the top's DRC, LVS, routing, IR and macro views (see the run), idle power (11.6% of load, on the netlists of b604fcb and 1b40c66), and the hand-off target (`make handoff`).
 
 Open, by class (signoff/pending has every figure):
 
-- partition (ac40627): 15 router markers and 3 LVS shorts, 8 of them at the foot of bank 7, where the R0 north banks' first read-data pins face the band; clock-pin slew 71.9 ps at TT on 17 pins against 60; port skew 60.1 ps on one read register against 44.45; 77 slew pins at SS (the second repair round at global route does not repair slew); hold at FF has only 0.6 ps.
-- top (b604fcb): setup -109.2 ps (SS) on the load inputs, whose pins stand under a partition so that each wire crosses it unbuffered; hold -32.6 ps (SS) on scan inputs, in both modes; clock-pin slew 104.8 ps at TT on 16 pins; 37 slew pins at SS.
-- ECO rounds: the partition's round stays off; one pass on a copy read 7,681 markers, 90% of them in the band, where the 370 rewired nets must find new ways (runs/dim_probe_closure.rst). The top's round is not taken. The change order's layout ECO was made on the 9bd126b partition only; `make dim_probe-xor-views kirtle_bsf-xor-gds` has not been run.
-- own checks on the layouts of this session: the IR sum (2.50% VDD, 2.42% VSS), the top's scan shift (33 chains) and SLVT share (0.5% top, 0.6% partition) pass; flat timing misses (setup -184.3 ps on the load input, hold -17 ps at FF into a partition) and so does the clock report (the port registers as it counts them spread 152.9 ps among the top's own registers at SS). Idle power passes on them: 11.6% of load, with every register and clock pin annotated from the workload's VCD.
+- partition (d19aa08): setup -21.8 ps at SS on 14 endpoints from bank 2's read data (the mirrored north banks put their read-data pins about 40 um further from the band), hold -9.0 ps at FF on one scan input; 9 router markers and 1 LVS short, all at the foot of bank 10, where the R180 bank's lowest pins meet the band; clock-pin slew 70.3 ps at TT on 8 pins; 21 slew pins at SS. The R0 build of ac40627 passed slack (+7.8 / +0.6 ps) with 15 markers, 77 slew pins and a port-skew miss.
+- top (d19aa08, on the ac40627 partition): setup -6.7 ps (SS, 3 load-data endpoints), output setup -12.2 ps (a partition's scan output), hold -13.5 ps at FF (8 endpoints on the top's own scan paths and a load input), all shown by the flow's final stage; clock-pin slew 121.0 ps at TT on 16 spine pins; 5 slew pins at SS. The load-input (-109.2 ps) and scan-input (-32.6 ps) misses of b604fcb are gone.
+- ECO rounds after routing: the partition's stays off (one pass on a copy read 7,681 markers, 90% in the band); the top's is not taken.
+- change order: its layout on the d19aa08 partition reads -28.2 ps setup in the flow's final stage, with the base's 9 markers; its sign-off, its top and its views are not done.
+- own checks were not run again on the layouts of this session. On b604fcb with 1b40c66: the IR sum, scan shift, SLVT share and idle power pass; flat timing and the clock report miss (signoff/pending).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 889 ps at SS and FF after routing | dim_probe sign-off: setup +7.8 ps (SS), hold +0.6 ps (FF), pass; kirtle_bsf sign-off: setup -109.2 ps, hold -32.6 ps | runs/dim_probe_closure.rst (ac40627), runs/kirtle_bsf_closure.rst (b604fcb) |
+| Core clock 889 ps at SS and FF after routing | dim_probe sign-off: setup -21.8 ps (SS), hold -9.0 ps (FF) on d19aa08 (the R0 build of ac40627 passed, +7.8 / +0.6 ps); kirtle_bsf sign-off: setup -6.7 ps (SS), output setup -12.2 ps, hold -13.5 ps (FF) | runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst (d19aa08) |
 | Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL of both revisions and on the final netlists of b604fcb (top) and 1b40c66 (partition) | sign-off bench, `make power-workload` |
-| Latency at most 11 cycles without conflicts | 8 cycles; 41 with one hot bank | sign-off bench (b604fcb) |
-| About 22,000 cells per partition (limit 44,000) | 19,596 logic cells, 22,417 from synthesis | partition sign-off (ac40627) |
-| About 12,000 cells at the top (limit 24,000) | 12,808 cells from synthesis, 18,938 standard cells placed | top sign-off (b604fcb), scripts/check_vt_share.py |
-| Partition outline, at most 17,500 um2 | die 150.39 x 116.10 um (17,460 um2) | partition sign-off (ac40627) |
-| Top outline, at most 205,000 um2 | die 205,000 um2 | top sign-off (b604fcb) |
+| Latency at most 11 cycles without conflicts | 8 cycles; 41 with one hot bank | sign-off bench (d19aa08) |
+| About 22,000 cells per partition (limit 44,000) | 19,596 logic cells, 22,417 from synthesis | partition sign-off (d19aa08) |
+| About 12,000 cells at the top (limit 24,000) | 12,808 cells from synthesis, 11,796 logic cells, 19,164 placed | top sign-off (d19aa08) |
+| Partition outline, at most 17,500 um2 | die 150.39 x 116.10 um (17,460 um2) | partition sign-off (d19aa08) |
+| Top outline, at most 205,000 um2 | die 640.71 x 319.95 um (204,995 um2) | top sign-off (d19aa08) |
 | SLVT at most 28% of cells at each level | 0.6% (partition, 1b40c66), 0.5% (top, b604fcb) | scripts/check_vt_share.py |
-| Static IR drop, partition 0.5%, top 2.5% | partition 0.191% (ac40627); top 2.28% with the partitions' power counted (b604fcb) | sign-off ir |
-| Port registers within 44 ps of the mean arrival | partition 60.1 ps (SS, one read register over; ac40627); top passes in sign-off (b604fcb) | sign-off clocks |
+| Static IR drop, partition 0.5%, top 2.5% | partition 0.212% (d19aa08); top 2.28% with the partitions' power counted (d19aa08) | sign-off ir |
+| Port registers within 44 ps of the mean arrival | partition 31.9 ps (SS, d19aa08); top 24.1 ps (d19aa08) | sign-off clocks |
 | Idle standard-cell power at most 15% of full load | 11.6% (load 87.38 mW, idle 10.1 mW), all 81,361 register and 25,527 clock-network pins from the VCD | `make power-workload check-idle-power` on the final netlists of b604fcb (top) and 1b40c66 (partition) |
-| Function checks | bench 15 of 15 and 16 of 16; coverage 100%/100% (partition); mutants pass at both levels and for the revision; gatesim 24 of 24 at both levels | sign-off (b604fcb, ac40627) |
+| Function checks | bench 15 of 15 and 16 of 16; coverage 100%/100% (partition); mutants pass at both levels and for the revision; gatesim 24 of 24 at both levels | sign-off (d19aa08) |
 
-Known weaknesses: the partition's detailed route does not end at 0 markers on its own (it holds at 11 to 15 at the banks' pin edges by the band); the top's load pins stand under a partition; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms. The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
+Known weaknesses: the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition (their wires now pass, with no hold buffer left that the routed clock does not need); the top was routed against the ac40627 partition's abstract, whose bank-area obstructions stand 0.12 um higher than those of d19aa08; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms. The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
 
 ## Building
 
@@ -42,7 +43,7 @@ One command rebuilds every result from a clean checkout:
 
     make signoff        # both levels to GDS, the sign-off command on each, then the project's own checks
 
-It takes about six hours on 8 threads (the partition's detailed route alone over two, the top about two and a half, the sign-off runs under an hour); no run of it from a clean checkout has finished in one piece. The partition signed off in this state was routed with `DROUTE_END_ITER=30` on the command line (6 threads); the setting stays at 64. Keep other routers off the machine while the partition routes: it peaks at 14 GB. The partition's ECO round is off (DIM_PROBE_ECO=0) and the top's final stage starts from its detailed route (FINAL_FROM in flow/kirtle_bsf/config.mk). CI runs `make ci` (through `.ci/run`): the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the reference-model tests, the project's own checks on their bad inputs, the partition flow through global placement with its floorplan check and early constraint check, and the top's synthesis with its early check.
+It takes about six hours on 8 threads (the partition's detailed route alone over two, the top about two and a half, the sign-off runs under an hour); no run of it from a clean checkout has finished in one piece. The partition signed off in this state (d19aa08) was routed with `DROUTE_END_ITER=40` on the command line (8 threads, 2 h 14 min on a shared machine); the setting stays at 64. The top of d19aa08 was built from the tree of b604fcb with its later stages run straight from ORFS on the ac40627 partition's views (runs/kirtle_bsf_closure.rst). Keep other routers off the machine while the partition routes: it peaks at 14 GB. The partition's ECO round is off (DIM_PROBE_ECO=0) and the top's final stage starts from its detailed route (FINAL_FROM in flow/kirtle_bsf/config.mk). CI runs `make ci` (through `.ci/run`): the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the reference-model tests, the project's own checks on their bad inputs, the partition flow through global placement with its floorplan check and early constraint check, and the top's synthesis with its early check.
 
 Other targets: `make handoff`, `make bench`, `make mutants`, `make model` (the Murphi models, needs rumur, outside CI), `make model-test`, `make dim_probe-place`, `make kirtle_bsf-place`, `make check-scripts`, `make scan-sim-dim_probe`, `make flat-timing`.
 
