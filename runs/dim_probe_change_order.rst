@@ -39,4 +39,11 @@ Setup, final stage, SS      -21.8 ps            -28.2 ps (TNS -299 ps)
 Hold, final stage, FF       -9.0 ps             -9.0 ps
 ==========================  ==================  ==================
 
-The same 80 request registers were folded and 22 buffers copied as on 9bd126b. The revision's setup is 6.4 ps under the base's here, against 46.5 ps on 9bd126b (-40.3 to -86.8 ps); the base's own miss (bank 2's read path) is most of it. The 9 markers are the base's, at bank 10. The revision's sign-off is recorded below if it ran.
+The same 80 request registers were folded and 22 buffers copied as on 9bd126b. The revision's setup is 6.4 ps under the base's here, against 46.5 ps on 9bd126b (-40.3 to -86.8 ps); the base's own miss (bank 2's read path) is most of it. The 9 markers are the base's, at bank 10. 
+Sign-off of the revision: ``signoff run signoff/dim_probe_xor.toml -j 8 --record --out build/signoff/dim_probe_xor_m`` (10 minutes), with build/dim_probe linked to the d19aa08 partition (the [frozen] start) and build/dim_probe_xor to this folder: SIGNOFF FAIL, 23 checks passed; failed: routing, lvs, slack, clocks, electrical, goals. Passed among them: equiv (the ECO'd netlist against the revised RTL's synthesis, 6 of 6), frozen (ports, pins, pin order, outline, clock tree against the base's routed database, 5 of 5), DRC, IR, bench, coverage, mutants and gatesim.
+
+- Setup -28.2 ps at SS (23 endpoints, -299 ps in all), from bank 2's read path as in the base; hold -9.0 ps at FF on the base's endpoint. The goal's setup line fails on the same figure.
+- Routing: the base's 9 markers at bank 10; LVS: the base's 1 short.
+- Electrical: 22 slew pins at SS (the base has 21); clocks: the base's clock-pin slew.
+
+Every failure but one slew pin is the base's. The top with the revised partition, the revision's views, and `make signoff` calling the ECO are not done.

@@ -17,7 +17,7 @@ Open, by class (signoff/pending has every figure):
 - partition (d19aa08): setup -21.8 ps at SS on 14 endpoints from bank 2's read data (the mirrored north banks put their read-data pins about 40 um further from the band), hold -9.0 ps at FF on one scan input; 9 router markers and 1 LVS short, all at the foot of bank 10, where the R180 bank's lowest pins meet the band; clock-pin slew 70.3 ps at TT on 8 pins; 21 slew pins at SS. The R0 build of ac40627 passed slack (+7.8 / +0.6 ps) with 15 markers, 77 slew pins and a port-skew miss.
 - top (d19aa08, on the ac40627 partition): setup -6.7 ps (SS, 3 load-data endpoints), output setup -12.2 ps (a partition's scan output), hold -13.5 ps at FF (8 endpoints on the top's own scan paths and a load input), all shown by the flow's final stage; clock-pin slew 121.0 ps at TT on 16 spine pins; 5 slew pins at SS. The load-input (-109.2 ps) and scan-input (-32.6 ps) misses of b604fcb are gone.
 - ECO rounds after routing: the partition's stays off (one pass on a copy read 7,681 markers, 90% in the band); the top's is not taken.
-- change order: its layout on the d19aa08 partition reads -28.2 ps setup in the flow's final stage, with the base's 9 markers; its sign-off, its top and its views are not done.
+- change order: its layout on the d19aa08 partition (225 cells, 0 moved) signed off FAIL with 23 checks passed: equivalence to the revised RTL and the frozen items pass; setup -28.2 ps and the base's markers, LVS short, hold, slew and clock misses remain (runs/dim_probe_change_order.rst). Its top and its views are not done.
 - own checks were not run again on the layouts of this session. On b604fcb with 1b40c66: the IR sum, scan shift, SLVT share and idle power pass; flat timing and the clock report miss (signoff/pending).
 
 | Target (the specification's) | Measured | Run |
