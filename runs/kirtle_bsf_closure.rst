@@ -187,3 +187,9 @@ verdict                                    FAIL, 23 passed         OPEN, 25 pass
 Sign-off was run against the partition of d19aa08 first (its views and GDS): the same setup, hold, slew and clock figures, output setup -2.4 ps, and macros failed on the abstract, whose obstruction heights differ from the ac40627 abstract that this top was routed against; it was stopped and run again as above.
 
 The scan-input and load-input misses are gone. What is left is within 14 ps: three load-data setup endpoints (``load_data[16]`` to ``ld_data[16]``, -6.7 ps), the partition's scan output to the top's port (-12.2 ps), a few hold endpoints on the top's own scan paths and one load input, all of which the flow's final stage already showed (-13.8 / -13.5 ps). They belong to a post-route ECO round, which is still off at the top. The clock-pin slew of the spine's leaves needs clustering by place in the tree stage.
+
+Own checks on this top with the ac40627 partition (``make flat-timing clock-report HIER_LEVELS='--top-out build/signoff/kirtle_bsf_u --partition-out build/signoff/dim_probe_r' HIER_OUT=build/hier_u``):
+
+- Flat timing misses: setup -76.6 ps at SS in function (``load_data[16]`` to ``ld_data[16]``, TNS -4.07 ns; sign-off of the top alone read -6.7 ps on the same path, since the flat mean arrival that sets the input budgets' reference includes the partitions' registers), hold -22 ps at FF in both modes (``head_keys[447]`` to ``u_dim2`` ``req_keys_pin[56]``, as on b604fcb). Shift setup passes (+4.6 ns).
+- Clock report misses as before: the port registers spread 154.7 ps (SS) and 111.2 ps (FF) among the top's own registers as the script counts them, 97.4 and 83.1 ps flat.
+- The IR sum, scan shift, SLVT share and idle power were not run again on this layout.
