@@ -18,7 +18,7 @@ Open, by class (signoff/pending has every figure):
 - top (d19aa08, on the ac40627 partition): setup -6.7 ps (SS, 3 load-data endpoints), output setup -12.2 ps (a partition's scan output), hold -13.5 ps at FF (8 endpoints on the top's own scan paths and a load input), all shown by the flow's final stage; clock-pin slew 121.0 ps at TT on 16 spine pins; 5 slew pins at SS. The load-input (-109.2 ps) and scan-input (-32.6 ps) misses of b604fcb are gone.
 - ECO rounds after routing: the partition's stays off (one pass on a copy read 7,681 markers, 90% in the band); the top's is not taken.
 - change order: its layout on the d19aa08 partition (225 cells, 0 moved) signed off FAIL with 23 checks passed: equivalence to the revised RTL and the frozen items pass; setup -28.2 ps and the base's markers, LVS short, hold, slew and clock misses remain (runs/dim_probe_change_order.rst). Its top and its views are not done.
-- own checks were not run again on the layouts of this session. On b604fcb with 1b40c66: the IR sum, scan shift, SLVT share and idle power pass; flat timing and the clock report miss (signoff/pending).
+- own checks: on the top of d19aa08 with the ac40627 partition, flat timing misses (setup -76.6 ps on a load input, hold -22 ps at FF into a partition) and so does the clock report (port registers spread 154.7 ps among the top's own at SS as it counts them); the IR sum, scan shift, SLVT share and idle power passed on b604fcb with 1b40c66 and were not run again.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
