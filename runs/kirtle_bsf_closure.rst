@@ -192,4 +192,6 @@ Own checks on this top with the ac40627 partition (``make flat-timing clock-repo
 
 - Flat timing misses: setup -76.6 ps at SS in function (``load_data[16]`` to ``ld_data[16]``, TNS -4.07 ns; sign-off of the top alone read -6.7 ps on the same path, since the flat mean arrival that sets the input budgets' reference includes the partitions' registers), hold -22 ps at FF in both modes (``head_keys[447]`` to ``u_dim2`` ``req_keys_pin[56]``, as on b604fcb). Shift setup passes (+4.6 ns).
 - Clock report misses as before: the port registers spread 154.7 ps (SS) and 111.2 ps (FF) among the top's own registers as the script counts them, 97.4 and 83.1 ps flat.
-- The IR sum, scan shift, SLVT share and idle power were not run again on this layout.
+- IR sum (scripts/check_ir_sum.py on the two sign-off reports) passes: VDD 0.191% + 2.277% = 2.468%, VSS 0.127% + 2.280% = 2.407% with the ac40627 partition; VDD 2.442%, VSS 2.492% with the d19aa08 partition (limit 3%).
+- SLVT share (scripts/check_vt_share.py) passes: 0.5% of the top's cells, 0.6% of the d19aa08 partition's.
+- Scan shift and idle power were not run again on this layout.

@@ -18,7 +18,7 @@ Open, by class (signoff/pending has every figure):
 - top (d19aa08, on the ac40627 partition): setup -6.7 ps (SS, 3 load-data endpoints), output setup -12.2 ps (a partition's scan output), hold -13.5 ps at FF (8 endpoints on the top's own scan paths and a load input), all shown by the flow's final stage; clock-pin slew 121.0 ps at TT on 16 spine pins; 5 slew pins at SS. The load-input (-109.2 ps) and scan-input (-32.6 ps) misses of b604fcb are gone.
 - ECO rounds after routing: the partition's stays off (one pass on a copy read 7,681 markers, 90% in the band); the top's is not taken.
 - change order: its layout on the d19aa08 partition (225 cells, 0 moved) signed off FAIL with 23 checks passed: equivalence to the revised RTL and the frozen items pass; setup -28.2 ps and the base's markers, LVS short, hold, slew and clock misses remain (runs/dim_probe_change_order.rst). Its top and its views are not done.
-- own checks: on the top of d19aa08 with the ac40627 partition, flat timing misses (setup -76.6 ps on a load input, hold -22 ps at FF into a partition) and so does the clock report (port registers spread 154.7 ps among the top's own at SS as it counts them); the IR sum, scan shift, SLVT share and idle power passed on b604fcb with 1b40c66 and were not run again.
+- own checks: on the top of d19aa08 with the ac40627 partition, flat timing misses (setup -76.6 ps on a load input, hold -22 ps at FF into a partition) and so does the clock report (port registers spread 154.7 ps among the top's own at SS as it counts them); the IR sum (2.47% VDD, 2.41% VSS) and the SLVT share (0.5% top, 0.6% partition) pass; scan shift and idle power passed on b604fcb with 1b40c66 and were not run again.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -29,7 +29,7 @@ Open, by class (signoff/pending has every figure):
 | About 12,000 cells at the top (limit 24,000) | 12,808 cells from synthesis, 11,796 logic cells, 19,164 placed | top sign-off (d19aa08) |
 | Partition outline, at most 17,500 um2 | die 150.39 x 116.10 um (17,460 um2) | partition sign-off (d19aa08) |
 | Top outline, at most 205,000 um2 | die 640.71 x 319.95 um (204,995 um2) | top sign-off (d19aa08) |
-| SLVT at most 28% of cells at each level | 0.6% (partition, 1b40c66), 0.5% (top, b604fcb) | scripts/check_vt_share.py |
+| SLVT at most 28% of cells at each level | 0.6% (partition), 0.5% (top), d19aa08 | scripts/check_vt_share.py |
 | Static IR drop, partition 0.5%, top 2.5% | partition 0.212% (d19aa08); top 2.28% with the partitions' power counted (d19aa08) | sign-off ir |
 | Port registers within 44 ps of the mean arrival | partition 31.9 ps (SS, d19aa08); top 24.1 ps (d19aa08) | sign-off clocks |
 | Idle standard-cell power at most 15% of full load | 11.6% (load 87.38 mW, idle 10.1 mW), all 81,361 register and 25,527 clock-network pins from the VCD | `make power-workload check-idle-power` on the final netlists of b604fcb (top) and 1b40c66 (partition) |
