@@ -39,24 +39,31 @@ check-vt:
 	@status=0; for design in $(VT_INPUTS); do python3 scripts/check_vt_share.py $$design || status=1; done; exit $$status
 
 # Four-state reset
+XPROP_DESIGN ?= designs/kirtle_bsf.json
+XPROP_OUT ?= build/xprop
+
 check-xprop:
-	python3 scripts/check_xprop.py --design designs/kirtle_bsf.json --out build/xprop
+	python3 scripts/check_xprop.py --design $(XPROP_DESIGN) --out $(XPROP_OUT)
 
 # IR drop of both levels
+IR_SUM_PARTITION ?= build/signoff/dim_probe/report.json
+IR_SUM_TOP ?= build/signoff/kirtle_bsf/report.json
+
 check-ir-sum:
-	python3 scripts/check_ir_sum.py --partition build/signoff/dim_probe/report.json --top build/signoff/kirtle_bsf/report.json
+	python3 scripts/check_ir_sum.py --partition $(IR_SUM_PARTITION) --top $(IR_SUM_TOP)
 
 # Idle power on the final netlists of both levels, from the workload's activity
-POWER_NETLISTS ?= build/signoff/dim_probe/layout/final.v build/signoff/kirtle_bsf/layout/final.v
-POWER_SPEF ?= build/signoff/kirtle_bsf/parasitics/TT.spef \
-	$(foreach dim,0 1 2 3 4 5 6 7,u_dim$(dim)=build/signoff/dim_probe/parasitics/TT.spef)
-POWER_VCD ?= build/power/workload.vcd
-POWER_LOG ?= build/power/workload.log
+POWER_NETLISTS ?= $(POWER_PARTITION_OUT)/layout/final.v $(POWER_TOP_OUT)/layout/final.v
+POWER_SPEF ?= $(POWER_TOP_OUT)/parasitics/TT.spef \
+	$(foreach dim,0 1 2 3 4 5 6 7,u_dim$(dim)=$(POWER_PARTITION_OUT)/parasitics/TT.spef)
+POWER_VCD ?= $(POWER_OUT)/workload.vcd
+POWER_LOG ?= $(POWER_OUT)/workload.log
 POWER_SCOPE ?= kirtle_bsf_tb/dut
 POWER_LIBERTY ?= $(wildcard $(ASAP7_LIBERTY)/asap7sc7p5t_*VT_TT_nldm_2*.lib*) $(ASAP7_LIBERTY)/fakeram7_256x32.lib
+IDLE_POWER_OUT ?= build/checks/idle_power
 
 check-idle-power:
 	python3 scripts/check_idle_power.py --top kirtle_bsf $(foreach netlist,$(POWER_NETLISTS),--netlist $(netlist)) \
 		$(foreach liberty,$(POWER_LIBERTY),--liberty $(liberty)) $(foreach spef,$(POWER_SPEF),--spef $(spef)) \
 		--sdc constraints/kirtle_bsf.sdc --vcd $(POWER_VCD) --scope $(POWER_SCOPE) --bench-log $(POWER_LOG) \
-		--out build/checks/idle_power
+		--out $(IDLE_POWER_OUT)

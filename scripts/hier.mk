@@ -6,7 +6,6 @@ HIER_OUT ?= build/hier
 # HIER_LEVELS='--top-netlist T.v --partition-netlist P.v --no-spef' FLAT_OPTIONS=--ideal-clocks
 HIER_LEVELS ?=
 FLAT_OPTIONS ?=
-POWER_WORKLOAD_INPUTS ?= --netlist build/signoff/dim_probe/layout/final.v --netlist build/signoff/kirtle_bsf/layout/final.v
 HIER_CASES := tests/cases
 
 .PHONY: flat-timing clock-report power-workload hier-checks-bad
@@ -17,8 +16,18 @@ flat-timing:
 clock-report:
 	python3 scripts/clock_report.py $(HIER_LEVELS) --threads $(THREADS) --out $(HIER_OUT)/clock_report
 
+# Workload on the final netlists of both levels
+# The revised bench takes its bank mapping from +revision=xor, not from its source, so a revision run sets both.
+POWER_PARTITION_OUT ?= build/signoff/dim_probe
+POWER_TOP_OUT ?= build/signoff/kirtle_bsf
+POWER_WORKLOAD_INPUTS ?= --netlist $(POWER_PARTITION_OUT)/layout/final.v --netlist $(POWER_TOP_OUT)/layout/final.v
+POWER_BENCH ?= tb/kirtle_bsf_tb.sv
+POWER_PLUSARGS ?=
+POWER_OUT ?= build/power
+
 power-workload:
-	python3 scripts/power_workload.py $(POWER_WORKLOAD_INPUTS) --threads $(THREADS) --out build/power
+	python3 scripts/power_workload.py $(POWER_WORKLOAD_INPUTS) --bench $(POWER_BENCH) \
+		$(foreach plusarg,$(POWER_PLUSARGS),--plusarg $(plusarg)) --threads $(THREADS) --out $(POWER_OUT)
 
 # Each bad input must give a miss (exit 1) for its own reason, not a pass or a failure to run.
 expect_hier_miss = status=0; $(2) >$(3) || status=$$?; cat $(3); \

@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 HARNESS = ROOT / "tests" / "power"
 BENCH = ROOT / "tb" / "kirtle_bsf_tb.sv"
-FIGURES = ("load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns")
+FIGURES = ("rows_per_cycle", "load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 CLOCK_GATE = """module {name} (GCLK, ENA, SE, CLK);
@@ -77,6 +77,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", action="append", default=[], help="final netlist of a level (repeatable)")
     parser.add_argument("--design", help="design JSON whose RTL stands in for the netlists")
+    parser.add_argument("--bench", default=str(BENCH), help="testbench source, by default the base revision's")
+    parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg of the run, as +revision=xor (repeatable)")
     parser.add_argument("--liberty-folder", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                                  "platforms/asap7/lib/NLDM"))
     parser.add_argument("--period-ns", default="0.889")
@@ -94,14 +96,15 @@ def main():
             sources = [Path(name).resolve() for name in arguments.netlist]
         if not sources:
             raise CannotRun("give --netlist or --design")
-        for path in [*sources, BENCH]:
+        bench = Path(arguments.bench).resolve()
+        for path in [*sources, bench]:
             if not path.is_file():
                 raise CannotRun(f"missing {path}")
 
         # Build
         started = time.time()
         models = write_cell_models(sources, Path(arguments.liberty_folder), out)
-        files = [models, *sources, HARNESS / "fakeram7_256x32.v", BENCH, HARNESS / "workload_dump.v"]
+        files = [models, *sources, HARNESS / "fakeram7_256x32.v", bench, HARNESS / "workload_dump.v"]
         # Synthesis names most nets with a leading underscore, which Verilator leaves out of the trace unless told.
         run(["verilator", "--binary", "--trace", "--trace-underscore", "-O1", "-j", str(arguments.threads), "--build-jobs", str(arguments.threads),
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "--trace-max-array", "32",
@@ -111,7 +114,9 @@ def main():
         # Workload
         log = out / "workload.log"
         vcd = out / "workload.vcd"
-        run([str(out / "obj" / "workload"), "+test=workload", f"+period_ns={arguments.period_ns}", f"+vcd={vcd}"], log)
+        vcd.unlink(missing_ok=True)
+        run([str(out / "obj" / "workload"), "+test=workload", f"+period_ns={arguments.period_ns}", f"+vcd={vcd}",
+             *arguments.plusarg], log)
         finished = time.time()
     except CannotRun as error:
         print(f"CANNOT RUN  power workload: {error}")
@@ -126,9 +131,11 @@ def main():
     if missing:
         print(f"CANNOT RUN  power workload: no FIGURE {' '.join(missing)} in {log}")
         return 2
-    windows = " ".join(f"{name} {figures[name]}" for name in FIGURES)
+    windows = " ".join(f"{name} {figures[name]}" for name in FIGURES[1:])
+    print(f"power workload: bench {arguments.bench}" + "".join(f" {plusarg}" for plusarg in arguments.plusarg))
     print(f"power workload: build {built - started:.0f} s, run {finished - built:.0f} s, "
-          f"VCD {vcd.stat().st_size / 1e6:.1f} MB, {windows}, rows_per_cycle {figures.get('rows_per_cycle', '?')}")
+          f"VCD {vcd.stat().st_size / 1e6:.1f} MB, {windows}")
+    print(f"FIGURE rows_per_cycle {figures['rows_per_cycle']}")
     if "BENCH PASS" not in text:
         print(f"MISS  power workload: the bench did not pass; see {log}")
         return 1
