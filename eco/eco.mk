@@ -55,7 +55,7 @@ $(DIM_PROBE_XOR_BUILD)/start.odb: $(DIM_PROBE_XOR_START)
 # Router passes of the ECO route: three that route the touched nets, then repair passes
 XOR_DROUTE_END_ITER ?= 10
 
-$(DIM_PROBE_XOR_BUILD)/9_xor.odb: $(DIM_PROBE_XOR_BUILD)/start.odb $(DIM_PROBE_FLOW)/change_order.tcl
+$(DIM_PROBE_XOR_BUILD)/9_xor.odb: $(DIM_PROBE_XOR_BUILD)/start.odb $(DIM_PROBE_FLOW)/change_order.tcl flow/common/eco_guides.tcl
 	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/change_order.tcl,9_xor) XOR_DROUTE_END_ITER=$(XOR_DROUTE_END_ITER)
 
 $(DIM_PROBE_XOR_BUILD)/final.odb: $(DIM_PROBE_XOR_BUILD)/9_xor.odb $(DIM_PROBE_FLOW)/final.tcl

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] ../common/open.tcl]
+source [file join [file dirname [info script]] ../common/eco_guides.tcl]
 set ::clock_tree_built 1
 open_stage start.odb
 set block [ord::get_db_block]
@@ -8,11 +9,10 @@ set results $::env(RESULTS_DIR)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 write_def $results/start.def
 
-# Incremental global route
-# Started before any change, so that the router records every net that the change touches.
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+# Global router session
+# The resizer and odb report every change to the global router, which stops with signal 11 on the first
+# swap unless its incremental mode has been started. Its end (global_route -end_incremental) is never
+# called, since that rips up and unwires nets around the changed ones (route_guides_in_own_session).
 global_route -start_incremental
 
 # Registers by name
@@ -425,7 +425,7 @@ dict for {name net} $touched {
     }
 }
 puts "change order: [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/9_xor_congestion.rpt
+route_guides_in_own_session 9_xor
 
 # Detailed route
 # Nets that kept their wires are fixed in the router's first three passes, which route only the new

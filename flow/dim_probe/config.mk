@@ -77,8 +77,11 @@ export GRT_CLOCK_SLEW_TARGET = 70
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 # Repair after routing
-export CLOCK_SLEW_TARGET = 50
+## Clock-pin slew on extracted wires at the slow corner, as at global route
+export CLOCK_SLEW_TARGET = 70
 export CLOCK_LEAF_SPLIT = 4
+export ECO_CLOCK_LEAF_SPLIT = 0
+export ECO_REPAIR_SLEW = 0
 export ECO_HOLD_MARGIN = 10
 export ECO_DROUTE_END_ITER = 16
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] ../common/open.tcl]
 source [file join [file dirname [info script]] ../common/extract.tcl]
+source [file join [file dirname [info script]] ../common/eco_guides.tcl]
 source [file join [file dirname [info script]] ../common/clock_spread.tcl]
 source [file join [file dirname [info script]] ../common/clock_leaf_split.tcl]
 set ::clock_tree_built 1
@@ -28,11 +29,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Incremental global route
-# Started before any change, so that the router records every net that the round touches.
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+# Global router session
+# The resizer and odb report every change to the global router, which stops with signal 11 on the first
+# swap unless its incremental mode has been started. Its end (global_route -end_incremental) is never
+# called, since that rips up and unwires nets around the changed ones (route_guides_in_own_session).
 global_route -start_incremental
 
 # Port nets stay as routed
@@ -79,15 +79,21 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Clock leaves over the slew limit
-# On a few leaves the routed wire alone gives 110 ps at every corner (clock_leaf_split.tcl).
-split_slow_clock_leaves $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_LEAF_SPLIT)
-
 # Repair on extracted wires
-# Hold is repaired to ECO_HOLD_MARGIN, since hold inside the partition reads a few ps worse in flat
-# timing at the top. Buffer removal stays off: it leaves long routed wires undriven.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
+# The band has no room for rewiring: a round that split 3 clock leaves and buffered 32 slew nets
+# rewired 108 nets there, and the router still read about 150 markers after 15 passes. So setup is repaired
+# by swaps that keep each cell's footprint and pins, and only the hold buffers take new wires. Clock
+# leaf splitting and slew repair run where ECO_CLOCK_LEAF_SPLIT and ECO_REPAIR_SLEW are 1. Hold is
+# repaired to ECO_HOLD_MARGIN, since hold inside the partition reads a few ps worse in flat timing at
+# the top. Buffer removal stays off: it leaves long routed wires undriven.
+if {$::env(ECO_CLOCK_LEAF_SPLIT)} {
+    split_slow_clock_leaves $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_LEAF_SPLIT)
+}
+if {$::env(ECO_REPAIR_SLEW)} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal \
+    -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffering
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Hold leftovers
@@ -161,7 +167,9 @@ dict for {name pins} $pins_after {
     incr rerouted
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $rerouted nets rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/9_eco_congestion.rpt
+set unrouted [lmap net [$block getNets] {expr {[$net isSpecial] || [$net getWire] ne "NULL" ? [continue] : 1}}]
+puts "eco: [llength $unrouted] nets to route"
+route_guides_in_own_session 9_eco
 
 # Detailed route
 # The router can stop on a pin without an access point (DRT-1231) on a net that kept its wires. Every
