@@ -47,7 +47,7 @@ $(DIM_PROBE_BUILD)/stamps/route: FORCE
 $(DIM_PROBE_BUILD)/stamps/eco: FORCE
 	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/eco.tcl flow/common/clock_leaf_split.tcl flow/common/eco_guides.tcl,Clock tree|Routing|Detailed route|Repair after routing)
 # The final stage starts from the ECO round's database, or from the detailed route where DIM_PROBE_ECO is 0.
-DIM_PROBE_ECO ?= 0
+DIM_PROBE_ECO ?= 1
 DIM_PROBE_FINAL_FROM := $(if $(filter 1,$(DIM_PROBE_ECO)),9_eco.odb,8_route.odb)
 $(DIM_PROBE_BUILD)/stamps/final: FORCE
 	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/final.tcl flow/common/picture.py,Routing,$(DIM_PROBE_FINAL_FROM))

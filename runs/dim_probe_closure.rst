@@ -253,3 +253,14 @@ Reading:
 - Electrical and clocks improved with the slew repair in both rounds; port skew now passes, and clock-pin slew is 70.3 ps on 8 pins (u_fifo.entries leaves).
 
 Next attempts, not run: keep the GRT changes and return the north banks to R0 with a routing keep-out in the band under their first pins; or keep MX and place the completion buffer's bank-2 registers by the channel mouth. The change-order ECO was run on this build (dim_probe_change_order.rst).
+
+ECO round on the routed partition of d19aa08 (build/dim_probe_e4)
+-----------------------------------------------------------------
+
+The round (flow/dim_probe/eco.tcl) was run on a copy of the routed partition above, 8 threads, straight from ORFS with the stage script of this commit. Three attempts were needed, and the first two were stopped.
+
+1. The round as it stood (clock leaf split at 70 ps on extracted SS wires, slew repair, setup and hold repair) made 52 cells and rewired 108 nets. Its router read 18,934 markers in the first pass, more than the route from scratch (16,964), and still 4,096 after the third.
+2. The cause was read in a probe of the same round without the router (build/dim_probe_p): after every edit 119 nets had no wires, and after ``global_route -end_incremental`` 839 did. The incremental global route rips up and unwires the nets around the changed ones in the band, so the router had to route them again through the busiest area. Clearing the stored guides of the nets that kept their wires changed nothing (19,604 markers in the first pass). The guides now come from a global route in a session of its own (flow/common/eco_guides.tcl), which routes only the nets without wires (116 of 116 in a test) and leaves the others their wires. With that, the same edits read 2,541 markers in the first pass and 179 after the fourth, but the router's fifth pass (a rip-up of every net in its window) went back to 2,511, and the round still had about 150 after 15 passes. It was stopped.
+3. The band has no room for 108 rewired nets. The round now repairs setup only with swaps that keep each cell's footprint and pins (``-match_cell_footprint``, no buffering, cloning or pin swaps), and leaves clock leaf splitting and slew repair off on the partition (ECO_CLOCK_LEAF_SPLIT, ECO_REPAIR_SLEW). The incremental global route is still started, since without it the first swap stopped the session with signal 11 in the global router's callback, but it is never ended.
+
+Third attempt: the extracted timing read -21.85 ps setup and -9.01 ps hold, as sign-off did. Setup repair resized 3 cells (2 up, 1 to a faster threshold) and reached +2.95 ps; hold repair added 3 buffers and reached +11.10 ps. 3 cells were added and 14 nets rewired (17 nets without wires in all).
