@@ -47,3 +47,8 @@ Sign-off of the revision: ``signoff run signoff/dim_probe_xor.toml -j 8 --record
 - Electrical: 22 slew pins at SS (the base has 21); clocks: the base's clock-pin slew.
 
 Every failure but one slew pin is the base's. The top with the revised partition, the revision's views, and `make signoff` calling the ECO are not done.
+
+Change order on the partition with its ECO round (5e76103)
+-----------------------------------------------------------
+
+``make dim_probe-xor-eco DIM_PROBE_XOR_BUILD=build/dim_probe_xor_e4 DIM_PROBE_XOR_START=build/dim_probe_e4/9_eco.odb`` (4 threads). The first try stopped in detailed placement (DPL-0036 on all 225 new cells), since the round's database is filled; the script now removes the fillers first. Second try: 225 cells added (28 spares), 502 nets rerouted, guides from a global route of its own, 11 router markers after 10 passes (1,597 after the first), 0 cells moved (moved share 0.000%, limit 2%). Its sign-off was not run in this session.

@@ -195,3 +195,14 @@ Own checks on this top with the ac40627 partition (``make flat-timing clock-repo
 - IR sum (scripts/check_ir_sum.py on the two sign-off reports) passes: VDD 0.191% + 2.277% = 2.468%, VSS 0.127% + 2.280% = 2.407% with the ac40627 partition; VDD 2.442%, VSS 2.492% with the d19aa08 partition (limit 3%).
 - SLVT share (scripts/check_vt_share.py) passes: 0.5% of the top's cells, 0.6% of the d19aa08 partition's.
 - Scan shift and idle power were not run again on this layout.
+
+The top of d19aa08 on the partition with its ECO round (build/kirtle_bsf_v)
+-----------------------------------------------------------------------------
+
+The routed top of d19aa08 was reloaded with the abstract of the d19aa08 partition, which the ECO round leaves unchanged (the same LEF): the database was written as DEF with its global-route guides and read back into a fresh one with the new LEF, so its placement and wiring are the routed ones (19,910 nets, each with wires and guides). This step was run by hand and is not part of the flow, which builds the top on the final views from synthesis.
+
+ECO round (flow/kirtle_bsf/eco.tcl, 6 threads, on the views of d19aa08): the extracted timing read -4.45 ps setup and -15.58 ps hold. The round resized 4 cells and added 4 buffers for slew, resized 2 cells for setup (+0.58 ps) and added 53 hold buffers (+10.22 ps), 57 cells and 120 rewired nets in all. The router's first pass took 37 minutes over the whole die (514 markers, 209 after the second). In the third it stopped on a pin without an access point (``u_tracker.rows[1][20]/D``, DRT-1231); the retry took the wires of the 478 nets around it, and the router then read 1,001, 427, 431 and 211 markers at about 20 minutes a pass. It was stopped at 22:30 so that the session could sign off, and the round is not taken (FINAL_FROM stays 8_route.odb). A first try of the same round on a reload without the guides was stopped after the same DRT-1231 retry, since the 478 nets had no guides to be routed again from.
+
+Cause still open: which new or moved cell takes the access of that pin. The round pads new cells by one site, which cleared the same stop on an earlier top.
+
+Sign-off of that top with the partition of 5e76103: ``signoff run signoff/kirtle_bsf.toml -j 8 --record --out build/signoff/kirtle_bsf_v`` (final stage from 8_route.odb, GDS merged with the partition's): SIGNOFF FAIL, 24 checks passed; failed: grid; open: slack, clocks, electrical, levels. Slack is as in d19aa08 (setup -6.7 ps, output setup -3.1 ps, hold -13.5 ps at FF); DRC, LVS, routing, IR and macros pass. The grid failure is the hand reload's: DEF carries no global-connection rules, so the final stage tied none of the 371,202 filler supply pins. It is listed in signoff/pending; a build by the flow keeps the rules.

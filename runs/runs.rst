@@ -490,3 +490,25 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - 9 router markers (the base's)
      - 225 cells added, 28 spares used, 0 of the base's cells moved
      - dim_probe_change_order.rst
+   * - ECO round on the routed partition of d19aa08 (footprint-keeping setup repair, hold buffers, guides from a global route of its own)
+     - 5e76103
+     - dim_probe
+     - routed
+     - +0.4 (sign-off)
+     - 0
+     - +2.3 (sign-off)
+     - 0
+     - 12 router markers after 16 passes (9 before), 1 LVS short
+     - 3 cells added, 14 nets rewired; clock-pin slew 70.3 ps; 21 slew pins
+     - dim_probe_closure.rst
+   * - ECO round on the top of d19aa08, reloaded with the partition's abstract
+     - 5e76103
+     - kirtle_bsf
+     - routed
+     - +0.6 (round's repair)
+     -
+     - +10.2 (round's repair)
+     -
+     - stopped at 211 markers after a DRT-1231 retry
+     - 57 cells added, 120 nets rewired; not taken
+     - kirtle_bsf_closure.rst

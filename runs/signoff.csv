@@ -53,11 +53,11 @@ kirtle_bsf,core_area_um2,195819
 kirtle_bsf,die_area_um2,204995
 kirtle_bsf,excepted_endpoints,444
 kirtle_bsf,exceptions,11
-kirtle_bsf,hold_slack_ns,-0.013499
+kirtle_bsf,hold_slack_ns,-0.013498
 kirtle_bsf,max_delays_ns,42.778
 kirtle_bsf,period_ns,0.889
-kirtle_bsf,power_mw,238.696
-kirtle_bsf,setup_slack_ns,-0.012179
+kirtle_bsf,power_mw,9.5758
+kirtle_bsf,setup_slack_ns,-0.0067
 kirtle_bsf,synth_cells,12808
 kirtle_bsf,timed_endpoints,15150
 kirtle_bsf,wire_length_um,474739

@@ -2,6 +2,10 @@ source [file join [file dirname [info script]] ../common/open.tcl]
 source [file join [file dirname [info script]] ../common/eco_guides.tcl]
 set ::clock_tree_built 1
 open_stage start.odb
+
+# Filler cells
+# The start is the ECO round's database, which is filled, so the new cells need the fillers' sites.
+remove_fillers
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
