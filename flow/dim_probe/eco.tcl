@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] ../common/extract.tcl]
 source [file join [file dirname [info script]] ../common/eco_guides.tcl]
 source [file join [file dirname [info script]] ../common/clock_spread.tcl]
 source [file join [file dirname [info script]] ../common/clock_leaf_split.tcl]
+source [file join [file dirname [info script]] ../common/vt_swap.tcl]
 set ::clock_tree_built 1
 open_stage 8_route.odb
 set block [ord::get_db_block]
@@ -86,6 +87,15 @@ foreach inst [$block getInsts] {
 # leaf splitting and slew repair run where ECO_CLOCK_LEAF_SPLIT and ECO_REPAIR_SLEW are 1. Hold is
 # repaired to ECO_HOLD_MARGIN, since hold inside the partition reads a few ps worse in flat timing at
 # the top. Buffer removal stays off: it leaves long routed wires undriven.
+# Clock leaves and data pins over their slew limits get SLVT drivers of the same footprint first, which
+# rewires nothing: sign-off read 8 clock pins over 60 ps at TT and 21 pins over 320 ps at SS on the
+# round of 5e76103, which had no such step.
+if {$::env(ECO_VT_SLEW)} {
+    swap_drivers_to_slvt [slow_clock_pins $::env(CLOCK_SLEW_TARGET)] "clock pins over $::env(CLOCK_SLEW_TARGET) ps"
+    swap_drivers_to_slvt [slew_violating_pins $::env(SLEW_LIMIT) $::env(ECO_VT_SLEW_MARGIN)] \
+        "pins within $::env(ECO_VT_SLEW_MARGIN) ps of $::env(SLEW_LIMIT) ps"
+    report_clock_pin_slew 60
+}
 if {$::env(ECO_CLOCK_LEAF_SPLIT)} {
     split_slow_clock_leaves $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_LEAF_SPLIT)
 }
@@ -174,7 +184,9 @@ route_guides_in_own_session 9_eco
 # Detailed route
 # The router can stop on a pin without an access point (DRT-1231) on a net that kept its wires. Every
 # signal net on the cells within 5 um of that pin then loses its wires too, since the first retry of a
-# single net stopped on the same pin again, and the route runs again.
+# single net stopped on the same pin again; those nets get guides again from a global route of their
+# own (without them, a retry at the top rerouted 478 nets from nothing and read 1,001 markers), and the
+# route runs again.
 file delete $::env(REPORTS_DIR)/9_eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -203,6 +215,7 @@ for {set attempt 1} {1} {incr attempt} {
         }
     }
     puts "eco: $pin_name has no access point, [dict size $cleared] nets around it lose their wires"
+    route_guides_in_own_session 9_eco_retry$attempt
 }
 set markers 0
 if {[file exists $::env(REPORTS_DIR)/9_eco_drc.rpt]} {

@@ -85,6 +85,12 @@ export SCAN_INPUT_HOLD_STEP = 10
 # Repair after routing
 export ECO_HOLD_MARGIN = 10
 export ECO_DROUTE_END_ITER = 20
+## SLVT drivers of the same footprint for clock pins over CLOCK_SLEW_TARGET and pins near the library's
+## slew limit (ps, SS); 70 ps at SS is about 1.3 times sign-off's 60 ps at TT, as in the partition
+export ECO_VT_SLEW = 1
+export CLOCK_SLEW_TARGET = 70
+export SLEW_LIMIT = 320
+export ECO_VT_SLEW_MARGIN = 20
 
 # Final
 export FINAL_FROM = 8_route.odb

@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] ../common/open.tcl]
 source [file join [file dirname [info script]] ../common/extract.tcl]
 source [file join [file dirname [info script]] ../common/scan_timing.tcl]
+source [file join [file dirname [info script]] ../common/eco_guides.tcl]
+source [file join [file dirname [info script]] ../common/clock_spread.tcl]
+source [file join [file dirname [info script]] ../common/vt_swap.tcl]
 set ::clock_tree_built 1
 open_stage 8_route.odb
 set block [ord::get_db_block]
@@ -26,8 +29,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Incremental global route
-# Started before any change, so that the router records every net that the round touches.
+# Global router session
+# The resizer and odb report every change to the global router, which stops with signal 11 on the first
+# swap unless its incremental mode has been started. Its end (global_route -end_incremental) is never
+# called: it rips up and unwires nets around the changed ones, and the router's first pass then went
+# over the whole die (37 minutes, 514 markers). The new and unwired nets get their guides from a global
+# route of their own instead (route_guides_in_own_session).
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -79,6 +86,15 @@ foreach inst [$block getInsts] {
 
 # Repair on extracted wires
 # Buffer removal stays off, as at global route: it leaves long routed wires undriven.
+# Clock leaves and data pins near their slew limits take SLVT drivers of the same footprint first, which
+# rewires nothing (sign-off of d19aa08: 16 clock pins over 60 ps at TT, 6 pins over 320 ps at SS).
+if {$::env(ECO_VT_SLEW)} {
+    report_clock_pin_slew 60
+    swap_drivers_to_slvt [slow_clock_pins $::env(CLOCK_SLEW_TARGET)] "clock pins over $::env(CLOCK_SLEW_TARGET) ps"
+    swap_drivers_to_slvt [slew_violating_pins $::env(SLEW_LIMIT) $::env(ECO_VT_SLEW_MARGIN)] \
+        "pins within $::env(ECO_VT_SLEW_MARGIN) ps of $::env(SLEW_LIMIT) ps"
+    report_clock_pin_slew 60
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
     -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal
@@ -155,12 +171,16 @@ dict for {name pins} $pins_after {
     incr rerouted
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $rerouted nets rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/9_eco_congestion.rpt
+set unrouted [lmap net [$block getNets] {expr {[$net isSpecial] || [$net getWire] ne "NULL" ? [continue] : 1}}]
+puts "eco: [llength $unrouted] nets to route"
+route_guides_in_own_session 9_eco
 
 # Detailed route
 # The router can stop on a pin without an access point (DRT-1231) on a net that kept its wires. Every
 # signal net on the cells within 5 um of that pin then loses its wires too, since the first retry of a
-# single net stopped on the same pin again, and the route runs again.
+# single net stopped on the same pin again; those nets get guides again from a global route of their
+# own (without them, a retry at the top rerouted 478 nets from nothing and read 1,001 markers), and the
+# route runs again.
 file delete $::env(REPORTS_DIR)/9_eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -189,6 +209,7 @@ for {set attempt 1} {1} {incr attempt} {
         }
     }
     puts "eco: $pin_name has no access point, [dict size $cleared] nets around it lose their wires"
+    route_guides_in_own_session 9_eco_retry$attempt
 }
 set markers 0
 if {[file exists $::env(REPORTS_DIR)/9_eco_drc.rpt]} {

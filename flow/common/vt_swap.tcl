@@ -1,0 +1,94 @@
+# Slew repair by threshold voltage
+# On a routed database, a driver that takes the SLVT master of its own footprint keeps its place, its
+# pins and every wire, so the router has nothing to redo. These procedures swap the drivers of slow
+# clock pins and of pins over their slew limit, read at the slow corner on the loaded parasitics.
+# The SLVT share of each level stays far under the specification's 28% (0.6% and 0.5% before a round).
+
+# The SLVT master of a cell of the same footprint, or "" where the cell is already SLVT or has none.
+proc slvt_master {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} fast]} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster $fast]
+    if {$master eq "NULL"} {
+        return ""
+    }
+    set old [$inst getMaster]
+    if {[$master getWidth] != [$old getWidth] || [$master getHeight] != [$old getHeight]} {
+        return ""
+    }
+    return $master
+}
+
+# Worst slew of a pin at the slow corner in ps.
+proc pin_slew_ps {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    return [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+}
+
+# Swap the driver of each listed load pin's net. Hardened blocks, ports and cells without an SLVT twin
+# are left alone. Returns the number of swapped cells.
+proc swap_drivers_to_slvt {pins label} {
+    set swapped {}
+    set left 0
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            incr left
+            continue
+        }
+        set inst [$driver getInst]
+        if {[dict exists $swapped [$inst getName]]} continue
+        set master [slvt_master $inst]
+        if {$master eq ""} {
+            incr left
+            continue
+        }
+        $inst swapMaster $master
+        dict set swapped [$inst getName] 1
+    }
+    puts "vt swap ($label): [llength $pins] pins, [dict size $swapped] drivers to SLVT, $left without a swap"
+    return [dict size $swapped]
+}
+
+# Register and macro clock pins over a slew target (ps, slow corner).
+proc slow_clock_pins {target} {
+    set slow {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[pin_slew_ps $pin] > $target} {
+            lappend slow $pin
+        }
+    }
+    return $slow
+}
+
+# Pins over their slew limit less a margin (ps), read at the worst corner as report_check_types reads
+# it. The limit is the library's max_transition (320 ps); a design-wide set_max_transition tightens it by
+# the margin for the reading, and is then set far above it, where the library's limit binds again.
+proc slew_violating_pins {limit margin} {
+    set_max_transition [expr {$limit - $margin}] [current_design]
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set report [utl::teeStringEnd]
+    set_max_transition 1e6 [current_design]
+    set pins {}
+    set unknown 0
+    foreach line [split $report "\n"] {
+        if {[llength $line] != 5 || [lindex $line end] ne "(VIOLATED)"} continue
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} {
+            incr unknown
+            continue
+        }
+        lappend pins $pin
+    }
+    if {$unknown} {
+        error "vt swap: $unknown pins of the slew report not found by name"
+    }
+    return $pins
+}
