@@ -1,7 +1,7 @@
 Kirtle-BSF integration notes
 ============================
 
-A Kirtle-BSF filter is one hardened block, ``kirtle_bsf``, which contains eight instances of the hardened dimension-probe partition ``dim_probe``. The die carries four filters, one per table-scan pipeline, and they share nothing but clocks and supplies. The outline is planned at about 644 x 322 um with about 340 mW at full load, so the four filters take about 0.83 mm^2 and 1.4 W. These are estimates of the design specification (doc/plan.rst). The first placement of the top will measure the outline, and the sign-off power check on the testbench's workload will measure the power.
+A Kirtle-BSF filter is one hardened block, ``kirtle_bsf``, which contains eight instances of the hardened dimension-probe partition ``dim_probe``. The die carries four filters, one per table-scan pipeline, and they share nothing but clocks and supplies. The design specification (doc/plan.rst) planned about 644 x 322 um and about 340 mW at full load. The built block measures 640.71 x 319.95 um (204,995 um2, limit 205,000), and the partition 150.39 x 116.10 um (17,460 um2, limit 17,500), in the layouts of d19aa08; sign-off's power check on the testbench's workload read 238.9 mW for the block at TT, 227.4 mW of it in the partitions (runs/kirtle_bsf_closure.rst). Four filters therefore take about 0.82 mm2 and about 1.0 W.
 
 The port-level rules are in doc/interface.rst. This document lists what the block needs from the chip around it.
 
@@ -36,7 +36,7 @@ After ``core_rst_n`` rises, a group, a load or a register access may be offered 
 Register port
 -------------
 
-The register port is a four-phase handshake on ``reg_clk`` (``reg_req``, ``reg_ack``). The host holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable from the rise of ``reg_req`` to the rise of ``reg_ack``, and the block holds ``reg_rdata`` while ``reg_ack`` is high. Every access is acknowledged, unmapped ones included, but none while the core is in reset. We expect ``reg_ack`` about four ``reg_clk`` cycles after ``reg_req``, and the testbench's ``registers`` run will measure it. The register map is in doc/interface.rst. After a core reset every dimension is disabled, so the host must write ``DIM_ENABLE`` before a filtered result means anything.
+The register port is a four-phase handshake on ``reg_clk`` (``reg_req``, ``reg_ack``). The host holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable from the rise of ``reg_req`` to the rise of ``reg_ack``, and the block holds ``reg_rdata`` while ``reg_ack`` is high. Every access is acknowledged, unmapped ones included, but none while the core is in reset. The design specification expects ``reg_ack`` about four ``reg_clk`` cycles after ``reg_req``; the chip must not depend on a fixed count, since the handshake crosses into the core clock and back. The register map is in doc/interface.rst. After a core reset every dimension is disabled, so the host must write ``DIM_ENABLE`` before a filtered result means anything.
 
 Bitmap loader
 -------------
@@ -64,19 +64,40 @@ Scan
    * - ``scan_in[32]``, ``scan_out[32]``
      - The ``reg_clk`` chain.
 
-The block has two modes. In ``func`` both ``scan_en`` and ``test_mode`` are low, and in ``shift`` both are high and both clocks run at 10 ns. The lockup latches between the top and the partitions are inside the block, so the chip's test controller connects the 33 chains directly. The first scan stitch will give the chain lengths.
+The block has two modes. In ``func`` both ``scan_en`` and ``test_mode`` are low, and in ``shift`` both are high and both clocks run at 10 ns. The lockup latches between the top and the partitions are inside the block, so the chip's test controller connects the 33 chains directly. The longest chain is 571 flops (the project's scan-shift simulation on the final netlists of b604fcb and 1b40c66 shifted 571 cycles; runs/kirtle_bsf_closure.rst).
 
 Power and supplies
 ------------------
 
 The static IR limit of 3% per rail is split into 0.5% inside each partition and 2.5% in the top's grid. The top's share assumes that the block sits under the die's bumps, modelled as 16 um pads on a 40 um pitch per rail with a source point on the M9 straps under each pad. That is about 128 pads per rail over one filter. If the chip feeds the block from a coarser bump array or from a ring, the top's IR check must be run again with the real bump map before the budget holds. The top's grid uses M6 to M9 and its signals reach M7, so the chip routes no signal over the block.
 
-Standard-cell power at idle (all dimensions enabled, no groups) is held below 15% of full load, because each partition stops its clock tree when it has nothing to do. The project's idle-power script will measure this figure on the final netlists.
+Standard-cell power at idle (all dimensions enabled, no groups) is held below 15% of full load, because each partition stops its clock tree when it has nothing to do. The project's idle-power script read 11.6% (10.1 mW idle against 87.38 mW at load, standard cells only) on the final netlists of b604fcb and 1b40c66 (runs/kirtle_bsf_closure.rst).
 
 Constraints
 -----------
 
 Each level has one SDC file under constraints/, ``kirtle_bsf.sdc`` and ``dim_probe.sdc``. The mode is chosen by the environment variable ``SIGNOFF_MODE`` (``func`` or ``shift``), and each file sets ``scan_en`` and ``test_mode`` by case analysis for its mode. The files hold the clocks, 25 ps setup and 8 ps hold uncertainty, 5% on-chip variation (10% on the SRAM, which has a typical view only), and the port budgets, drivers and loads above. The chip replaces the port budgets with real ones once its floorplan is known.
+
+Revisions
+---------
+
+Two revisions are delivered, and the chip takes one of them.
+
+- **base**: a key's dimension bank is surrogate-key bits 5 to 8.
+- **xor** (the change order): the bank is bits 5 to 8 XOR bits 9 to 12, in both the pick path and the load path, with no new flops. It is a layout ECO of the base revision's routed partition (flow/dim_probe/change_order.tcl); the partition's outline, pins, macro placement and clock tree are those of the base, and the top's database is the base's with the revised partition's GDS and views.
+
+For the chip the two are the same block: the same outline, pins, LEF abstract, clocks, resets, scan ports, supplies and bitmap layout. They differ in the partition's netlist, GDS, Liberty and SPEF, and in timing. Take all views of one revision from that revision's hand-off folder, never a mix. The loader writes key order in both (see Bitmap loader), so its software does not change with the revision; only the spread of keys over banks, and so the replay rate on skewed keys, changes.
+
+What the integrator must confirm
+--------------------------------
+
+- The sign-off state of the revision taken: README's table and signoff/pending list every check that is not passed, with its figure and cause. Do not take a view whose level is listed there without accepting that miss.
+- Port budgets: replace the budgets of the table above with the chip's own once its floorplan is known, and time the block's Liberty view against them at both corners; the block's views are written from an SDC without the port driving cell.
+- Power: the top's IR share of 2.5% assumes the bump model above. Run the top's static IR check again with the chip's real bump or ring map.
+- Clocks: bring ``core_clk`` and ``reg_clk`` to their south-edge pins; the insertion delay is in the Liberty view, and the chip balances to it.
+- Scan: connect the 33 chains to the test controller; both controls are static within a mode.
+- Routing: no chip signal over the block (the top's grid uses M6 to M9).
+- Loader: key order in both revisions; the bitmaps are undefined after power-up and must be loaded before ``DIM_ENABLE`` is set.
 
 Hand-off views
 --------------

@@ -1,8 +1,4 @@
 # Slew repair by threshold voltage
-# On a routed database, a driver that takes the SLVT master of its own footprint keeps its place, its
-# pins and every wire, so the router has nothing to redo. These procedures swap the drivers of slow
-# clock pins and of pins over their slew limit, read at the slow corner on the loaded parasitics.
-# The SLVT share of each level stays far under the specification's 28% (0.6% and 0.5% before a round).
 
 # The SLVT master of a cell of the same footprint, or "" where the cell is already SLVT or has none.
 proc slvt_master {inst} {
@@ -27,8 +23,9 @@ proc pin_slew_ps {pin} {
     return [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
 }
 
-# Swap the driver of each listed load pin's net. Hardened blocks, ports and cells without an SLVT twin
-# are left alone. Returns the number of swapped cells.
+# Drivers of the pins' nets take their SLVT masters
+# On a routed database such a swap keeps the cell's place, pins and wires, so the router has nothing to
+# redo. Hardened blocks, ports and cells without an SLVT twin of the same size are left alone.
 proc swap_drivers_to_slvt {pins label} {
     set swapped {}
     set left 0
