@@ -23,18 +23,24 @@ foreach pin [all_registers -clock_pins] {
     puts "ARRIVAL [get_full_name $pin] [get_property $cell ref_name] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
 }
 
+# A port register is one whose port path is budgeted against its own clock: a path from an input delay
+# on CLOCK to a register on CLOCK, or from such a register to an output delay on CLOCK. Paths from the
+# register port (reg_clk) into the core domain are bounded crossings, not budgets, and do not count.
+proc clock_name {clock} { expr {$clock eq "" || $clock eq "NULL" ? "" : [get_name $clock]} }
 set inputs [get_ports * -filter "direction == input"]
 set inputs [lsearch -all -inline -not -regexp [lmap port $inputs { get_name $port }] {^(UNTIMED)$}]
 foreach side {max min} {
     foreach path [find_timing_paths -path_delay $side -from [get_ports $inputs] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {[clock_name [get_property $path startpoint_clock]] ne "CLOCK"} continue
         puts "PORT [get_full_name [$path pin]]"
     }
     foreach path [find_timing_paths -path_delay $side -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {[clock_name [get_property $path endpoint_clock]] ne "CLOCK"} continue
         puts "PORT [get_full_name [get_property $path startpoint]]"
     }
 }
 puts "CLOCK done"
-""".replace("CLOCK\" ni", f"{CLOCK}\" ni").replace("UNTIMED", "|".join(UNTIMED_INPUTS))
+""".replace("CLOCK\" ni", f"{CLOCK}\" ni").replace("ne \"CLOCK\"", f"ne \"{CLOCK}\"").replace("UNTIMED", "|".join(UNTIMED_INPUTS))
 
 
 def session(arguments, level, corner):
