@@ -46,13 +46,13 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - high
      - The pin registers sit on an ungated branch of the tree, and the root gate is enabled from their registered valid one cycle ahead of the pick.
      - sign-off timing (gating check at SS on the routed partition), flat-timing script, idle-power script
-     - open: sign-off of the routed partition (04c437e layout) misses setup by 48.5 ps at SS on the pick loop (``u_pool.valid`` to ``grant_valid``, 56 endpoints), not at a bank gate; idle power is 12.5% of load with every net traced (b15e518); flat timing not rerun on this layout
+     - open: the partition's sign-off after its ECO round (route of d19aa08, round of 5e76103) passes slack in both modes at every corner, the gating checks at the root gate included (setup +0.44 ps at SS, hold +2.3 ps at FF); idle power is 11.6% of load on the final netlists of b604fcb and 1b40c66; flat timing misses on the top of d19aa08 (a load input and a partition input's hold, not the wake-up path) and has not been run with the budget reference of 9b9cadd
    * - R6
      - The SRAM Liberty charges 1.345 pJ on each clock edge, so an ungated macro draws 3.0 mW rather than the 1.0 mW planned, and sign-off adds the specified 1.0 mW on top. The 16 macros of a partition alone would then draw 16 x 4.0 = 64 mW, over 5 W/mm^2 across the bank rows, and the drop would pass the 3% limit.
      - high
      - A clock gate per SRAM, enabled by the bank's access. The IR limit is split 0.5% partition and 2.5% top, bumps are modelled on a 40 um pitch per rail, and the top grid is sized for the bank rows.
      - sign-off power and ir at both levels on the ``workload`` activity, IR-sum script
-     - open: the top's static drop is 2.87% on VDD and 4.96% on VSS against 2.5% in its run on the 4d10586 rebuild, now that sign-off counts each partition's 28.43 mW at the top (runs/kirtle_bsf_closure.rst); the partition's own drop is 0.172% (9bd126b); idle power is 12.5% of load on the workload with every net traced (b15e518, 9bd126b netlists, TT parasitics), against 15%
+     - shown: sign-off power and IR pass at both levels on the ``workload`` activity (partition 0.212%, top 2.28% with the partitions' power counted, d19aa08), the IR-sum script passes (2.47% VDD, 2.41% VSS against 3%, d19aa08), and idle power is 11.6% of load (b604fcb and 1b40c66)
    * - R7
      - The latency table left out the top's request register per dimension, so the base was 9 cycles and the allowed extra stages reached 12, past the limit of 11.
      - medium
@@ -76,7 +76,7 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - medium
      - Port registers are never behind a leaf gate, and their enables go through the data input.
      - sign-off clocks at both levels, port-skew script
-     - open: sign-off port skew passes at both levels (40.1 ps partition, 37.7 ps top, 9bd126b), but the clock-report script reads 59.3 ps among the top's port registers at SS and 69.1 ps flat
+     - open: sign-off port skew passes at both levels (31.9 ps partition, 24.1 ps top, d19aa08), but the clock-report script read 154.7 ps among the top's own port registers at SS and 97.4 ps flat on the top of d19aa08; since 9b9cadd the script leaves out registers whose port path is a bounded crossing from the register port, and it has not been run on a routed top since
    * - S1
      - A reset synchronizer asserts asynchronously, so its output reaches synchronous-reset registers at any point in the cycle. An output register can then capture a half-cleared beat with ``out_valid`` high.
      - high
@@ -100,7 +100,7 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - high
      - One row of banks on the north edge and one on the south edge, with the band between them, at the same core size and 48% utilization. A gap between the rows and per-bank placement were tried and did not help.
      - partition global route (runs/dim_probe_floorplan.rst), floorplan check
-     - open: the split floorplan routes globally without overflow, and with placement held to 30% over the inner bank pairs (04c437e) the detailed route reached 26 markers at pass 41 and 48 after a 30-pass cap, against 227 after 14 passes before; it has not yet ended at 0 on its own
+     - open: the split floorplan routes globally without overflow, and with placement held to 30% over the inner bank pairs the detailed route ended at 9 markers after a 40-pass cap (d19aa08), against 227 after 14 passes before the hold; a rebuild of bca9569 from a clean checkout read 22 markers after 27 passes in 3 h 54 min, the last at a few tiles with one or two threads busy (runs/dim_probe_closure.rst); it has not yet ended at 0 on its own
    * - F2
      - After the change, 74 of the 168 pins stood over lower banks. The router took their wires sideways through the 1 um strip between the die edge and the lower row, outside the core, where no buffer can stand, and ``core_clk`` put the root gate inside a bank, 43 um below its loads.
      - high

@@ -264,3 +264,40 @@ The round (flow/dim_probe/eco.tcl) was run on a copy of the routed partition abo
 3. The band has no room for 108 rewired nets. The round now repairs setup only with swaps that keep each cell's footprint and pins (``-match_cell_footprint``, no buffering, cloning or pin swaps), and leaves clock leaf splitting and slew repair off on the partition (ECO_CLOCK_LEAF_SPLIT, ECO_REPAIR_SLEW). The incremental global route is still started, since without it the first swap stopped the session with signal 11 in the global router's callback, but it is never ended.
 
 Third attempt: the extracted timing read -21.85 ps setup and -9.01 ps hold, as sign-off did. Setup repair resized 3 cells (2 up, 1 to a faster threshold) and reached +2.95 ps; hold repair added 3 buffers and reached +11.10 ps. 3 cells were added and 14 nets rewired (17 nets without wires in all).
+
+Rebuild from a clean checkout on a new machine (bca9569, build of /var/cache clean clone)
+------------------------------------------------------------------------------------------
+
+The machine was replaced between sessions, so nothing built was left. ``make signoff THREADS=8 NUM_CORES=8 DROUTE_END_ITER=40`` was started on a clean clone of bca9569, the pass count held on the command line as for d19aa08 (the setting stays at 64), since an uncapped route of this floorplan had run 19 to 20 minutes a pass past pass 40.
+
+Synthesis to the clock tree took 14 minutes and global route 29 minutes. Global route came out as that of d19aa08 to the figure: setup +25.0 ps, hold +22.0 ps, TNS 0, no overflow, clock-pin slew estimate 78.0 ps on 37 pins, 316,493 um of wire.
+
+Detailed route, 8 threads (markers and minutes of each pass):
+
+=======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+Pass     0        1        2        3        4        5        6        7        8        9
+=======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+markers  16,964   7,407    7,070    1,893    1,376    915      668      612      561      496
+minutes  12.8     16.7     12.6     8.9      5.9      4.6      4.5      4.3      5.7      8.1
+=======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+
+=======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+Pass     10       11       12       13       14       15       16       17       18       19
+=======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+markers  265      200      148      140      131      115      119      233      89       59
+minutes  4.9      8.3      7.2      6.0      17.3     22.8     14.7     5.5      10.2     7.8
+=======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+
+=======  =======  =======  =======  =======  =======  =======
+Pass     20       21       22       23       24       25       26
+=======  =======  =======  =======  =======  =======  =======
+markers  58       58       24       24       22       22       22
+minutes  6.9      7.0      14.2     4.4      2.4      5.0      3.2
+=======  =======  =======  =======  =======  =======  =======
+
+The first pass matched d19aa08's count (15,452 while it ran, 16,964 at its end); later passes differ slightly from that record (7,407 against 7,364 after the second). From pass 10 the router spends most of a pass on a few tiles with one or two threads busy (CPU time 1.1 to 1.3 times the elapsed time); passes 14 to 16 took 15 to 23 minutes each at about 120 markers. 27 passes took 3 h 54 min, against 2 h 14 min for all 40 of d19aa08, so the partition could not be finished, signed off and handed to the top within the session, and the top and the change order were not rebuilt. This is the main obstacle to ``make signoff`` finishing in one session: the tail of the partition's detailed route at a few tiles, not the amount of routing.
+
+Two side runs were made on copies of the database:
+
+- Corner capacity (build/dim_probe_x, not kept). Global route was run again with ``set_global_routing_region_adjustment`` boxes at the band-facing pin corner of each of the 16 banks (4 x 5 um, 0.5 on M2 to M4). It ended with 194 overflow edges and stopped (GRT-0116), so the corners' tracks are needed by the through wires. With 0.3 on M2 and M3 and smaller boxes it ended without overflow, but the congestion report's M2 and M3 resources rose from 334,022 and 434,993 to about 5.0 million each, which we could not explain, and the detailed route was not run. Not an answer yet.
+- ECO round test (build/dim_probe_t, 7 threads). The same global route was detail-routed for four passes only (1,893 markers, 55 minutes), and the ECO round of 47062b3 was run on it with two router passes (``ECO_DROUTE_END_ITER=1``), to try the new SLVT step and the stage as a whole on extracted wires. Extracted timing before the round: setup +4.14 ps, hold -8.84 ps. The SLVT step found 19 clock pins over 70 ps at SS and swapped 17 drivers, and 65 pins within 20 ps of the 320 ps limit and swapped 12; the worst clock pin then read 72.7 ps at SS (32 pins over 60 ps). Setup and hold repair added 3 cells and rewired 6 nets, and the round ended at +11.81 ps setup and +11.31 ps hold with 2,035 markers, most of them the route's own. The stage runs end to end; its slew figures on so unfinished a route (83 pins over 320 ps at the end, up to 545 ps on nets with open or detoured wires) say nothing about a finished one, and the effect of the swaps at sign-off is still to be measured.

@@ -206,3 +206,10 @@ ECO round (flow/kirtle_bsf/eco.tcl, 6 threads, on the views of d19aa08): the ext
 Cause still open: which new or moved cell takes the access of that pin. The round pads new cells by one site, which cleared the same stop on an earlier top.
 
 Sign-off of that top with the partition of 5e76103: ``signoff run signoff/kirtle_bsf.toml -j 8 --record --out build/signoff/kirtle_bsf_v`` (final stage from 8_route.odb, GDS merged with the partition's): SIGNOFF FAIL, 24 checks passed; failed: grid; open: slack, clocks, electrical, levels. Slack is as in d19aa08 (setup -6.7 ps, output setup -3.1 ps, hold -13.5 ps at FF); DRC, LVS, routing, IR and macros pass. The grid failure is the hand reload's: DEF carries no global-connection rules, so the final stage tied none of the 371,202 filler supply pins. It is listed in signoff/pending; a build by the flow keeps the rules.
+
+Top on the partition's clock-tree views (build/kirtle_bsf_dev, not kept)
+-------------------------------------------------------------------------
+
+On the new machine the top had no partition views. To try the top's ECO round and the flat-timing changes while the partition routed, a top was built with ``make kirtle_bsf-final`` (6 threads) on views written from the rebuilt partition's clock-tree database (6_cts.odb). That deviates from the flow's order on purpose and could not be signed off.
+
+Placement took 11 minutes. In the tree stage the padding against the partitions aimed at 645 ps (214 to 228 leaf nets, 424 delay buffers in three passes), the latency of those placement-parasitic views; setup repair left 267 endpoints, and hold repair then found 1,519 endpoints at -122.5 ps (worst ``u_output.read_index`` to a scan input) and had not finished its first iteration after 2 h 25 min. The run was stopped. On the routed views of ac40627 the same stage took 58 to 73 minutes with 669 hold buffers, so the latency of the clock-tree views is the likely cause (the sign-off command's closing notes give about 40 ps above a routed block's for such views); it was not pursued, since the top belongs on the routed views.

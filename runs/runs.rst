@@ -512,3 +512,36 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - stopped at 211 markers after a DRT-1231 retry
      - 57 cells added, 120 nets rewired; not taken
      - kirtle_bsf_closure.rst
+   * - Clean-checkout rebuild on a new machine, global route and detailed route (40-pass cap, still running when recorded)
+     - bca9569
+     - dim_probe
+     - global route; routing
+     - +25.0
+     - 0
+     - +22.0
+     - 0
+     - 22 router markers after 27 passes (3 h 54 min, 8 threads)
+     - as d19aa08 at global route
+     - dim_probe_closure.rst
+   * - ECO round with the SLVT step, on a four-pass route (1,893 markers)
+     - 47062b3
+     - dim_probe
+     - routed
+     - +11.81 (round's extraction)
+     - 0
+     - +11.31 (round's extraction)
+     -
+     - 2,035 router markers, mostly the route's own
+     - 17 clock and 12 data drivers to SLVT, 3 cells added, 6 nets rewired
+     - dim_probe_closure.rst
+   * - Top on the partition's clock-tree views (stopped in the tree stage)
+     - bca9569
+     - kirtle_bsf
+     - clock tree
+     -
+     -
+     - -122.5 (before hold repair)
+     -
+     -
+     - hold repair on 1,519 endpoints had not ended its first iteration after 2 h 25 min
+     - kirtle_bsf_closure.rst
