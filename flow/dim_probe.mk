@@ -45,7 +45,7 @@ $(DIM_PROBE_BUILD)/stamps/grt: FORCE
 $(DIM_PROBE_BUILD)/stamps/route: FORCE
 	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/route.tcl,Clock tree|Routing|Detailed route)
 $(DIM_PROBE_BUILD)/stamps/eco: FORCE
-	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/eco.tcl flow/common/clock_leaf_split.tcl flow/common/eco_guides.tcl flow/common/vt_swap.tcl,Clock tree|Routing|Detailed route|Repair after routing)
+	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/eco.tcl flow/common/clock_leaf_split.tcl flow/common/eco_guides.tcl flow/common/vt_swap.tcl,Clock tree|Routing|Detailed route|Repair after routing|ECO round)
 # The final stage starts from the ECO round's database, or from the detailed route where DIM_PROBE_ECO is 0.
 DIM_PROBE_ECO ?= 1
 DIM_PROBE_FINAL_FROM := $(if $(filter 1,$(DIM_PROBE_ECO)),9_eco.odb,8_route.odb)

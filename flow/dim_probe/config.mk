@@ -82,12 +82,14 @@ export CLOCK_SLEW_TARGET = 70
 export CLOCK_LEAF_SPLIT = 4
 export ECO_CLOCK_LEAF_SPLIT = 0
 export ECO_REPAIR_SLEW = 0
+export ECO_HOLD_MARGIN = 10
+export ECO_DROUTE_END_ITER = 16
+
+# ECO round
 ## SLVT drivers of the same footprint for slow clock pins and pins near the library's slew limit (ps, SS)
 export ECO_VT_SLEW = 1
 export SLEW_LIMIT = 320
 export ECO_VT_SLEW_MARGIN = 20
-export ECO_HOLD_MARGIN = 10
-export ECO_DROUTE_END_ITER = 16
 
 # Detailed route
 export DROUTE_END_ITER = 64
