@@ -100,7 +100,7 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - high
      - One row of banks on the north edge and one on the south edge, with the band between them, at the same core size and 48% utilization. A gap between the rows and per-bank placement were tried and did not help.
      - partition global route (runs/dim_probe_floorplan.rst), floorplan check
-     - open: the split floorplan routes globally without overflow, and with placement held to 30% over the inner bank pairs the detailed route ended at 9 markers after a 40-pass cap (d19aa08), against 227 after 14 passes before the hold; a rebuild of bca9569 from a clean checkout read 22 markers after 27 passes in 3 h 54 min, the last at a few tiles with one or two threads busy (runs/dim_probe_closure.rst); it has not yet ended at 0 on its own
+     - open: the split floorplan routes globally without overflow, and with placement held to 30% over the inner bank pairs the detailed route ended at 9 markers after a 40-pass cap (d19aa08), against 227 after 14 passes before the hold; a rebuild of bca9569 from a clean checkout ended with the same 9 markers at the foot of bank 10 after 40 passes in 4 h 35 min, its late passes spent on a few tiles with one or two threads busy (runs/dim_probe_closure.rst); it has not yet ended at 0 on its own
    * - F2
      - After the change, 74 of the 168 pins stood over lower banks. The router took their wires sideways through the 1 um strip between the die edge and the lower row, outside the core, where no buffer can stand, and ``core_clk`` put the root gate inside a bank, 43 um below its loads.
      - high

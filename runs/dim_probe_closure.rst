@@ -295,7 +295,7 @@ markers  58       58       24       24       22       22       22
 minutes  6.9      7.0      14.2     4.4      2.4      5.0      3.2
 =======  =======  =======  =======  =======  =======  =======
 
-The first pass matched d19aa08's count (15,452 while it ran, 16,964 at its end); later passes differ slightly from that record (7,407 against 7,364 after the second). From pass 10 the router spends most of a pass on a few tiles with one or two threads busy (CPU time 1.1 to 1.3 times the elapsed time); passes 14 to 16 took 15 to 23 minutes each at about 120 markers. 27 passes took 3 h 54 min, against 2 h 14 min for all 40 of d19aa08, so the partition could not be finished, signed off and handed to the top within the session, and the top and the change order were not rebuilt. This is the main obstacle to ``make signoff`` finishing in one session: the tail of the partition's detailed route at a few tiles, not the amount of routing.
+The first pass matched d19aa08's count (15,452 while it ran, 16,964 at its end); later passes differ slightly from that record (7,407 against 7,364 after the second). From pass 10 the router spends most of a pass on a few tiles with one or two threads busy (CPU time 1.1 to 1.3 times the elapsed time); passes 14 to 16 took 15 to 23 minutes each at about 120 markers. Passes 27 to 39 read 22 down to 9 markers, and the route ended after 40 passes with 9 markers in 4 h 35 min (CPU 15 h 57 min), against 2 h 14 min for d19aa08. The 9 markers are those of d19aa08, at the same places and on the same nets: all at the foot of bank 10 (x 83.40 to 83.60 um, y 72.95 to 74.51 um), shorts on M2 and M3 (net3372 with net4346 and net3050) and on M4 into the bank, and M4 spacing to the bank and its VDD pin (excerpts/dim_probe_rebuild.txt). The ECO round, final stage and sign-off were started on it too late to be recorded here, so the partition was not signed off again, and the top and the change order were not rebuilt. This is the main obstacle to ``make signoff`` finishing in one session: the tail of the partition's detailed route at a few tiles, not the amount of routing.
 
 Two side runs were made on copies of the database:
 

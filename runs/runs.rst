@@ -512,7 +512,7 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - stopped at 211 markers after a DRT-1231 retry
      - 57 cells added, 120 nets rewired; not taken
      - kirtle_bsf_closure.rst
-   * - Clean-checkout rebuild on a new machine, global route and detailed route (40-pass cap, still running when recorded)
+   * - Clean-checkout rebuild on a new machine, global route and detailed route (40-pass cap)
      - bca9569
      - dim_probe
      - global route; routing
@@ -520,7 +520,7 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - 0
      - +22.0
      - 0
-     - 22 router markers after 27 passes (3 h 54 min, 8 threads)
+     - 9 router markers after 40 passes (4 h 35 min, 8 threads), those of d19aa08
      - as d19aa08 at global route
      - dim_probe_closure.rst
    * - ECO round with the SLVT step, on a four-pass route (1,893 markers)

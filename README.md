@@ -10,7 +10,7 @@ The specification is in doc/: the design (doc/plan.rst), the ports and registers
 
 ## Status
 
-Latest runs (commits e5caa86 and after) were made on a new machine that held no build. A clean-checkout `make signoff` of bca9569 (8 threads, route held to 40 passes on the command line) rebuilt the partition to global route exactly as d19aa08 (setup +25.0 ps, hold +22.0 ps, no overflow), but its detailed route was still running when these records were written, after 27 passes in 3 h 54 min (22 markers after pass 26, single passes taking up to 23 minutes on a few tiles), so neither level was signed off again, the top and the change order were not rebuilt, and the figures below remain those of the earlier machine's layouts (d19aa08 and after), which were lost with it. The partition's ECO round gained an SLVT step for slow clock pins and pins near the slew limit, which rewires nothing; a trial of the round on a partially routed copy swapped 17 clock drivers and 12 data drivers (runs/dim_probe_closure.rst). The top's ECO round now takes its guides from a global route of its own, as the partition's does, and a DRT-1231 retry re-routes the nets it unwired from new guides; it has not run on a routed top. The flat-timing script now counts the top's port budgets from the top's own registers, and the clock report leaves out the register port's crossings; both ran only on placed netlists. Records: runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst.
+Latest runs (commits e5caa86 and after) were made on a new machine that held no build. A clean-checkout `make signoff` of bca9569 (8 threads, route held to 40 passes on the command line) rebuilt the partition to global route exactly as d19aa08 (setup +25.0 ps, hold +22.0 ps, no overflow), and its detailed route ended after 40 passes in 4 h 35 min with the 9 markers of d19aa08 at the foot of bank 10 (single passes took up to 23 minutes on a few tiles), too late for the ECO round and sign-off to be recorded, so neither level was signed off again, the top and the change order were not rebuilt, and the figures below remain those of the earlier machine's layouts (d19aa08 and after), which were lost with it. The partition's ECO round gained an SLVT step for slow clock pins and pins near the slew limit, which rewires nothing; a trial of the round on a partially routed copy swapped 17 clock drivers and 12 data drivers (runs/dim_probe_closure.rst). The top's ECO round now takes its guides from a global route of its own, as the partition's does, and a DRT-1231 retry re-routes the nets it unwired from new guides; it has not run on a routed top. The flat-timing script now counts the top's port budgets from the top's own registers, and the clock report leaves out the register port's crossings; both ran only on placed netlists. Records: runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst.
 
 Earlier runs (commit 0735469 and after): the partition's ECO round worked on the routed partition of d19aa08 (guides from a global route of its own, footprint-keeping setup repair, hold buffers; 3 cells, 14 nets rewired) and is on by default. Its sign-off (build/signoff/dim_probe_e4) was SIGNOFF OPEN with 25 checks passed: slack passes (setup +0.4 ps at SS, hold +2.3 ps at FF); routing (12 markers at the feet of banks 10 and 7), LVS (1 short there), clock-pin slew (70.3 ps) and 21 slew pins stay open. The top of d19aa08, reloaded by hand with that partition's abstract, signed off FAIL with 24 passed: slack as before (setup -6.7 ps, hold -13.5 ps at FF), clocks and electrical open, and grid failed because the hand reload dropped the global-connection rules (the flow's own builds keep them). The top's ECO round was stopped at 211 markers after a DRT-1231 retry. The change order on the new partition routed with 11 markers and 0 cells moved; its sign-off and the revised top's were not run. Release 1.0 is not made, since nothing is signed off.
 
@@ -47,7 +47,7 @@ One command rebuilds every result from a clean checkout:
 
     make signoff        # both levels to GDS, the sign-off command on each, then the project's own checks
 
-It takes more than one eight-hour session on 8 threads, and no run of it from a clean checkout has finished in one piece: on the new machine of this session the partition's detailed route alone ran more than three hours (runs/dim_probe_closure.rst), and the top takes about two and a half hours more, the sign-off runs under an hour. The partition signed off in this state (d19aa08) was routed with `DROUTE_END_ITER=40` on the command line (8 threads, 2 h 14 min on a shared machine); the setting stays at 64. The top of d19aa08 was built from the tree of b604fcb with its later stages run straight from ORFS on the ac40627 partition's views (runs/kirtle_bsf_closure.rst). Keep other routers off the machine while the partition routes: it peaks at 14 GB. The partition's ECO round is on (DIM_PROBE_ECO=1) and the top's final stage starts from its detailed route (FINAL_FROM in flow/kirtle_bsf/config.mk). CI runs `make ci` (through `.ci/run`): the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the reference-model tests, the project's own checks on their bad inputs, the partition flow through global placement with its floorplan check and early constraint check, and the top's synthesis with its early check.
+It takes more than one eight-hour session on 8 threads, and no run of it from a clean checkout has finished in one piece: on the new machine the partition's detailed route alone took 4 h 35 min (runs/dim_probe_closure.rst), and the top takes about two and a half hours more, the sign-off runs under an hour. The partition signed off in this state (d19aa08) was routed with `DROUTE_END_ITER=40` on the command line (8 threads, 2 h 14 min on a shared machine); the setting stays at 64. The top of d19aa08 was built from the tree of b604fcb with its later stages run straight from ORFS on the ac40627 partition's views (runs/kirtle_bsf_closure.rst). Keep other routers off the machine while the partition routes: it peaks at 14 GB. The partition's ECO round is on (DIM_PROBE_ECO=1) and the top's final stage starts from its detailed route (FINAL_FROM in flow/kirtle_bsf/config.mk). CI runs `make ci` (through `.ci/run`): the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the reference-model tests, the project's own checks on their bad inputs, the partition flow through global placement with its floorplan check and early constraint check, and the top's synthesis with its early check.
 
 Other targets: `make handoff`, `make bench`, `make mutants`, `make model` (the Murphi models, needs rumur, outside CI), `make model-test`, `make dim_probe-place`, `make kirtle_bsf-place`, `make check-scripts`, `make scan-sim-dim_probe`, `make flat-timing`.
 
