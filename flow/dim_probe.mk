@@ -19,8 +19,8 @@ dim_probe_stage = $(DIM_PROBE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_S
 
 # Content stamps
 # A stamp is rewritten only when the text of its inputs changes, so a stage reruns from the first input
-# that really changed. Each stage also reads its own part of config.mk, found by the section labels.
-dim_probe_stamp = mkdir -p $(@D) && { md5sum $(1) && echo '$(3)' && awk '/^\# /{section = substr($$0, 3)} index("|$(2)|", "|" section "|")' $(DIM_PROBE_FLOW)/config.mk; } >$@.new && \
+# that really changed, whatever the checkout's path (file names are written relative to it). Each stage also reads its own part of config.mk, found by the section labels.
+dim_probe_stamp = mkdir -p $(@D) && { md5sum $(1) | sed 's| $(CURDIR)/| |' && echo '$(3)' && awk '/^\# /{section = substr($$0, 3)} index("|$(2)|", "|" section "|")' $(DIM_PROBE_FLOW)/config.mk; } >$@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 DIM_PROBE_JSON ?= designs/dim_probe.json

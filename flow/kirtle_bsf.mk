@@ -20,8 +20,8 @@ kirtle_bsf_stage = $(KIRTLE_BSF_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME
 
 # Content stamps
 # A stamp is rewritten only when the text of its inputs changes, so a stage reruns from the first input
-# that really changed. Each stage also reads its own part of config.mk, found by the section labels.
-kirtle_bsf_stamp = mkdir -p $(@D) && { md5sum $(1) && awk '/^\# /{section = substr($$0, 3)} index("|$(2)|", "|" section "|")' $(KIRTLE_BSF_FLOW)/config.mk; } >$@.new && \
+# that really changed, whatever the checkout's path (file names are written relative to it). Each stage also reads its own part of config.mk, found by the section labels.
+kirtle_bsf_stamp = mkdir -p $(@D) && { md5sum $(1) | sed 's| $(CURDIR)/| |' && awk '/^\# /{section = substr($$0, 3)} index("|$(2)|", "|" section "|")' $(KIRTLE_BSF_FLOW)/config.mk; } >$@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 KIRTLE_BSF_JSON ?= designs/kirtle_bsf.json
