@@ -301,3 +301,29 @@ Two side runs were made on copies of the database:
 
 - Corner capacity (build/dim_probe_x, not kept). Global route was run again with ``set_global_routing_region_adjustment`` boxes at the band-facing pin corner of each of the 16 banks (4 x 5 um, 0.5 on M2 to M4). It ended with 194 overflow edges and stopped (GRT-0116), so the corners' tracks are needed by the through wires. With 0.3 on M2 and M3 and smaller boxes it ended without overflow, but the congestion report's M2 and M3 resources rose from 334,022 and 434,993 to about 5.0 million each, which we could not explain, and the detailed route was not run. Not an answer yet.
 - ECO round test (build/dim_probe_t, 7 threads). The same global route was detail-routed for four passes only (1,893 markers, 55 minutes), and the ECO round of 47062b3 was run on it with two router passes (``ECO_DROUTE_END_ITER=1``), to try the new SLVT step and the stage as a whole on extracted wires. Extracted timing before the round: setup +4.14 ps, hold -8.84 ps. The SLVT step found 19 clock pins over 70 ps at SS and swapped 17 drivers, and 65 pins within 20 ps of the 320 ps limit and swapped 12; the worst clock pin then read 72.7 ps at SS (32 pins over 60 ps). Setup and hold repair added 3 cells and rewired 6 nets, and the round ended at +11.81 ps setup and +11.31 ps hold with 2,035 markers, most of them the route's own. The stage runs end to end; its slew figures on so unfinished a route (83 pins over 320 ps at the end, up to 545 ps on nets with open or detoured wires) say nothing about a finished one, and the effect of the swaps at sign-off is still to be measured.
+
+Sign-off of the clean-checkout route, and the ECO round on it (0053caf; builds in two clean clones, 8 threads)
+--------------------------------------------------------------------------------------------------------------
+
+The route above (8_route.odb, 9 markers) was taken two ways, each in a checkout of its own so that each top and sign-off reads a consistent ``build/dim_probe``:
+
+- Without the ECO round (``make dim_probe-final dim_probe-views DIM_PROBE_ECO=0``; final stage and the three views in 6 minutes). ``signoff run signoff/dim_probe.toml -j 6 --record`` (27 minutes): SIGNOFF FAIL, 22 passed; failed: slack; open: routing, lvs, clocks, electrical. Every figure equals that of d19aa08 to the last digit: setup func SS -21.8 ps (14 endpoints, bank 2 ``rd_out[16]`` to ``u_completion.hits[43]``), TT +138.6, FF +183.8; hold SS +21.4, TT +2.1, FF -9.0 ps (``ld_valid_pin`` to ``source_row[142]/SI``), shift as func; 9 router markers and 1 LVS short at the foot of bank 10; clock-pin slew 70.3 ps at TT on 8 pins; 21 slew pins at SS (worst ``place2929/A`` 346 ps); IR 0.212%, 28.59 mW, 272,918 um of wire, DRC, equiv, gatesim 24 of 24, mutants, coverage pass. So the flow rebuilds d19aa08's partition exactly from a clean checkout, and the layout picture (runs/dim_probe_final.png) is unchanged. This is the partition the top below was built on.
+- With the ECO round (``make dim_probe-final dim_probe-views``, the default until this record). Extracted timing before the round: setup -21.85 ps, hold -9.01 ps. The SLVT step swapped 19 clock drivers (21 clock pins over 70 ps at SS; the worst then read 73.6 ps) and 13 data drivers (70 pins within 20 ps of 320 ps); setup repair resized one cell to a faster threshold (-7.98 to +12.06 ps on the two worst endpoints), hold repair added 3 buffers (+11.10 ps). 3 cells added, 6 nets rewired, 111 nets without wires routed by a global route of their own (128 overflow edges, 12 s). The router's first pass read 1,930 markers, then 140 after the fifth, 90 after the twelfth and 52 at the sixteenth (the cap, ECO_DROUTE_END_ITER), 1 h 40 min at 8 threads. Extracted after the round: setup +11.13 ps, hold -20.98 ps. Sign-off (``-j 8``, 18 minutes): SIGNOFF FAIL; setup passes at every corner (SS +11.1 ps) but hold fails at TT (-9.7 ps) and FF (-21.0 ps, ``source_bit[14]`` to ``source_bit[59]/SI``, 7 endpoints), routing has 52 markers with 14 shorts (at the feet of banks 10, 7, 5, 8 and 11), LVS 11 shorts, clock-pin slew 162.4 ps at TT on 16 pins and 68 slew pins at SS up to 644 ps, on the nets that the router left shorted or detoured. The router's passes over the whole band disturbed wires far from the 6 rewired nets, as in the first attempts of the round (above). Not taken: the ECO round is now off by default (DIM_PROBE_ECO=0 in flow/dim_probe.mk), so that ``make signoff`` builds the partition measured here.
+
+Cause of the markers at the foot of bank 10
+-------------------------------------------
+
+Read on the clean-checkout route with odb (the stored guides of each net, and the cells on each net's pins). Of the 63 nets that global route planned through a 0.7 x 2.1 um box at the foot of bank 10 (x 83.3 to 84.0 um, y 72.7 to 74.8 um), where all 9 markers sit:
+
+- 7 serve bank 10 itself (``ce_in``, ``we_in``, ``clk`` from its gate, three address bits, one write-data bit) and 1 serves bank 11;
+- 11 are write-data bits of the west banks (``wd_in`` of banks 2 and 6, and 3 and 7). The load path's write-data bus reaches all 16 banks through buffer trees that repair_design built after placement, and some of their branches run from a buffer in the channel of banks 10 and 11 back to the west banks: ``place2664`` at (93.0, 82.9 um) drives banks 10 and 14 and ``place2663`` at (93.5, 84.8 um), which drives ``wd_in[12]`` of banks 2 and 6, 50 to 85 um to the west, around the foot of the bank pair 7/10;
+- 4 are address bits of bank 7, whose address mux cells were placed in the channel of banks 10 and 11 (``_29369_`` at (86.7, 83.7 um) ends at bank 7's ``addr_in[4]``, whose pin is at x 66.8 um, on the far side of the abutted pair 7/10);
+- about 33 are the crossbar's broadcast select nets (6 to 35 pins each, such as ``net3050`` and ``net3372``), whose loads are the per-bank address and read-data mux cells in the channels of both bank pairs 6/7 and 10/11;
+- 4 are clock nets.
+
+A bank pair (7 and 10, abutted, 16.7 um wide and 42 um tall) has no horizontal layer over it (M4 is the bank's, and the partition routes on M2 to M5), so every net between the two channels goes round the pair's foot, by the band. The markers sit where those nets meet bank 10's lowest pins (``clk``, ``ce_in``, ``we_in``, 0.55 to 1.6 um above the corner), and 31 of the 63 nets would not pass there if each bank's mux cells and write-data buffers stood in the channel beside its own pins. The per-bank cone measured on the placed database agrees: of the cells within six levels before a bank's input pins, bank 7 has 467 of 561 more than 12 um from its pin edge (mean 21.4 um), bank 10 103 of 528 (9.1 um). The fix this points to is placement, not routing: hold each bank's exclusive input cone (address and write-data muxes and their buffers) in the channel beside its pins, and keep the write-data buffer trees in the band, not in a channel. It needs a new placement and a full detailed route (about 4.5 hours here), and was not run.
+
+Marker repair on the routed database (tried, not kept)
+------------------------------------------------------
+
+A repair stage was tried on a copy of the clean-checkout route (build/dim_probe_r, 4 threads): every net whose guides crossed a box 1.5 um around the markers (one box, 81.9 to 85.1 by 71.4 to 76.0 um, 165 nets) lost its wires and was routed globally again in a session of its own with the box's M2 to M4 capacity cut by 0.6, then detail-routed. The global route ended with 423 overflow edges, and the router read 5,243, 832, 645, 453, 374, 337, 316, 314, 277 and 241 markers in its first ten passes (about 70 minutes), against the 9 it started from. The 165 nets have nowhere else to go round the pair's foot, which confirms the cause above. The run was stopped and the script was not committed.

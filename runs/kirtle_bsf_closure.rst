@@ -213,3 +213,14 @@ Top on the partition's clock-tree views (build/kirtle_bsf_dev, not kept)
 On the new machine the top had no partition views. To try the top's ECO round and the flat-timing changes while the partition routed, a top was built with ``make kirtle_bsf-final`` (6 threads) on views written from the rebuilt partition's clock-tree database (6_cts.odb). That deviates from the flow's order on purpose and could not be signed off.
 
 Placement took 11 minutes. In the tree stage the padding against the partitions aimed at 645 ps (214 to 228 leaf nets, 424 delay buffers in three passes), the latency of those placement-parasitic views; setup repair left 267 endpoints, and hold repair then found 1,519 endpoints at -122.5 ps (worst ``u_output.read_index`` to a scan input) and had not finished its first iteration after 2 h 25 min. The run was stopped. On the routed views of ac40627 the same stage took 58 to 73 minutes with 669 hold buffers, so the latency of the clock-tree views is the likely cause (the sign-off command's closing notes give about 40 ps above a routed block's for such views); it was not pursued, since the top belongs on the routed views.
+
+Top on the routed views of the clean-checkout partition (0053caf, a second clean clone, 8 threads, stopped in the tree stage)
+-----------------------------------------------------------------------------------------------------------------------------
+
+The top was started from its kept synthesis on the views of the partition signed off without its ECO round (dim_probe_closure.rst: the detailed route of the clean checkout, 9 markers, as d19aa08), in the order that ``make signoff`` uses: partition route, final stage, views (one corner a session), then ``make kirtle_bsf-gds NUM_CORES=8``.
+
+- Floorplan, grid and placement: 15 minutes; placement read setup +4.45 ps and hold +14.3 ps (placement parasitics, ideal clocks).
+- Tree stage: the padding against the partitions aimed at 645.5 ps in three passes (215 leaf nets, 219, 67 and 56 delay buffers), as on the routed views of ac40627 (645.2 ps there). Slew repair added 5 buffers on 21 nets; setup repair (110 endpoints, worst -139.8 ps at a storage gate's enable) reached -41.4 ps at ``u_arbiter.word_dim[0]`` and left one endpoint (RSZ-0062).
+- Hold repair then found 1,448 endpoints at -47.5 ps (TNS -4,256 ps, worst ``g_align[5].u_align_fifo.write_index[1]/SI``) and had not ended its first iteration 1 h 43 min later, when the run was stopped so that this record could land. A stack sample of the process (gdb) showed the resizer in ``RepairHold::repairEndHold`` calling ``Sta::worstSlack``, which searched the arrivals again (``Search::findArrivals1`` from ``wnsTnsPreamble``): a timing update over the whole top for each endpoint repaired.
+
+Reading: the stop of the top on the partition's clock-tree views (above) had the same signature (1,519 endpoints at -122.5 ps, first iteration not ended after 2 h 25 min), and the record put it down to those views' latency. On routed views with the same padding target the stage stops in the same way, so the latency was not the cause: on this machine's OpenROAD the top's hold repair costs a full timing update per endpoint, and the earlier machine's build (58 to 73 minutes for the whole stage, 669 buffers) cannot be repeated as it stands. The fix to try next: pad the hold endpoints of the tree stage in bulk from one timing report (a delay buffer in front of each endpoint with setup slack to spare, as the scan-input padding of port_paths.tcl does), and leave the last picoseconds to the global-route stage's repair. Not run. The top was therefore not rebuilt on the routed partition's views (flow order), its ECO round (FINAL_FROM 9_eco.odb) was not tried, and the flat-timing and clock-report scripts were not run on a routed top.

@@ -545,3 +545,47 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      -
      - hold repair on 1,519 endpoints had not ended its first iteration after 2 h 25 min
      - kirtle_bsf_closure.rst
+   * - Partition sign-off of the clean-checkout route, no ECO round
+     - 0053caf
+     - dim_probe
+     - sign-off
+     - -21.8
+     - -147
+     - -9.0
+     -
+     - 9 markers, 1 LVS short
+     - SIGNOFF FAIL, 22 passed; every figure as d19aa08
+     - dim_probe_closure.rst
+   * - ECO round on the clean-checkout route (SLVT step, setup and hold repair)
+     - 0053caf
+     - dim_probe
+     - sign-off
+     - +11.1
+     - 0
+     - -21.0
+     -
+     - 52 markers, 11 LVS shorts
+     - SIGNOFF FAIL, 22 passed; 19 clock and 13 data drivers to SLVT, 3 cells, 6 nets; not taken
+     - dim_probe_closure.rst
+   * - Marker repair at bank 10's foot (165 nets re-routed, corner capacity cut by 0.6; stopped)
+     - 0053caf
+     - dim_probe
+     - detailed route
+     -
+     -
+     -
+     - 423 edges
+     - 241 markers after 10 passes (from 9)
+     - not kept
+     - dim_probe_closure.rst
+   * - Top on the routed views of the clean-checkout partition (stopped in the tree stage)
+     - 0053caf
+     - kirtle_bsf
+     - clock tree
+     - -41.4 (after setup repair)
+     - -1,975
+     - -47.5 (before hold repair)
+     -
+     -
+     - hold repair on 1,448 endpoints had not ended its first iteration after 1 h 43 min
+     - kirtle_bsf_closure.rst

@@ -7,18 +7,18 @@ dim_probe,bench_latency_cycles,8
 dim_probe,bench_load_end_ns,2134
 dim_probe,bench_load_start_ns,799
 dim_probe,bench_rows_per_cycle,4
-dim_probe,cell_area_um2,2946.03
+dim_probe,cell_area_um2,2945.79
 dim_probe,core_area_um2,16889.3
 dim_probe,die_area_um2,17460.3
 dim_probe,excepted_endpoints,0
 dim_probe,exceptions,1
-dim_probe,hold_slack_ns,0.002338
+dim_probe,hold_slack_ns,-0.009015
 dim_probe,period_ns,0.889
-dim_probe,power_mw,28.594
-dim_probe,setup_slack_ns,0.000443
+dim_probe,power_mw,28.5941
+dim_probe,setup_slack_ns,-0.021848
 dim_probe,synth_cells,22417
 dim_probe,timed_endpoints,8090
-dim_probe,wire_length_um,272946
+dim_probe,wire_length_um,272918
 dim_probe_xor,bench_cycles,3318
 dim_probe_xor,bench_hot_latency_cycles,41
 dim_probe_xor,bench_idle_end_ns,2708
