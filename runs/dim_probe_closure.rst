@@ -1,5 +1,5 @@
 Partition closure: band congestion, scan_en tree and route
-=========================================================
+==========================================================
 
 Where the router failed
 -----------------------
@@ -43,12 +43,12 @@ Detailed route without a pass cap
 
 ``make dim_probe-route`` on the bridge placement (8 threads, DROUTE_END_ITER 64) converged faster than the route of 9bd126b at every pass:
 
-===========  =======  =======  =====  =====  =====  =====  =====  =====
-Pass         0        2        5      10     14     20     30     41
-===========  =======  =======  =====  =====  =====  =====  =====  =====
+===========  =======  =======  =====  =====  =====  ========  =====  =====
+Pass         0        2        5      10     14     20        30     41
+===========  =======  =======  =====  =====  =====  ========  =====  =====
 9bd126b      19,498   8,445    1,405  462    227    (capped)
-bridges      18,481   7,212    882    217    103    41     30     26
-===========  =======  =======  =====  =====  =====  =====  =====  =====
+bridges      18,481   7,212    882    217    103    41        30     26
+===========  =======  =======  =====  =====  =====  ========  =====  =====
 
 It did not end on its own: from pass 21 it held between 26 and 50 markers (metal spacing, shorts and end-of-line on M2 to M4), with the router's wider rip-up passes (208 at pass 25) in between. At pass 42, after 141 minutes, the kernel stopped it for lack of memory, because a second router (the top's ECO round) and a sign-off run had started beside it (``Out of memory: Killed process ... openroad.bin, anon-rss 14.0 GB``), so no database was written. The route was started again from the same global route with the pass count held to 30 on the command line (``DROUTE_END_ITER=30``), so that the partition could be streamed and signed off within the session. Its figures are below.
 
@@ -215,7 +215,7 @@ Detailed route, build/dim_probe_r (6 threads, held to 30 passes on the command l
 The electrical misses grew: the second repair round at global route repairs timing only, and the slew of the nets it rerouted was not repaired again; ``repair_design`` belongs in that round too. Hold at FF has 0.6 ps, and flat timing reads hold 4 to 6 ps worse than the block alone, so the margin has to come back in the ECO round. The top of this session (kirtle_bsf_closure.rst) was built on the views of 1b40c66, and the abstract of this build is identical to that one, but the top was not signed off again with these timing views and this GDS; its level check still reads the partition run of 1b40c66.
 
 Mirrored north banks and slew repair at global route (d19aa08, build/dim_probe_m)
-----------------------------------------------------------------------------------
+---------------------------------------------------------------------------------
 
 Cause taken on: 8 of the 15 markers of ac40627 sat at the foot of bank 7, where the R0 north banks turn their first read-data pin (48 nm from the macro edge) to the band; 77 slew pins at SS came from the second repair round at global route, which had no ``repair_design``; hold at FF had 0.6 ps.
 
@@ -266,7 +266,7 @@ The round (flow/dim_probe/eco.tcl) was run on a copy of the routed partition abo
 Third attempt: the extracted timing read -21.85 ps setup and -9.01 ps hold, as sign-off did. Setup repair resized 3 cells (2 up, 1 to a faster threshold) and reached +2.95 ps; hold repair added 3 buffers and reached +11.10 ps. 3 cells were added and 14 nets rewired (17 nets without wires in all).
 
 Rebuild from a clean checkout on a new machine (bca9569, build of /var/cache clean clone)
-------------------------------------------------------------------------------------------
+-----------------------------------------------------------------------------------------
 
 The machine was replaced between sessions, so nothing built was left. ``make signoff THREADS=8 NUM_CORES=8 DROUTE_END_ITER=40`` was started on a clean clone of bca9569, the pass count held on the command line as for d19aa08 (the setting stays at 64), since an uncapped route of this floorplan had run 19 to 20 minutes a pass past pass 40.
 

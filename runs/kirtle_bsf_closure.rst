@@ -149,7 +149,7 @@ Causes of what is left:
 Own checks on this layout (with the partition of 1b40c66, from the sign-off runs' netlists and parasitics): the IR sum passes (VDD 0.218% + 2.280% = 2.498%, VSS 2.423%, limit 3%); the scan shift passes (33 chains, 571 shift cycles); SLVT is 0.5% of the top's cells; ``make power-workload`` ran the bench on both final netlists at 4.00 rows a cycle, and ``make check-idle-power`` read idle at 11.6% of load (87.38 mW load, 10.1 mW idle, standard cells only) with all 81,361 register pins and 25,527 clock-network pins taking their activity from the VCD, so that pending row is removed. Flat timing misses setup by -184.3 ps at SS on the same load input and hold by -17 ps at FF into a partition (``head_keys[447]`` to ``u_dim2`` ``req_keys_pin[56]``); the clock report misses on the port registers as it counts them (152.9 ps among the top's own at SS, 96.1 ps flat), where sign-off's port-skew check of the top passes. Lines are in excerpts/flat_timing_clock_report.txt.
 
 Port paths at global route (d19aa08, build/kirtle_bsf_u)
--------------------------------------------------------
+--------------------------------------------------------
 
 Built from the tree of b604fcb (its 6_cts.odb, copied), with the clock stage, global route, detailed route and final stage run again on 8 threads against the routed views of ac40627 (whose abstract differs from 1b40c66's in none of its pins). The stages were run straight from ORFS (``make ... run RUN_SCRIPT=...``), since the view stamp of this folder names the views by path.
 
@@ -197,7 +197,7 @@ Own checks on this top with the ac40627 partition (``make flat-timing clock-repo
 - Scan shift and idle power were not run again on this layout.
 
 The top of d19aa08 on the partition with its ECO round (build/kirtle_bsf_v)
------------------------------------------------------------------------------
+---------------------------------------------------------------------------
 
 The routed top of d19aa08 was reloaded with the abstract of the d19aa08 partition, which the ECO round leaves unchanged (the same LEF): the database was written as DEF with its global-route guides and read back into a fresh one with the new LEF, so its placement and wiring are the routed ones (19,910 nets, each with wires and guides). This step was run by hand and is not part of the flow, which builds the top on the final views from synthesis.
 
@@ -208,7 +208,7 @@ Cause still open: which new or moved cell takes the access of that pin. The roun
 Sign-off of that top with the partition of 5e76103: ``signoff run signoff/kirtle_bsf.toml -j 8 --record --out build/signoff/kirtle_bsf_v`` (final stage from 8_route.odb, GDS merged with the partition's): SIGNOFF FAIL, 24 checks passed; failed: grid; open: slack, clocks, electrical, levels. Slack is as in d19aa08 (setup -6.7 ps, output setup -3.1 ps, hold -13.5 ps at FF); DRC, LVS, routing, IR and macros pass. The grid failure is the hand reload's: DEF carries no global-connection rules, so the final stage tied none of the 371,202 filler supply pins. It is listed in signoff/pending; a build by the flow keeps the rules.
 
 Top on the partition's clock-tree views (build/kirtle_bsf_dev, not kept)
--------------------------------------------------------------------------
+------------------------------------------------------------------------
 
 On the new machine the top had no partition views. To try the top's ECO round and the flat-timing changes while the partition routed, a top was built with ``make kirtle_bsf-final`` (6 threads) on views written from the rebuilt partition's clock-tree database (6_cts.odb). That deviates from the flow's order on purpose and could not be signed off.
 
