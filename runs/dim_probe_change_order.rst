@@ -52,3 +52,20 @@ Change order on the partition with its ECO round (5e76103)
 -----------------------------------------------------------
 
 ``make dim_probe-xor-eco DIM_PROBE_XOR_BUILD=build/dim_probe_xor_e4 DIM_PROBE_XOR_START=build/dim_probe_e4/9_eco.odb`` (4 threads). The first try stopped in detailed placement (DPL-0036 on all 225 new cells), since the round's database is filled; the script now removes the fillers first. Second try: 225 cells added (28 spares), 502 nets rerouted, guides from a global route of its own, 11 router markers after 10 passes (1,597 after the first), 0 cells moved (moved share 0.000%, limit 2%). Its sign-off was not run in this session.
+
+On the clean-checkout partition without its ECO round (0053caf, second clean clone)
+-----------------------------------------------------------------------------------
+
+``make rev_xor-synth`` and ``make dim_probe-xor-eco DIM_PROBE_ECO=0 NUM_CORES=4`` on the partition's detailed route (dim_probe_closure.rst: 9 markers, the figures of d19aa08), then ``make dim_probe-xor-views``. The change order stage took 76 minutes at 4 threads beside the top's tree stage (08:23 to 09:39), the final stage and the three views 5 minutes more.
+
+- As before: 80 request registers folded, 22 buffers copied, 225 cells added (28 of them spares, 68 spares left), 502 nets rerouted, 0 of 25,388 cells moved (moved share 0.000%, limit 2%).
+- Router: 1,626 markers after the first pass, 124, 105, 48, 45, 45, then 9 from the seventh pass to the tenth (the cap); the 9 are the base's, at the foot of bank 10.
+- Final stage: setup -23.6 ps at SS (TNS -196 ps), hold -9.0 ps at FF, the base's -21.8 and -9.0 ps.
+
+``signoff run signoff/dim_probe_xor.toml -j 8 --record`` (25 minutes): SIGNOFF FAIL, 21 passed; failed: frozen, routing, lvs, slack, clocks, electrical, goals. Passed among them: equiv against the revised RTL's synthesis, DRC, IR, power, gatesim 24 of 24, bench, coverage, mutants.
+
+- Setup -23.6 ps at SS (16 endpoints, bank 2's read path as in the base, -196 ps in all); hold -9.0 ps at FF on the base's endpoint. The goal's setup line fails on the same figure.
+- Routing and LVS: the base's 9 markers and 1 short. Electrical: the base's 21 slew pins. Clocks: 71.1 ps at TT on 11 pins (the base: 70.3 ps on 8).
+- Frozen could not run: the configuration named the base's ECO round (``build/dim_probe/9_eco.odb``) as the start, and that round is now off, so the file did not exist; goals then had no moved-cell figure. The configuration now starts from the detailed route (``start = "8_route.odb"``, -D start=9_eco.odb where the round is on); with it, ``signoff run signoff/dim_probe_xor.toml --only lock,design,frozen -j 4 --out build/signoff/xor_frozen`` passed frozen (ports, pins, pin order, outline and clock tree against the base's route, 5 of 5). The full run was not repeated, so goals was not judged again.
+
+Every failure but the frozen error and 3 more clock pins is the base's. The revised top was not made, since the base top was not rebuilt on this partition.
