@@ -10,7 +10,7 @@ The specification is in doc/: the design (doc/plan.rst), the ports and registers
 
 ## Status
 
-Latest runs (commit 0053caf, two clean clones on this machine, 8 threads): the clean-checkout route of the partition (9 markers after 40 passes in 4 h 35 min) was finished and signed off both ways. Without the ECO round its sign-off equals d19aa08's to the digit (SIGNOFF FAIL, 22 passed; failed: slack at -21.8 ps SS and -9.0 ps FF; open: routing with the 9 markers at the foot of bank 10, LVS 1 short, clock-pin slew 70.3 ps, 21 slew pins), so the flow rebuilds that partition exactly from a clean checkout. With the ECO round (SLVT step, footprint-keeping setup repair, 3 hold buffers) setup passed (+11.1 ps at SS), but the round's router left 52 markers and 14 shorts, hold -21.0 ps at FF, clock-pin slew 162 ps and 68 slew pins; the round is therefore off by default now (DIM_PROBE_ECO=0). The cause of the bank-10 markers was read on the route: of 63 nets planned past that corner, 31 are write-data trees of the west banks and bank 7's address muxes that placement put in the channel of banks 10 and 11, and about 33 are the crossbar's broadcast selects; a marker repair that re-routed the 165 nets there with less corner capacity read 241 markers after 10 passes and was not kept. The fix it points to (each bank's input cone placed in its own channel) needs a new placement and route and was not run. The top was started on this partition's routed views in the flow's order, but its tree stage's hold repair (1,448 endpoints, -47.5 ps) had not ended its first iteration after 1 h 43 min; a stack sample shows a full timing update for each endpoint repaired, so the top was not rebuilt, and its figures below remain those of d19aa08 on the ac40627 partition. The change order was made again on the new partition (225 cells, 0 moved, 9 markers, setup -23.6 ps at the final stage). Stage stamps now name files relative to the checkout, since a second checkout had redone synthesis. Records: runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst, runs/dim_probe_change_order.rst.
+Latest runs (commit 0053caf, two clean clones on this machine, 8 threads): the clean-checkout route of the partition (9 markers after 40 passes in 4 h 35 min) was finished and signed off both ways. Without the ECO round its sign-off equals d19aa08's to the digit (SIGNOFF FAIL, 22 passed; failed: slack at -21.8 ps SS and -9.0 ps FF; open: routing with the 9 markers at the foot of bank 10, LVS 1 short, clock-pin slew 70.3 ps, 21 slew pins), so the flow rebuilds that partition exactly from a clean checkout. With the ECO round (SLVT step, footprint-keeping setup repair, 3 hold buffers) setup passed (+11.1 ps at SS), but the round's router left 52 markers and 14 shorts, hold -21.0 ps at FF, clock-pin slew 162 ps and 68 slew pins; the round is therefore off by default now (DIM_PROBE_ECO=0). The cause of the bank-10 markers was read on the route: of 63 nets planned past that corner, 31 are write-data trees of the west banks and bank 7's address muxes that placement put in the channel of banks 10 and 11, and about 33 are the crossbar's broadcast selects; a marker repair that re-routed the 165 nets there with less corner capacity read 241 markers after 10 passes and was not kept. The fix it points to (each bank's input cone placed in its own channel) needs a new placement and route and was not run. The top was started on this partition's routed views in the flow's order, but its tree stage's hold repair (1,448 endpoints, -47.5 ps) had not ended its first iteration after 1 h 43 min; a stack sample shows a full timing update for each endpoint repaired, so the top was not rebuilt, and its figures below remain those of d19aa08 on the ac40627 partition. The change order was made again on the new partition (225 cells, 0 moved, 9 markers); its sign-off (SIGNOFF FAIL, 21 passed) failed on the base's own misses (setup -23.6 ps, hold -9.0 ps, the 9 markers and the short, slew) and on frozen, whose start named the now-disabled ECO round's database; with the start corrected, frozen passed on its own. Stage stamps now name files relative to the checkout, since a second checkout had redone synthesis. Records: runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst, runs/dim_probe_change_order.rst.
 
 Earlier runs (commit 0735469 and after): the partition's ECO round worked on the routed partition of d19aa08 (guides from a global route of its own, footprint-keeping setup repair, hold buffers; 3 cells, 14 nets rewired) and was on by default until 0053caf. Its sign-off (build/signoff/dim_probe_e4) was SIGNOFF OPEN with 25 checks passed: slack passes (setup +0.4 ps at SS, hold +2.3 ps at FF); routing (12 markers at the feet of banks 10 and 7), LVS (1 short there), clock-pin slew (70.3 ps) and 21 slew pins stay open. The top of d19aa08, reloaded by hand with that partition's abstract, signed off FAIL with 24 passed: slack as before (setup -6.7 ps, hold -13.5 ps at FF), clocks and electrical open, and grid failed because the hand reload dropped the global-connection rules (the flow's own builds keep them). The top's ECO round was stopped at 211 markers after a DRT-1231 retry. The change order on the new partition routed with 11 markers and 0 cells moved; its sign-off and the revised top's were not run. Release 1.0 is not made, since nothing is signed off.
 
