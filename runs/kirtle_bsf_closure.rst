@@ -224,3 +224,12 @@ The top was started from its kept synthesis on the views of the partition signed
 - Hold repair then found 1,448 endpoints at -47.5 ps (TNS -4,256 ps, worst ``g_align[5].u_align_fifo.write_index[1]/SI``) and had not ended its first iteration 1 h 43 min later, when the run was stopped so that this record could land. A stack sample of the process (gdb) showed the resizer in ``RepairHold::repairEndHold`` calling ``Sta::worstSlack``, which searched the arrivals again (``Search::findArrivals1`` from ``wnsTnsPreamble``): a timing update over the whole top for each endpoint repaired.
 
 Reading: the stop of the top on the partition's clock-tree views (above) had the same signature (1,519 endpoints at -122.5 ps, first iteration not ended after 2 h 25 min), and the record put it down to those views' latency. On routed views with the same padding target the stage stops in the same way, so the latency was not the cause: on this machine's OpenROAD the top's hold repair costs a full timing update per endpoint, and the earlier machine's build (58 to 73 minutes for the whole stage, 669 buffers) cannot be repeated as it stands. The fix to try next: pad the hold endpoints of the tree stage in bulk from one timing report (a delay buffer in front of each endpoint with setup slack to spare, as the scan-input padding of port_paths.tcl does), and leave the last picoseconds to the global-route stage's repair. Not run. The top was therefore not rebuilt on the routed partition's views (flow order), its ECO round (FINAL_FROM 9_eco.odb) was not tried, and the flat-timing and clock-report scripts were not run on a routed top.
+
+Hold padding in bulk in the tree stage (second clean clone, from the same placement, 8 threads)
+------------------------------------------------------------------------------------------------
+
+The tree stage's ``repair_timing -hold`` was replaced by flow/kirtle_bsf/hold_pad.tcl: one timing report lists every hold miss under HOLD_SLACK_MARGIN (15 ps), every slack (hold, then setup) is read before the first edit, and each endpoint gets BUFx2 buffers in front of it, one per 8 ps missing (HOLD_PAD_STEP), as long as its setup slack keeps 25 ps per buffer (HOLD_PAD_SETUP_RESERVE); the cells are made in odb and legalized by the stage's last detailed placement. Two first tries failed and are part of the script's comments: a setup slack read after an edit searched the whole top's arrivals again per endpoint (the same signature as the resizer's), and a setup slack read between reads of the path ends let go of them (signal 11).
+
+- Tree stage: 1,448 endpoints under 15 ps, 1,440 padded with 3,091 buffers, 32 of them short of setup room; the stage ended in 10 minutes after its setup repair (against more than 1 h 43 min without an end). Its end: setup -41.6 ps, hold -7.8 ps, TNS -57.9 ps (placement parasitics), 142,646 um2 of cells, 73%, as the d19aa08 top at global route (142,637 um2).
+- Clock stage (routed clock balance, port paths): setup -11.4 ps, hold -14.7 ps; scan-input padding 10 endpoints, 22 buffers.
+- Global route: no overflow (6.19% of the resources used); before its repair rounds setup -26.8 ps, hold -14.7 ps, TNS -160 ps.

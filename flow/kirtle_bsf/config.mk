@@ -73,6 +73,10 @@ export CTS_PAD_STEP = 20
 export CTS_PAD_QUANTILE = 0.95
 export REPAIR_ITERATIONS = 600
 export REG_CLOCK_GROUP_SPAN = 40
+## Hold padding in the tree stage: a buffer per HOLD_PAD_STEP ps missing, if setup keeps HOLD_PAD_SETUP_RESERVE ps per buffer
+export HOLD_PAD_BUF = BUFx2_ASAP7_75t_R
+export HOLD_PAD_STEP = 8
+export HOLD_PAD_SETUP_RESERVE = 25
 
 # Global route
 export CLOCK_ROUTING_LAYERS = M4-M7

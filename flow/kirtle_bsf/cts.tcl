@@ -273,7 +273,8 @@ estimate_parasitics -placement
 # Timing repair
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
     -max_iterations $::env(REPAIR_ITERATIONS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source [file join [file dirname [info script]] hold_pad.tcl]
+pad_hold_endpoints $::env(HOLD_SLACK_MARGIN) $::env(HOLD_PAD_BUF) $::env(HOLD_PAD_STEP) $::env(HOLD_PAD_SETUP_RESERVE)
 detailed_placement -max_displacement {500 300}
 check_placement -verbose
 estimate_parasitics -placement
