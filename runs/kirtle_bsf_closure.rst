@@ -233,3 +233,6 @@ The tree stage's ``repair_timing -hold`` was replaced by flow/kirtle_bsf/hold_pa
 - Tree stage: 1,448 endpoints under 15 ps, 1,440 padded with 3,091 buffers, 32 of them short of setup room; the stage ended in 10 minutes after its setup repair (against more than 1 h 43 min without an end). Its end: setup -41.6 ps, hold -7.8 ps, TNS -57.9 ps (placement parasitics), 142,646 um2 of cells, 73%, as the d19aa08 top at global route (142,637 um2).
 - Clock stage (routed clock balance, port paths): setup -11.4 ps, hold -14.7 ps; scan-input padding 10 endpoints, 22 buffers.
 - Global route: no overflow (6.19% of the resources used); before its repair rounds setup -26.8 ps, hold -14.7 ps, TNS -160 ps.
+- Global-route stage (35 minutes from the start of the tree stage to its end): the first repair round found 25 setup and 22 hold endpoints, the surplus hold buffers on setup misses were removed (3 of 3), and the second round ended with no hold violation found by the resizer; the stage's end reads setup +0.95 ps, hold -3.41 ps, TNS 0, no overflow, 142,700 um2 of cells (73%). The d19aa08 top read +1.19 / -5.46 ps at the same stage.
+
+The top is now at global route on the routed views of the clean-checkout partition in the flow's order, closer than the d19aa08 top was there. Its detailed route was started at 12:05 (``make kirtle_bsf-gds``) too late for this record, so the routed top, its sign-off, its ECO round and the flat-timing and clock-report scripts on it are still to be done.

@@ -589,3 +589,14 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      -
      - hold repair on 1,448 endpoints had not ended its first iteration after 1 h 43 min
      - kirtle_bsf_closure.rst
+   * - Top on the routed views of the clean-checkout partition, hold padded in bulk in the tree stage
+     - da8e02c
+     - kirtle_bsf
+     - global route
+     - +0.95
+     - 0
+     - -3.41
+     - 0
+     -
+     - 3,091 hold buffers in the tree stage (10 min), 142,700 um2 of cells, 73%
+     - kirtle_bsf_closure.rst

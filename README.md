@@ -10,7 +10,7 @@ The specification is in doc/: the design (doc/plan.rst), the ports and registers
 
 ## Status
 
-Latest runs (commit 0053caf, two clean clones on this machine, 8 threads): the clean-checkout route of the partition (9 markers after 40 passes in 4 h 35 min) was finished and signed off both ways. Without the ECO round its sign-off equals d19aa08's to the digit (SIGNOFF FAIL, 22 passed; failed: slack at -21.8 ps SS and -9.0 ps FF; open: routing with the 9 markers at the foot of bank 10, LVS 1 short, clock-pin slew 70.3 ps, 21 slew pins), so the flow rebuilds that partition exactly from a clean checkout. With the ECO round (SLVT step, footprint-keeping setup repair, 3 hold buffers) setup passed (+11.1 ps at SS), but the round's router left 52 markers and 14 shorts, hold -21.0 ps at FF, clock-pin slew 162 ps and 68 slew pins; the round is therefore off by default now (DIM_PROBE_ECO=0). The cause of the bank-10 markers was read on the route: of 63 nets planned past that corner, 31 are write-data trees of the west banks and bank 7's address muxes that placement put in the channel of banks 10 and 11, and about 33 are the crossbar's broadcast selects; a marker repair that re-routed the 165 nets there with less corner capacity read 241 markers after 10 passes and was not kept. The fix it points to (each bank's input cone placed in its own channel) needs a new placement and route and was not run. The top was started on this partition's routed views in the flow's order, but its tree stage's hold repair (1,448 endpoints, -47.5 ps) had not ended its first iteration after 1 h 43 min; a stack sample shows a full timing update for each endpoint repaired, so the top was not rebuilt, and its figures below remain those of d19aa08 on the ac40627 partition. The change order was made again on the new partition (225 cells, 0 moved, 9 markers); its sign-off (SIGNOFF FAIL, 21 passed) failed on the base's own misses (setup -23.6 ps, hold -9.0 ps, the 9 markers and the short, slew) and on frozen, whose start named the now-disabled ECO round's database; with the start corrected, frozen passed on its own. Stage stamps now name files relative to the checkout, since a second checkout had redone synthesis. Records: runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst, runs/dim_probe_change_order.rst.
+Latest runs (commit 0053caf, two clean clones on this machine, 8 threads): the clean-checkout route of the partition (9 markers after 40 passes in 4 h 35 min) was finished and signed off both ways. Without the ECO round its sign-off equals d19aa08's to the digit (SIGNOFF FAIL, 22 passed; failed: slack at -21.8 ps SS and -9.0 ps FF; open: routing with the 9 markers at the foot of bank 10, LVS 1 short, clock-pin slew 70.3 ps, 21 slew pins), so the flow rebuilds that partition exactly from a clean checkout. With the ECO round (SLVT step, footprint-keeping setup repair, 3 hold buffers) setup passed (+11.1 ps at SS), but the round's router left 52 markers and 14 shorts, hold -21.0 ps at FF, clock-pin slew 162 ps and 68 slew pins; the round is therefore off by default now (DIM_PROBE_ECO=0). The cause of the bank-10 markers was read on the route: of 63 nets planned past that corner, 31 are write-data trees of the west banks and bank 7's address muxes that placement put in the channel of banks 10 and 11, and about 33 are the crossbar's broadcast selects; a marker repair that re-routed the 165 nets there with less corner capacity read 241 markers after 10 passes and was not kept. The fix it points to (each bank's input cone placed in its own channel) needs a new placement and route and was not run. The top was started on this partition's routed views in the flow's order, but its tree stage's hold repair (1,448 endpoints, -47.5 ps) had not ended its first iteration after 1 h 43 min; a stack sample shows a full timing update for each endpoint repaired. With that repair replaced by padding the hold misses in bulk from one timing report (da8e02c: 3,091 buffers, the stage ends in 10 minutes), the top reached global route on the routed partition's views with setup +0.95 ps, hold -3.41 ps, TNS 0 and no overflow; its detailed route was not finished in time, so the top's figures below remain those of d19aa08 on the ac40627 partition. The change order was made again on the new partition (225 cells, 0 moved, 9 markers); its sign-off (SIGNOFF FAIL, 21 passed) failed on the base's own misses (setup -23.6 ps, hold -9.0 ps, the 9 markers and the short, slew) and on frozen, whose start named the now-disabled ECO round's database; with the start corrected, frozen passed on its own. Stage stamps now name files relative to the checkout, since a second checkout had redone synthesis. Records: runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst, runs/dim_probe_change_order.rst.
 
 Earlier runs (commit 0735469 and after): the partition's ECO round worked on the routed partition of d19aa08 (guides from a global route of its own, footprint-keeping setup repair, hold buffers; 3 cells, 14 nets rewired) and was on by default until 0053caf. Its sign-off (build/signoff/dim_probe_e4) was SIGNOFF OPEN with 25 checks passed: slack passes (setup +0.4 ps at SS, hold +2.3 ps at FF); routing (12 markers at the feet of banks 10 and 7), LVS (1 short there), clock-pin slew (70.3 ps) and 21 slew pins stay open. The top of d19aa08, reloaded by hand with that partition's abstract, signed off FAIL with 24 passed: slack as before (setup -6.7 ps, hold -13.5 ps at FF), clocks and electrical open, and grid failed because the hand reload dropped the global-connection rules (the flow's own builds keep them). The top's ECO round was stopped at 211 markers after a DRT-1231 retry. The change order on the new partition routed with 11 markers and 0 cells moved; its sign-off and the revised top's were not run. Release 1.0 is not made, since nothing is signed off.
 
@@ -39,7 +39,7 @@ Open, by class (signoff/pending has every figure):
 | Idle standard-cell power at most 15% of full load | 11.6% (load 87.38 mW, idle 10.1 mW), all 81,361 register and 25,527 clock-network pins from the VCD | `make power-workload check-idle-power` on the final netlists of b604fcb (top) and 1b40c66 (partition) |
 | Function checks | bench 15 of 15 and 16 of 16; coverage 100%/100% (partition); mutants pass at both levels and for the revision; gatesim 24 of 24 at both levels | sign-off (d19aa08) |
 
-Known weaknesses: the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition (their wires now pass, with no hold buffer left that the routed clock does not need); the top was routed against the ac40627 partition's abstract, whose bank-area obstructions stand 0.12 um higher than those of d19aa08; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms. The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
+Known weaknesses: the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition (their wires now pass, with no hold buffer left that the routed clock does not need); the top was routed against the ac40627 partition's abstract, whose bank-area obstructions stand 0.12 um higher than those of d19aa08; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms. The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
 
 ## Building
 
@@ -47,7 +47,7 @@ One command rebuilds every result from a clean checkout:
 
     make signoff        # both levels to GDS, the sign-off command on each, then the project's own checks
 
-It takes more than one eight-hour session on 8 threads, and no run of it from a clean checkout has finished in one piece: on this machine the partition's detailed route alone took 4 h 35 min (runs/dim_probe_closure.rst), and the top's tree stage did not end its hold repair in 1 h 43 min (runs/kirtle_bsf_closure.rst); the partition's final stage, views and sign-off take about 35 minutes. The partition signed off in this state (d19aa08) was routed with `DROUTE_END_ITER=40` on the command line (8 threads, 2 h 14 min on a shared machine); the setting stays at 64. The top of d19aa08 was built from the tree of b604fcb with its later stages run straight from ORFS on the ac40627 partition's views (runs/kirtle_bsf_closure.rst). Keep other routers off the machine while the partition routes: it peaks at 14 GB. The partition's ECO round is off (DIM_PROBE_ECO=0; `make dim_probe-final DIM_PROBE_ECO=1` runs it) and the top's final stage starts from its detailed route (FINAL_FROM in flow/kirtle_bsf/config.mk). CI runs `make ci` (through `.ci/run`): the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the reference-model tests, the project's own checks on their bad inputs, the partition flow through global placement with its floorplan check and early constraint check, and the top's synthesis with its early check.
+It takes more than one eight-hour session on 8 threads, and no run of it from a clean checkout has finished in one piece: on this machine the partition's detailed route alone took 4 h 35 min (runs/dim_probe_closure.rst), and the top's stages to global route take about 35 minutes with the bulk hold padding of da8e02c, its detailed route about 45 more (runs/kirtle_bsf_closure.rst); the partition's final stage, views and sign-off take about 35 minutes. The partition signed off in this state (d19aa08) was routed with `DROUTE_END_ITER=40` on the command line (8 threads, 2 h 14 min on a shared machine); the setting stays at 64. The top of d19aa08 was built from the tree of b604fcb with its later stages run straight from ORFS on the ac40627 partition's views (runs/kirtle_bsf_closure.rst). Keep other routers off the machine while the partition routes: it peaks at 14 GB. The partition's ECO round is off (DIM_PROBE_ECO=0; `make dim_probe-final DIM_PROBE_ECO=1` runs it) and the top's final stage starts from its detailed route (FINAL_FROM in flow/kirtle_bsf/config.mk). CI runs `make ci` (through `.ci/run`): the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the reference-model tests, the project's own checks on their bad inputs, the partition flow through global placement with its floorplan check and early constraint check, and the top's synthesis with its early check.
 
 Other targets: `make handoff`, `make bench`, `make mutants`, `make model` (the Murphi models, needs rumur, outside CI), `make model-test`, `make dim_probe-place`, `make kirtle_bsf-place`, `make check-scripts`, `make scan-sim-dim_probe`, `make flat-timing`.
 
