@@ -2,20 +2,20 @@ Partition detailed route, first sign-off run and ECO
 ====================================================
 
 Rebuild from a clean build folder (40b3534 to 9bd126b)
------------------------------------------------------
+------------------------------------------------------
 
 The partition was built again from synthesis with three changes: M5 straps at a pitch of 3.78 um instead of 5.4 um (for the 0.61% static drop of the first sign-off run), one spare group in each of the four lower channels (4 XOR2, 16 AO22, 2 inverters, 2 buffers and a tie each), and global-route adjustments of 0.22 on M2 and 0.10 on M4 (from 0.25 and 0.15).
 
 With the old adjustments the denser straps left 37 overflows in the band's centre (x 66 to 75 um, y 42 to 69 um, 29 of them on M4), and global route stopped (GRT-0116). With the new ones it has none (M2 34.8%, M3 37.1%, M4 24.0%, M5 11.0% used). Flow timer, slow corner for setup and fast for hold:
 
-==========================  ==========  ==========  ==========
-Stage                       WNS (ps)    TNS (ps)    hold (ps)
-==========================  ==========  ==========  ==========
-placed                      +5.5        0           -6.9
-clock tree, repaired        +7.8        0           +11.5
-global route, before repair -134.7      -7,457      -26.0
-global route, repaired      -1.6        -2.3        +2.7
-==========================  ==========  ==========  ==========
+============================  ==========  ==========  ==========
+Stage                         WNS (ps)    TNS (ps)    hold (ps)
+============================  ==========  ==========  ==========
+placed                        +5.5        0           -6.9
+clock tree, repaired          +7.8        0           +11.5
+global route, before repair   -134.7      -7,457      -26.0
+global route, repaired        -1.6        -2.3        +2.7
+============================  ==========  ==========  ==========
 
 After the tree the registers lie -32.3 to +31.2 ps about the mean at SS and the port registers -17.7 to -2.5 ps; on the global routes, -31.8 to +36.2 ps and -26.2 to +28.0 ps. Nine scan_en buffers still read up to 608 ps of slew on the global routes after repair_design (the net from the scan_en port buffer spans 85 x 45 um); with placement parasitics the same net has none, so repair at that stage does not see it.
 

@@ -226,7 +226,7 @@ The top was started from its kept synthesis on the views of the partition signed
 Reading: the stop of the top on the partition's clock-tree views (above) had the same signature (1,519 endpoints at -122.5 ps, first iteration not ended after 2 h 25 min), and the record put it down to those views' latency. On routed views with the same padding target the stage stops in the same way, so the latency was not the cause: on this machine's OpenROAD the top's hold repair costs a full timing update per endpoint, and the earlier machine's build (58 to 73 minutes for the whole stage, 669 buffers) cannot be repeated as it stands. The fix to try next: pad the hold endpoints of the tree stage in bulk from one timing report (a delay buffer in front of each endpoint with setup slack to spare, as the scan-input padding of port_paths.tcl does), and leave the last picoseconds to the global-route stage's repair. Not run. The top was therefore not rebuilt on the routed partition's views (flow order), its ECO round (FINAL_FROM 9_eco.odb) was not tried, and the flat-timing and clock-report scripts were not run on a routed top.
 
 Hold padding in bulk in the tree stage (second clean clone, from the same placement, 8 threads)
-------------------------------------------------------------------------------------------------
+-----------------------------------------------------------------------------------------------
 
 The tree stage's ``repair_timing -hold`` was replaced by flow/kirtle_bsf/hold_pad.tcl: one timing report lists every hold miss under HOLD_SLACK_MARGIN (15 ps), every slack (hold, then setup) is read before the first edit, and each endpoint gets BUFx2 buffers in front of it, one per 8 ps missing (HOLD_PAD_STEP), as long as its setup slack keeps 25 ps per buffer (HOLD_PAD_SETUP_RESERVE); the cells are made in odb and legalized by the stage's last detailed placement. Two first tries failed and are part of the script's comments: a setup slack read after an edit searched the whole top's arrivals again per endpoint (the same signature as the resizer's), and a setup slack read between reads of the path ends let go of them (signal 11).
 
@@ -236,3 +236,36 @@ The tree stage's ``repair_timing -hold`` was replaced by flow/kirtle_bsf/hold_pa
 - Global-route stage (35 minutes from the start of the tree stage to its end): the first repair round found 25 setup and 22 hold endpoints, the surplus hold buffers on setup misses were removed (3 of 3), and the second round ended with no hold violation found by the resizer; the stage's end reads setup +0.95 ps, hold -3.41 ps, TNS 0, no overflow, 142,700 um2 of cells (73%). The d19aa08 top read +1.19 / -5.46 ps at the same stage.
 
 The top is now at global route on the routed views of the clean-checkout partition in the flow's order, closer than the d19aa08 top was there. Its detailed route was started at 12:05 (``make kirtle_bsf-gds``) too late for this record, so the routed top, its sign-off, its ECO round and the flat-timing and clock-report scripts on it are still to be done.
+
+Routed top on the routed partition's views, and its sign-off (da8e02c flow, second clean clone, 8 threads)
+----------------------------------------------------------------------------------------------------------
+
+The detailed route of the global route above was started again from 7_grt.odb (the earlier start had stopped with the session): ``make kirtle_bsf-gds NUM_CORES=8 THREADS=8``. It ended on its own after 5 passes with 4,966, 518, 279, 5 and 0 markers, in 57 min 42 s (CPU 5 h 44 min, peak 15.2 GB). The final stage's extraction read setup -15.29 ps (``ld_addr[8]``), hold -7.09 ps, TNS -24.8 ps. The layout picture is runs/kirtle_bsf_final.png.
+
+``signoff run signoff/kirtle_bsf.toml -j 8 --record`` (83 minutes, most of it DRC): **SIGNOFF FAIL**, 23 passed; failed: grid, only because its pending row named a miss that is gone (the row is now removed); open: slack, clocks, electrical, levels. Lines in runs/excerpts/signoff_kirtle_bsf.txt.
+
+================================  ==========================================  ===========================================
+figure                            top of d19aa08 (ac40627 partition)          this top (clean-checkout partition, routed)
+================================  ==========================================  ===========================================
+setup func SS                     -6.7 ps (3 endpoints)                       -15.6 ps (4 endpoints, ``load_addr[8]`` to ``ld_addr[8]``)
+setup func TT, FF                 pass                                        pass
+hold func SS / TT / FF            -4.5 / -5.7 / -13.5 ps                      +0.5 / +2.8 / -7.1 ps (FF: 8 endpoints, ``row_base[10]`` to ``port_rdata[10]``)
+shift                             as func                                     as func in hold; setup +4.27 ns at SS
+router markers, DRC, LVS          0, pass, pass                               0, pass (0 violations), pass       
+slew pins over 320 ps             5 at SS                                     14 at SS (``place9376/Y`` 365 ps), 5 at TT and 6 at FF on the storage gate copies' SE pins
+clock-pin slew at TT (limit 60)   121.0 ps, 16 pins                           140.3 ps, 10 pins (``u_registers.replays[190]``)
+port skew                         24.1 ps                                     25.9 ps
+IR drop                           2.28%                                       2.28%
+grid                              pass (flow build)                           pass
+wire                              474,739 um                                  476,209 um
+cells                             20,027 placed                               20,027 placed, 2,746.6 um2 of standard cells, 72.9%
+================================  ==========================================  ===========================================
+
+Reading of the misses:
+
+- Setup: ``load_addr[8]`` enters under a partition and reaches its port register through the port buffer, a BUFx3 and a BUFx16f whose last wire arrives with 170 ps of slew (56 ps of wire delay); the other three endpoints are load-data registers of the same kind. The flow's final stage showed the same paths.
+- Hold at FF: the register file's ``row_base`` bits into the register read port (``port_rdata``), behind the tree stage's padding, 8 endpoints by 31.7 ps in all. The flow read -7.09 ps on the same database.
+- Clock-pin slew: the leaf ``clkbuf_leaf_39_core_clk_regs`` (BUFx8) drives 6 registers spread over 204 um of the spine (x 419 to 623 um); the tree builder's clustering, not the drive, makes the slew.
+- Slew pins: the key-bus buffers beside each other in the spine (``place9376``, ``place9380``), and the SE pins of the storage gate's kept copies at TT and FF.
+
+This is the first top built in the flow's order (partition route, views, top) from clean checkouts on this machine since the flow changed, and the first routed top with no LEF mismatch, LVS short or grid miss.

@@ -1,5 +1,5 @@
 Top placement with the partition views
-=====================================
+======================================
 
 The first top placement ran against a stub partition view and missed by 232 ps at SS, on paths from
 input ports into wide enables. This record covers the placements that followed with the views of the

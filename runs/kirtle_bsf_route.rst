@@ -1,5 +1,5 @@
 Top clock tree, routing and sign-off
-===================================
+====================================
 
 Full pass to GDS (40b3534 to 9bd126b)
 -------------------------------------

@@ -600,3 +600,14 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      -
      - 3,091 hold buffers in the tree stage (10 min), 142,700 um2 of cells, 73%
      - kirtle_bsf_closure.rst
+   * - Top on the routed partition's views, detailed route and sign-off
+     - da8e02c
+     - kirtle_bsf
+     - sign-off
+     - -15.6
+     - -35.3
+     - -7.1
+     - 0
+     - 0
+     - 20,027 placed cells, 72.9%; router 0 markers after 5 passes, 58 min at 8 threads; SIGNOFF FAIL (grid only on a stale pending row), open: slack, clocks, electrical, levels
+     - kirtle_bsf_closure.rst

@@ -20,7 +20,7 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 889
 export CLOCK_GATE_MIN_WIDTH = 8
 export SYNTH_DONT_USE_CELLS = *_ASAP7_75t_R *_ASAP7_75t_SL
-# Synthesis takes each partition from its RTL ports alone, so it needs no partition view.
+## Synthesis takes each partition from its RTL ports alone, so it needs no partition view.
 export SYNTH_BLACKBOXES = dim_probe
 
 # Macros
@@ -89,6 +89,8 @@ export SCAN_INPUT_HOLD_STEP = 10
 # Repair after routing
 export ECO_HOLD_MARGIN = 10
 export ECO_DROUTE_END_ITER = 20
+## Congestion iterations of the global route that gives the round's new and unwired nets their guides
+export GRT_CONGESTION_ITERATIONS = 30
 ## SLVT drivers of the same footprint for clock pins over CLOCK_SLEW_TARGET and pins near the library's
 ## slew limit (ps, SS); 70 ps at SS is about 1.3 times sign-off's 60 ps at TT, as in the partition
 export ECO_VT_SLEW = 1
