@@ -35,9 +35,9 @@ $(DIM_PROBE_BUILD)/stamps/pdn: FORCE
 $(DIM_PROBE_BUILD)/stamps/scan: FORCE
 	@$(call dim_probe_stamp,flow/common/scan.tcl,)
 $(DIM_PROBE_BUILD)/stamps/global_place: FORCE
-	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/global_place.tcl,Placement)
+	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/global_place.tcl $(DIM_PROBE_FLOW)/bank_cones.tcl,Placement)
 $(DIM_PROBE_BUILD)/stamps/place: FORCE
-	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/place.tcl flow/common/scan_stitch.tcl flow/common/picture.py,Placement)
+	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/place.tcl $(DIM_PROBE_FLOW)/write_data_tree.tcl flow/common/scan_stitch.tcl flow/common/picture.py,Placement)
 $(DIM_PROBE_BUILD)/stamps/cts: FORCE
 	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/cts.tcl flow/common/clock_spread.tcl,Placement|Clock tree)
 $(DIM_PROBE_BUILD)/stamps/grt: FORCE

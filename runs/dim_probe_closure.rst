@@ -327,3 +327,21 @@ Marker repair on the routed database (tried, not kept)
 ------------------------------------------------------
 
 A repair stage was tried on a copy of the clean-checkout route (build/dim_probe_r, 4 threads): every net whose guides crossed a box 1.5 um around the markers (one box, 81.9 to 85.1 by 71.4 to 76.0 um, 165 nets) lost its wires and was routed globally again in a session of its own with the box's M2 to M4 capacity cut by 0.6, then detail-routed. The global route ended with 423 overflow edges, and the router read 5,243, 832, 645, 453, 374, 337, 316, 314, 277 and 241 markers in its first ten passes (about 70 minutes), against the 9 it started from. The 165 nets have nowhere else to go round the pair's foot, which confirms the cause above. The run was stopped and the script was not committed.
+
+Bank input cones beside their banks, and write-data trees by channel (tried at global route, not kept)
+------------------------------------------------------------------------------------------------------
+
+The placement fix named above was built and judged at global route, from the global placement of the clean-checkout build (synthesis, floorplan, grid and scan reused), 6 threads, in a build of its own.
+
+Reading first (analysis with odb on the placed partition of the clean-checkout build): each bank's exclusive input drivers, the cells whose every load is that bank's address, enable or write pins, stood far from those pins. Their centroid lay 68 um east of bank 0's pins (x 77.8 um against 9.4 um), 40 um west of bank 13's, and in the channel of banks 10 and 11 for bank 7 (x 86.6 um against its pin edge at 66.8 um). Three levels deep the cones hold 48 cells a bank, 768 in all, and their centroids are within a few um of the first level's. Each write-data bit is one net to the same ``wd_in`` pin of the eight even or the eight odd banks.
+
+Changes (flow/dim_probe/bank_cones.tcl, flow/dim_probe/write_data_tree.tcl, settings in the Placement section of flow/dim_probe/config.mk):
+
+- Each bank's three-level exclusive input cone is set, at half density, in a 4 x 9 um strip of its own channel against its pin edge and at the band end, where the address, enable and clock pins stand, and held there (FIRM) while global placement places the rest around it; the cells are then released for repair and legalization. Fence regions were tried first and stopped the global placer: it counted the core's fixed cells into each 36 um2 region (target density -0.0000, GPL-0302) and diverged (GPL-0304).
+- Each write-data net gets, ahead of repair, one buffer for each channel in the band at the channel's pin edge, driving that channel's two banks (64 nets, 256 buffers), in place of the trees that repair built.
+
+Result with both (BANK_CONE_LEVELS = 3, WRITE_DATA_TREE = 1): placement and the tree stage ended as before (setup -0.26 ps and hold +14.8 ps after the tree, against +0.02 and +14.9 ps; 8,583 um2 against 8,562 um2), but global route stopped with congestion after its 30 extra iterations (GRT-0116): 3,216 overflow edges (M2 2,505, M4 640, M3 52, M5 19), 400,250 um of wire against 316,493 um (+26%), 39.3% of the routing resources used against 31.9%. Holding the cones by their banks lengthens every broadcast net that feeds them (each lane's address and the crossbar's selects then reach sixteen strips instead of one cluster in the band), and the band cannot carry it. Not kept: BANK_CONE_LEVELS is 0, so no cone is held.
+
+With the write-data trees alone (BANK_CONE_LEVELS = 0, WRITE_DATA_TREE = 1, 4 threads; a first try of this did not rebuild placement, since a comment line inside the Placement section of config.mk had left the new settings out of the stage stamps; such comments now start with ``##``): global route ended without overflow at 315,267 um of wire (316,493 um before), and setup read -139.2 ps before repair (-133.3 ps before). The stage then stopped in repair_design with EST-0104 (inconsistent parasitics state): this placement left one clock leaf over the split target with more loads than a group, so the leaf split made its first driver copy in odb, which the clean-checkout build never did. Legalizing, routing and estimating the copies again before repair did not cure it (the same error at repair_design), so that change was not kept; a split of a clock leaf at global route is therefore a latent stop in the partition's flow, listed under the known weaknesses. The trees alone were not taken to a detailed route, so their effect on the markers at bank 10's foot is not known, and WRITE_DATA_TREE is 0.
+
+This is the fourth attempt at the partition's routing class, after the mirrored north banks, the corner capacity cut and the marker repair; it leaves the class open with the 9 markers of the clean-checkout route.

@@ -269,3 +269,8 @@ Reading of the misses:
 - Slew pins: the key-bus buffers beside each other in the spine (``place9376``, ``place9380``), and the SE pins of the storage gate's kept copies at TT and FF.
 
 This is the first top built in the flow's order (partition route, views, top) from clean checkouts on this machine since the flow changed, and the first routed top with no LEF mismatch, LVS short or grid miss.
+
+The project's own timing scripts on the same pair (``make -k flat-timing clock-report`` in the clone, 4 threads; runs/excerpts/flat_timing_clock_report.txt):
+
+- Flat timing: setup -26 ps at SS in function (TNS -1.25 ns; worst ``scan_lockup_2`` to ``u_dim0`` ``req_keys_pin[61]/SI``, a scan input that the script still times at the functional period, then ``u_dim4`` ``read_bit[18]`` to ``scan_out[17]`` at -3 ps), hold -15 ps at FF in both modes (``head_keys[449]`` to ``u_dim2`` ``req_keys_pin[58]``), shift hold -1 ps at SS; against -76.6 / -22 ps on the d19aa08 top. It misses.
+- Clock report: the top's own 1,362 port registers as the script counts them spread 127.4 ps at SS and 90.9 ps at FF, 95.5 and 68.4 ps flat, against 44 ps (154.7 / 111.2 and 97.4 / 83.1 ps before); the partition alone 31.9 and 24.3 ps. It misses; sign-off's port-skew check of the top passes at 25.9 ps.

@@ -55,6 +55,15 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export SCAN_EN_LEAF = 15
 export SCAN_EN_FANOUT = 24
+## Each bank's input cone (3 levels) held in a strip of its own channel at the band end of its pin edge
+## during global placement (bank_cones.tcl), and each write-data bit buffered once a channel (write_data_tree.tcl).
+## Both off: the cones overflowed global route, and the trees alone were not taken through the route
+## (runs/dim_probe_closure.rst).
+export BANK_CONE_LEVELS = 0
+export BANK_CONE_WIDTH = 4
+export BANK_CONE_HEIGHT = 9
+export WRITE_DATA_TREE = 0
+export WRITE_DATA_TREE_BUF = BUFx2_ASAP7_75t_L
 
 # Clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

@@ -11,9 +11,15 @@ unset_case_analysis [get_ports scan_en]
 # Port buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# Bank input cones, held beside their banks during global placement
+source [file join [file dirname [info script]] bank_cones.tcl]
+
 # Global placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
     -pad_left 1 -pad_right 1
+foreach inst $::bank_cone_cells {
+    $inst setPlacementStatus PLACED
+}
 
 # Spare cells for the change order
 # One group in each of the four channels under the lower bank row, at the centroid of the request and load

@@ -108,6 +108,7 @@ set trunk [place_driver BUFx12_ASAP7_75t_L scan_en_trunk $branches]
 [lindex $trunk 2] connect $scan_net
 [[lindex $trunk 2] getInst] setLocation $x [expr {$y + [[$port_buffer getMaster] getHeight]}]
 puts "scan_en tree: [llength $scan_loads] scan enables, [llength $old_buffers] buffers replaced, [llength $leaves] leaves, [llength $branches] branches"
+source [file join [file dirname [info script]] write_data_tree.tcl]
 estimate_parasitics -placement
 
 # Electrical and timing repair at both corners
