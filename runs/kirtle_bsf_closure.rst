@@ -274,3 +274,23 @@ The project's own timing scripts on the same pair (``make -k flat-timing clock-r
 
 - Flat timing: setup -26 ps at SS in function (TNS -1.25 ns; worst ``scan_lockup_2`` to ``u_dim0`` ``req_keys_pin[61]/SI``, a scan input that the script still times at the functional period, then ``u_dim4`` ``read_bit[18]`` to ``scan_out[17]`` at -3 ps), hold -15 ps at FF in both modes (``head_keys[449]`` to ``u_dim2`` ``req_keys_pin[58]``), shift hold -1 ps at SS; against -76.6 / -22 ps on the d19aa08 top. It misses.
 - Clock report: the top's own 1,362 port registers as the script counts them spread 127.4 ps at SS and 90.9 ps at FF, 95.5 and 68.4 ps flat, against 44 ps (154.7 / 111.2 and 97.4 / 83.1 ps before); the partition alone 31.9 and 24.3 ps. It misses; sign-off's port-skew check of the top passes at 25.9 ps.
+
+ECO round on the routed top (copy build, 6 threads)
+---------------------------------------------------
+
+The round (flow/kirtle_bsf/eco.tcl, ``make kirtle_bsf-eco KIRTLE_BSF_BUILD=build/kirtle_bsf_eco``) was run on a copy of the routed top above. Its first start stopped before routing: the guide route of its own read GRT_CONGESTION_ITERATIONS, which only the partition's configuration set; the top's configuration now sets it (30) in its repair section.
+
+- Extracted timing before the round: setup -15.29 ps, hold -7.09 ps, as the final stage.
+- SLVT step: 37 clock pins over 70 ps at SS, 5 drivers swapped; 366 data pins within 20 ps of the 320 ps limit, 264 drivers swapped (one without a swap). The worst clock pin then read 149.3 ps at SS (156.7 before), on the leaf that spans 204 um.
+- repair_design: 6 buffers. Setup repair: one resized cell, -15.31 to +3.55 ps on its estimate. Hold repair: 74 buffers, -9.79 to +10.10 ps. 80 cells added in all, 159 nets rewired.
+- Detailed route of the rewired nets: 591, 214, 212, 7, 2, 2 and 0 markers, ended on its own after 7 passes in 1 h 33 min (CPU 7 h 39 min, peak 15.6 GB). The round fills with FILLER cells alone (decap cells placed after routing can break spacing), 1,730,512 of them, where the final stage's filler placement with the decap cells placed 186,059; the database is therefore 458 MB and the GDS 219 MB, and the sign-off's placement check took 19 minutes instead of 4.
+- Extracted timing after the round: setup -12.03 ps (TNS -19.7 ps), hold +9.74 ps.
+
+The round now routes to 0 markers at the top from a clean start. Its database was signed off in a third clone whose build folder links the copy build and the partition's run, without DRC (``signoff run signoff/kirtle_bsf.toml -j 8 --only size,structure,design,equiv,parasitics,electrical,slack,corners,crossings,placement,grid,gatesim,macros,power,lvs,routing,ir,clocks,exceptions,constrained,sdc --out build/signoff/kirtle_bsf_eco``, so SIGNOFF PARTIAL at best). When this record was written, 56 minutes in:
+
+- hold passes at every corner in both modes (it read -7.1 ps at FF before the round); setup -14.3 ps at SS on 5 endpoints (``load_data[5]`` to ``ld_data[5]``, -15.6 ps before): the round may not touch the port nets, and these load-input paths end on them;
+- slew: 3 pins at SS and TT, 6 at FF, all on the storage gate copies' SE pins (worst 336 ps at FF), against 14 at SS before;
+- size, structure, design, equivalence, gate-level simulation (24 of 24), placement, LVS, grid, macros, parasitics and corners pass;
+- clocks, routing, IR, crossings, power and the SDC checks had not reported, and DRC was left out.
+
+FINAL_FROM stays 8_route.odb until the round's database passes a full sign-off with DRC; the round is the candidate for the default, since it closes the top's hold and most of its slew misses.

@@ -611,3 +611,14 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - 0
      - 20,027 placed cells, 72.9%; router 0 markers after 5 passes, 58 min at 8 threads; SIGNOFF FAIL (grid only on a stale pending row), open: slack, clocks, electrical, levels
      - kirtle_bsf_closure.rst
+   * - Top ECO round on the routed top (copy build), sign-off without DRC
+     - 87cf81a
+     - kirtle_bsf
+     - ECO round
+     - -14.3
+     - -36.6
+     - pass
+     - 0
+     - not run
+     - 80 cells added, 159 nets rewired, 269 drivers to SLVT; router 0 markers after 7 passes (1 h 33 min, 6 threads); hold passes at every corner; 3 slew pins at SS
+     - kirtle_bsf_closure.rst

@@ -10,36 +10,40 @@ The specification is in doc/: the design (doc/plan.rst), the ports and registers
 
 ## Status
 
-Latest runs (commit 0053caf, two clean clones on this machine, 8 threads): the clean-checkout route of the partition (9 markers after 40 passes in 4 h 35 min) was finished and signed off both ways. Without the ECO round its sign-off equals d19aa08's to the digit (SIGNOFF FAIL, 22 passed; failed: slack at -21.8 ps SS and -9.0 ps FF; open: routing with the 9 markers at the foot of bank 10, LVS 1 short, clock-pin slew 70.3 ps, 21 slew pins), so the flow rebuilds that partition exactly from a clean checkout. With the ECO round (SLVT step, footprint-keeping setup repair, 3 hold buffers) setup passed (+11.1 ps at SS), but the round's router left 52 markers and 14 shorts, hold -21.0 ps at FF, clock-pin slew 162 ps and 68 slew pins; the round is therefore off by default now (DIM_PROBE_ECO=0). The cause of the bank-10 markers was read on the route: of 63 nets planned past that corner, 31 are write-data trees of the west banks and bank 7's address muxes that placement put in the channel of banks 10 and 11, and about 33 are the crossbar's broadcast selects; a marker repair that re-routed the 165 nets there with less corner capacity read 241 markers after 10 passes and was not kept. The fix it points to (each bank's input cone placed in its own channel) needs a new placement and route and was not run. The top was started on this partition's routed views in the flow's order, but its tree stage's hold repair (1,448 endpoints, -47.5 ps) had not ended its first iteration after 1 h 43 min; a stack sample shows a full timing update for each endpoint repaired. With that repair replaced by padding the hold misses in bulk from one timing report (da8e02c: 3,091 buffers, the stage ends in 10 minutes), the top reached global route on the routed partition's views with setup +0.95 ps, hold -3.41 ps, TNS 0 and no overflow; its detailed route was not finished in time, so the top's figures below remain those of d19aa08 on the ac40627 partition. The change order was made again on the new partition (225 cells, 0 moved, 9 markers); its sign-off (SIGNOFF FAIL, 21 passed) failed on the base's own misses (setup -23.6 ps, hold -9.0 ps, the 9 markers and the short, slew) and on frozen, whose start named the now-disabled ECO round's database; with the start corrected, frozen passed on its own. Stage stamps now name files relative to the checkout, since a second checkout had redone synthesis. Records: runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst, runs/dim_probe_change_order.rst.
+The design is **not signed off**. Figures below come from the records in runs/ at this commit (the builds of adc716f and 87cf81a); the builds behind them ran in clean clones of this repository on this machine, 8 threads, in the flow's order (partition route, its views, the top on them).
 
-Earlier runs (commit 0735469 and after): the partition's ECO round worked on the routed partition of d19aa08 (guides from a global route of its own, footprint-keeping setup repair, hold buffers; 3 cells, 14 nets rewired) and was on by default until 0053caf. Its sign-off (build/signoff/dim_probe_e4) was SIGNOFF OPEN with 25 checks passed: slack passes (setup +0.4 ps at SS, hold +2.3 ps at FF); routing (12 markers at the feet of banks 10 and 7), LVS (1 short there), clock-pin slew (70.3 ps) and 21 slew pins stay open. The top of d19aa08, reloaded by hand with that partition's abstract, signed off FAIL with 24 passed: slack as before (setup -6.7 ps, hold -13.5 ps at FF), clocks and electrical open, and grid failed because the hand reload dropped the global-connection rules (the flow's own builds keep them). The top's ECO round was stopped at 211 markers after a DRT-1231 retry. The change order on the new partition routed with 11 markers and 0 cells moved; its sign-off and the revised top's were not run. Release 1.0 is not made, since nothing is signed off.
+Latest runs (adc716f, 87cf81a):
 
-The design is **not signed off**. Figures come from the flow of d19aa08. In that run both levels were built and signed off again: the partition from its floorplan with the north bank row mirrored and slew repair in both global-route rounds (build of d19aa08: SIGNOFF FAIL, 23 checks passed; failed: slack), and the top from the tree of b604fcb with its port paths repaired at global route, on the routed views and GDS of the ac40627 partition, whose abstract it was routed against (SIGNOFF FAIL; slack, electrical and clocks open, see below). The change order was made again as a layout ECO on the new routed partition (225 cells, none of the base's moved). Records: runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst, runs/dim_probe_change_order.rst, runs/runs.rst, runs/signoff.csv. Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; the one change since, a kept copy of the core reset for the storage gate's enable at 4d10586, answers a sign-off report), the testbench at both levels and for the change-order revision, the constraints, the partition's DRC, gate-level simulation, equivalence, power, IR and port skew, the top's DRC, LVS, routing, IR and macro views (see the run), idle power (11.6% of load, on the netlists of b604fcb and 1b40c66), and the hand-off target (`make handoff`).
+- Top (`kirtle_bsf`), built on the routed views of the clean-checkout partition with the bulk hold padding of da8e02c: detailed route ended on its own at 0 markers after 5 passes (58 min). Sign-off: SIGNOFF FAIL with 23 checks passed; the one failure was grid's stale pending row (the miss it named is gone, and the row is removed); open: setup -15.6 ps at SS (4 load-input endpoints under a partition), hold -7.1 ps at FF (8 register-port endpoints), clock-pin slew 140.3 ps at TT (a leaf spread over 204 um), 14 slew pins at SS, and the level check, which waits for the partition. DRC, LVS, routing, IR (2.28%), port skew (25.9 ps), equivalence, gate-level simulation, bench, coverage and mutants pass. Record: runs/kirtle_bsf_closure.rst.
+- Own checks on that pair: flat timing misses by -26 ps setup (SS) and -15 ps hold (FF), against -76.6 / -22 ps before; the clock report's port-register spread is 127.4 ps at SS among the top's own as it counts them (154.7 ps before).
+- Partition (`dim_probe`): its fourth routing attempt, holding each bank's input cone in its own channel during placement, overflowed global route (3,216 edges, +26% wire) and is off; write-data trees by channel routed globally without overflow but met a latent stop in the global-route stage's clock-leaf split and were not taken further. The partition stays at the clean-checkout route of 0053caf (SIGNOFF FAIL: setup -21.8 ps SS, hold -9.0 ps FF, 9 router markers and 1 LVS short at bank 10's foot, clock-pin slew 70.3 ps, 21 slew pins). Record: runs/dim_probe_closure.rst.
+- Top ECO round on a copy of that top (5 clock and 264 data drivers to SLVT, 1 resized cell, 80 buffers, 159 nets rewired): its router ended at 0 markers after 7 passes (1 h 33 min, 6 threads). A sign-off without DRC, unfinished when recorded, read hold passing at every corner, setup -14.3 ps at SS (load inputs, whose port nets the round may not touch), 3 slew pins at SS, and LVS, grid, equivalence and gate-level simulation passing. FINAL_FROM stays 8_route.odb until a full sign-off with DRC passes on it. Record: runs/kirtle_bsf_closure.rst.
 
-Open, by class (signoff/pending has every figure):
+Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; the one change since, a kept copy of the core reset for the storage gate's enable at 4d10586, answers a sign-off report), the testbench at both levels and for the change-order revision, the constraints, the partition's DRC, gate-level simulation, equivalence, power, IR and port skew, the top's DRC, LVS, routing, grid, IR, port skew and macro views on the routed partition's views, idle power (11.6% of load, on the netlists of b604fcb and 1b40c66), and the hand-off target (`make handoff`). Release 1.0 is not made, since neither level is signed off.
 
-- partition (d19aa08, rebuilt to the same figures at 0053caf): setup -21.8 ps at SS on 14 endpoints from bank 2's read data (the mirrored north banks put their read-data pins about 40 um further from the band), hold -9.0 ps at FF on one scan input; 9 router markers and 1 LVS short, all at the foot of bank 10, where the R180 bank's lowest pins meet the band; clock-pin slew 70.3 ps at TT on 8 pins; 21 slew pins at SS. The R0 build of ac40627 passed slack (+7.8 / +0.6 ps) with 15 markers, 77 slew pins and a port-skew miss.
-- top (d19aa08, on the ac40627 partition): setup -6.7 ps (SS, 3 load-data endpoints), output setup -12.2 ps (a partition's scan output), hold -13.5 ps at FF (8 endpoints on the top's own scan paths and a load input), all shown by the flow's final stage; clock-pin slew 121.0 ps at TT on 16 spine pins; 5 slew pins at SS. The load-input (-109.2 ps) and scan-input (-32.6 ps) misses of b604fcb are gone.
-- ECO rounds after routing: the partition's is off (on the clean-checkout route it met setup but left 52 markers, hold -21.0 ps and slew misses); the top's is not taken.
-- change order: its layout on the d19aa08 partition (225 cells, 0 moved) signed off FAIL with 23 checks passed: equivalence to the revised RTL and the frozen items pass; setup -28.2 ps and the base's markers, LVS short, hold, slew and clock misses remain (runs/dim_probe_change_order.rst). Its top and its views are not done.
-- own checks: on the top of d19aa08 with the ac40627 partition, flat timing misses (setup -76.6 ps on a load input, hold -22 ps at FF into a partition) and so does the clock report (port registers spread 154.7 ps among the top's own at SS as it counts them); the IR sum (2.47% VDD, 2.41% VSS) and the SLVT share (0.5% top, 0.6% partition) pass; scan shift and idle power passed on b604fcb with 1b40c66 and were not run again.
+Open, by class (signoff/pending has every figure and cause):
+
+- partition (0053caf, as d19aa08): setup -21.8 ps at SS on 14 endpoints from bank 2's read data, hold -9.0 ps at FF on one scan input; 9 router markers and 1 LVS short at the foot of bank 10 after four attempts at their cause; clock-pin slew 70.3 ps at TT on 8 pins; 21 slew pins at SS; its ECO round is off (it met setup but left 52 markers and hold -21.0 ps).
+- top (adc716f records, da8e02c flow): setup -15.6 ps, hold -7.1 ps, clock-pin slew 140.3 ps, 14 slew pins, levels.
+- change order: the revised partition (225 cells, 0 moved, equivalence and frozen pass) carries the base's misses; the revised top (the base top streamed with the revised partition's GDS) was started on this top and its sign-off had passed LVS, gate-level simulation and mutants but not finished its DRC when this was written.
+- own checks: flat timing and the clock report miss (above); the IR sum and SLVT share passed on the d19aa08 pair; scan shift and idle power passed on b604fcb with 1b40c66 and were not run again.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 889 ps at SS and FF after routing | dim_probe sign-off: setup -21.8 ps (SS), hold -9.0 ps (FF) on d19aa08 and on its clean-checkout rebuild at 0053caf (the R0 build of ac40627 passed, +7.8 / +0.6 ps); kirtle_bsf sign-off: setup -6.7 ps (SS), output setup -12.2 ps, hold -13.5 ps (FF) | runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst (d19aa08) |
+| Core clock 889 ps at SS and FF after routing | dim_probe sign-off: setup -21.8 ps (SS), hold -9.0 ps (FF) on the clean-checkout route of 0053caf (as d19aa08); kirtle_bsf sign-off: setup -15.6 ps (SS), hold -7.1 ps (FF) on the routed top of da8e02c's flow; flat: -26 / -15 ps | runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst (adc716f) |
 | Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL of both revisions and on the final netlists of b604fcb (top) and 1b40c66 (partition) | sign-off bench, `make power-workload` |
 | Latency at most 11 cycles without conflicts | 8 cycles; 41 with one hot bank | sign-off bench (d19aa08) |
 | About 22,000 cells per partition (limit 44,000) | 19,596 logic cells, 22,417 from synthesis | partition sign-off (d19aa08) |
-| About 12,000 cells at the top (limit 24,000) | 12,808 cells from synthesis, 11,796 logic cells, 19,164 placed | top sign-off (d19aa08) |
+| About 12,000 cells at the top (limit 24,000) | 12,808 cells from synthesis, 11,796 logic cells, 20,027 placed | top sign-off (adc716f) |
 | Partition outline, at most 17,500 um2 | die 150.39 x 116.10 um (17,460 um2) | partition sign-off (d19aa08) |
-| Top outline, at most 205,000 um2 | die 640.71 x 319.95 um (204,995 um2) | top sign-off (d19aa08) |
+| Top outline, at most 205,000 um2 | die 640.71 x 319.95 um (204,995 um2) | top sign-off (adc716f) |
 | SLVT at most 28% of cells at each level | 0.6% (partition), 0.5% (top), d19aa08 | scripts/check_vt_share.py |
-| Static IR drop, partition 0.5%, top 2.5% | partition 0.212% (d19aa08); top 2.28% with the partitions' power counted (d19aa08) | sign-off ir |
-| Port registers within 44 ps of the mean arrival | partition 31.9 ps (SS, d19aa08); top 24.1 ps (d19aa08) | sign-off clocks |
+| Static IR drop, partition 0.5%, top 2.5% | partition 0.212% (0053caf); top 2.28% with the partitions' power counted (adc716f) | sign-off ir |
+| Port registers within 44 ps of the mean arrival | partition 31.9 ps (SS, d19aa08); top 25.9 ps (adc716f); the project's clock report counts the top's port registers wider and misses (127.4 ps) | sign-off clocks, `make clock-report` |
 | Idle standard-cell power at most 15% of full load | 11.6% (load 87.38 mW, idle 10.1 mW), all 81,361 register and 25,527 clock-network pins from the VCD | `make power-workload check-idle-power` on the final netlists of b604fcb (top) and 1b40c66 (partition) |
 | Function checks | bench 15 of 15 and 16 of 16; coverage 100%/100% (partition); mutants pass at both levels and for the revision; gatesim 24 of 24 at both levels | sign-off (d19aa08) |
 
-Known weaknesses: the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition (their wires now pass, with no hold buffer left that the routed clock does not need); the top was routed against the ac40627 partition's abstract, whose bank-area obstructions stand 0.12 um higher than those of d19aa08; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms. The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
+Known weaknesses: the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition (their wires now pass, with no hold buffer left that the routed clock does not need); a clock leaf split in the partition's global-route stage stops it with EST-0104 (seen on a changed placement; the clean-checkout build splits none); config.mk comments inside a section must start with ## or the settings under them leave the stage stamps; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms. The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
 
 ## Building
 
@@ -47,7 +51,7 @@ One command rebuilds every result from a clean checkout:
 
     make signoff        # both levels to GDS, the sign-off command on each, then the project's own checks
 
-It takes more than one eight-hour session on 8 threads, and no run of it from a clean checkout has finished in one piece: on this machine the partition's detailed route alone took 4 h 35 min (runs/dim_probe_closure.rst), and the top's stages to global route take about 35 minutes with the bulk hold padding of da8e02c, its detailed route about 45 more (runs/kirtle_bsf_closure.rst); the partition's final stage, views and sign-off take about 35 minutes. The partition signed off in this state (d19aa08) was routed with `DROUTE_END_ITER=40` on the command line (8 threads, 2 h 14 min on a shared machine); the setting stays at 64. The top of d19aa08 was built from the tree of b604fcb with its later stages run straight from ORFS on the ac40627 partition's views (runs/kirtle_bsf_closure.rst). Keep other routers off the machine while the partition routes: it peaks at 14 GB. The partition's ECO round is off (DIM_PROBE_ECO=0; `make dim_probe-final DIM_PROBE_ECO=1` runs it) and the top's final stage starts from its detailed route (FINAL_FROM in flow/kirtle_bsf/config.mk). CI runs `make ci` (through `.ci/run`): the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the reference-model tests, the project's own checks on their bad inputs, the partition flow through global placement with its floorplan check and early constraint check, and the top's synthesis with its early check.
+It takes more than one eight-hour session on 8 threads, and no run of it from a clean checkout has finished in one piece: on this machine the partition's detailed route alone took 4 h 35 min (runs/dim_probe_closure.rst), and the top's stages to global route take about 35 minutes with the bulk hold padding of da8e02c, its detailed route about an hour more (58 minutes to 0 markers in the run of adc716f; runs/kirtle_bsf_closure.rst); the partition's final stage, views and sign-off take about 35 minutes. The partition signed off in this state (d19aa08) was routed with `DROUTE_END_ITER=40` on the command line (8 threads, 2 h 14 min on a shared machine); the setting stays at 64. The top of d19aa08 was built from the tree of b604fcb with its later stages run straight from ORFS on the ac40627 partition's views (runs/kirtle_bsf_closure.rst). Keep other routers off the machine while the partition routes: it peaks at 14 GB. The partition's ECO round is off (DIM_PROBE_ECO=0; `make dim_probe-final DIM_PROBE_ECO=1` runs it) and the top's final stage starts from its detailed route (FINAL_FROM in flow/kirtle_bsf/config.mk). CI runs `make ci` (through `.ci/run`): the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the reference-model tests, the project's own checks on their bad inputs, the partition flow through global placement with its floorplan check and early constraint check, and the top's synthesis with its early check.
 
 Other targets: `make handoff`, `make bench`, `make mutants`, `make model` (the Murphi models, needs rumur, outside CI), `make model-test`, `make dim_probe-place`, `make kirtle_bsf-place`, `make check-scripts`, `make scan-sim-dim_probe`, `make flat-timing`.
 
