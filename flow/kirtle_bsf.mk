@@ -50,7 +50,7 @@ $(KIRTLE_BSF_BUILD)/stamps/grt: FORCE
 $(KIRTLE_BSF_BUILD)/stamps/route: FORCE
 	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/route.tcl,)
 $(KIRTLE_BSF_BUILD)/stamps/eco: FORCE
-	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/eco.tcl flow/common/scan_timing.tcl flow/common/eco_guides.tcl flow/common/vt_swap.tcl,Global route|Repair after routing)
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/eco.tcl $(KIRTLE_BSF_FLOW)/clock_far_loads.tcl flow/common/scan_timing.tcl flow/common/eco_guides.tcl flow/common/vt_swap.tcl,Global route|Repair after routing)
 # The final stage starts from the database that config.mk names in FINAL_FROM: the ECO round's or the detailed route's.
 KIRTLE_BSF_FINAL_FROM := $(shell awk '$$1 == "export" && $$2 == "FINAL_FROM" {print $$4}' $(KIRTLE_BSF_FLOW)/config.mk)
 $(KIRTLE_BSF_BUILD)/stamps/final: FORCE

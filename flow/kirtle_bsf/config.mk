@@ -88,6 +88,7 @@ export SCAN_INPUT_HOLD_BUF = BUFx2_ASAP7_75t_R
 export SCAN_INPUT_HOLD_STEP = 10
 # Repair after routing
 export ECO_HOLD_MARGIN = 10
+export ECO_SETUP_MARGIN = 20
 export ECO_DROUTE_END_ITER = 20
 ## Congestion iterations of the global route that gives the round's new and unwired nets their guides
 export GRT_CONGESTION_ITERATIONS = 30
@@ -97,6 +98,9 @@ export ECO_VT_SLEW = 1
 export CLOCK_SLEW_TARGET = 70
 export SLEW_LIMIT = 320
 export ECO_VT_SLEW_MARGIN = 20
+## A slow clock pin moves to the nearest leaf buffer of its tree when that stands nearer than this share
+## of its own leaf buffer's distance (clock_far_loads.tcl); 0 leaves every clock pin on its leaf
+export ECO_CLOCK_FAR_SHARE = 0.7
 
 # Final
-export FINAL_FROM = 8_route.odb
+export FINAL_FROM = 9_eco.odb

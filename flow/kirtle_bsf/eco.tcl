@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] ../common/scan_timing.tcl]
 source [file join [file dirname [info script]] ../common/eco_guides.tcl]
 source [file join [file dirname [info script]] ../common/clock_spread.tcl]
 source [file join [file dirname [info script]] ../common/vt_swap.tcl]
+source [file join [file dirname [info script]] clock_far_loads.tcl]
 set ::clock_tree_built 1
 open_stage 8_route.odb
 set block [ord::get_db_block]
@@ -21,6 +22,13 @@ exec $::env(OPENROAD_EXE) -no_init -no_splash << "
     write_spef $spef
     exit
 " >@ stdout 2>@1
+# Nets that repair makes or changes have no extracted parasitics. Without an estimate for them the
+# resizer fell back on wire-load models (EST-0027) and read its new buffers' wires as free: the first
+# round's slew buffer on load_data[5] read +3.6 ps of setup in the round and -12.0 ps once routed and
+# extracted. Placement estimates are made first, and the extracted parasitics then replace them on every
+# net that the routed database has, so only new and changed nets keep an estimate (on the routed top of
+# da8e02c, load_data[5] read -9.5 ps before and after the estimate, -30.5 ps on the estimate alone).
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
@@ -84,6 +92,14 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Far clock loads
+# A clock pin far from its leaf buffer moves to the nearest leaf buffer of its tree (clock_far_loads.tcl),
+# ahead of the SLVT swaps and timing repair, which then see its new arrival.
+if {$::env(ECO_CLOCK_FAR_SHARE) > 0} {
+    report_clock_pin_slew 60
+    move_far_clock_loads [slow_clock_pins $::env(CLOCK_SLEW_TARGET)] $::env(ECO_CLOCK_FAR_SHARE)
+}
+
 # Repair on extracted wires
 # Buffer removal stays off, as at global route: it leaves long routed wires undriven.
 # Clock leaves and data pins near their slew limits take SLVT drivers of the same footprint first, which
@@ -95,8 +111,15 @@ if {$::env(ECO_VT_SLEW)} {
         "pins within $::env(ECO_VT_SLEW_MARGIN) ps of $::env(SLEW_LIMIT) ps"
     report_clock_pin_slew 60
 }
+# The test controls are freed while repair buffers their nets, as in placement: repair leaves a net under
+# case analysis alone, and the routed scan_en branch to the storage gate copies' SE pins read up to
+# 336 ps at FF against 320 ps in the first round's sign-off.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Setup is repaired to ECO_SETUP_MARGIN: sign-off read the first round's worst endpoint 2.3 ps below
+# the round's own extraction, and new nets carry only a placement estimate.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
