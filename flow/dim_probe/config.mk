@@ -92,6 +92,9 @@ export CLOCK_LEAF_SPLIT = 4
 export ECO_CLOCK_LEAF_SPLIT = 0
 export ECO_REPAIR_SLEW = 0
 export ECO_HOLD_MARGIN = 10
+## Hold buffers in the round; at 0 the round only swaps cells of the same footprint, rewires no net and
+## does not run the router
+export ECO_REPAIR_HOLD = 0
 export ECO_DROUTE_END_ITER = 16
 
 # ECO round

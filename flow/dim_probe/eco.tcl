@@ -23,6 +23,10 @@ exec $::env(OPENROAD_EXE) -no_init -no_splash << "
     write_spef $spef
     exit
 " >@ stdout 2>@1
+# New and changed nets get placement estimates, and the extracted parasitics replace them on every
+# other net (at the top, the resizer otherwise read a new buffer's wire as free: +3.6 ps in the round,
+# -12.0 ps routed).
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
@@ -104,7 +108,10 @@ if {$::env(ECO_REPAIR_SLEW)} {
 }
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal \
     -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffering
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# With ECO_REPAIR_HOLD at 0 the round makes swaps alone, so no net changes and nothing is routed again.
+if {$::env(ECO_REPAIR_HOLD)} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 # Hold leftovers
 # repair_timing -hold can leave a few endpoints below zero (RSZ-0064). Each such endpoint with setup
@@ -114,6 +121,9 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
     lappend hold_pins [[$path_end path] pin]
 }
 set hold_buffers 0
+if {!$::env(ECO_REPAIR_HOLD)} {
+    set hold_pins {}
+}
 foreach pin $hold_pins {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [dict exists $port_nets [[$iterm getNet] getName]]} continue
@@ -179,7 +189,6 @@ dict for {name pins} $pins_after {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $rerouted nets rerouted"
 set unrouted [lmap net [$block getNets] {expr {[$net isSpecial] || [$net getWire] ne "NULL" ? [continue] : 1}}]
 puts "eco: [llength $unrouted] nets to route"
-route_guides_in_own_session 9_eco
 
 # Detailed route
 # The router can stop on a pin without an access point (DRT-1231) on a net that kept its wires. Every
@@ -187,8 +196,13 @@ route_guides_in_own_session 9_eco
 # single net stopped on the same pin again; those nets get guides again from a global route of their
 # own (without them, a retry at the top rerouted 478 nets from nothing and read 1,001 markers), and the
 # route runs again.
+# Where no net lost its wires, the router is not run: it would only work again on the detailed route's
+# own markers, which stand as they were.
 file delete $::env(REPORTS_DIR)/9_eco_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {[llength $unrouted] > 0} {incr attempt} {
+    if {$attempt == 1} {
+        route_guides_in_own_session 9_eco
+    }
     utl::teeStringBegin
     set failed [catch {
         detailed_route -output_drc $::env(REPORTS_DIR)/9_eco_drc.rpt -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1
@@ -223,7 +237,11 @@ if {[file exists $::env(REPORTS_DIR)/9_eco_drc.rpt]} {
     set markers [regexp -all {violation type} [read $drc_report]]
     close $drc_report
 }
-puts "eco: $markers router markers"
+if {[llength $unrouted] > 0} {
+    puts "eco: $markers router markers"
+} else {
+    puts "eco: no net to route; the detailed route's markers stand"
+}
 
 # Filler cells
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.
