@@ -23,10 +23,6 @@ exec $::env(OPENROAD_EXE) -no_init -no_splash << "
     write_spef $spef
     exit
 " >@ stdout 2>@1
-# New and changed nets get placement estimates, and the extracted parasitics replace them on every
-# other net (at the top, the resizer otherwise read a new buffer's wire as free: +3.6 ps in the round,
-# -12.0 ps routed).
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
@@ -99,6 +95,14 @@ if {$::env(ECO_VT_SLEW)} {
     swap_drivers_to_slvt [slew_violating_pins $::env(SLEW_LIMIT) $::env(ECO_VT_SLEW_MARGIN)] \
         "pins within $::env(ECO_VT_SLEW_MARGIN) ps of $::env(SLEW_LIMIT) ps"
     report_clock_pin_slew 60
+}
+# New and changed nets get placement estimates, and the extracted parasitics replace them on every
+# net with wires (at the top, the resizer otherwise read a new buffer's wire as free: +3.6 ps in the
+# round, -12.0 ps routed). After the swaps, since a cell changed by odb once the estimates exist stops
+# repair with EST-0104.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
 }
 if {$::env(ECO_CLOCK_LEAF_SPLIT)} {
     split_slow_clock_leaves $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_LEAF_SPLIT)

@@ -98,8 +98,10 @@ export ECO_VT_SLEW = 1
 export CLOCK_SLEW_TARGET = 70
 export SLEW_LIMIT = 320
 export ECO_VT_SLEW_MARGIN = 20
-## A slow clock pin moves to the nearest leaf buffer of its tree when that stands nearer than this share
-## of its own leaf buffer's distance (clock_far_loads.tcl); 0 leaves every clock pin on its leaf
+## A clock pin more than ECO_CLOCK_FAR_UM from its leaf buffer moves to the nearest leaf buffer of its tree
+## when that stands nearer than ECO_CLOCK_FAR_SHARE of the distance (clock_far_loads.tcl); a share of 0
+## leaves every clock pin on its leaf
+export ECO_CLOCK_FAR_UM = 50
 export ECO_CLOCK_FAR_SHARE = 0.7
 
 # Final

@@ -11,24 +11,60 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 
+# Pins of every net
+# A net keeps its wires only if it has the same pins, on cells of the same footprint at the same place.
+# Comparing whole pin lists also catches clones, swapped pins and removed buffers, which leave the
+# driver and the loads of a net where they were.
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] $footprint]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend terms [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+set pins_before [net_pins $block]
+set masters_before {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Far clock loads
+# A clock pin far from its leaf buffer moves to the nearest leaf buffer of its tree (clock_far_loads.tcl),
+# before the extraction, so that the moved leaves' nets keep a placement estimate until they are routed
+# again; the round's repair then sees the new arrivals.
+set far_moved 0
+if {$::env(ECO_CLOCK_FAR_SHARE) > 0} {
+    set far_moved [move_far_clock_loads $::env(ECO_CLOCK_FAR_UM) $::env(ECO_CLOCK_FAR_SHARE)]
+}
+
 # Extracted timing
 # Extraction rewrites the wires of the session that runs it, and the router then finds markers on every
 # net (58,110 in a tenth of its first pass on the unchanged database). The routed database is therefore
 # extracted in a session of its own, and this one only reads the parasitics.
+# With far clock loads moved, the extracted database is the edited one, written for that session.
 set spef $::env(RESULTS_DIR)/8_route.spef
+set extracted $::env(RESULTS_DIR)/8_route.odb
+if {$far_moved > 0} {
+    set spef $::env(RESULTS_DIR)/9_eco_start.spef
+    set extracted $::env(RESULTS_DIR)/9_eco_start.odb
+    write_db $extracted
+}
 exec $::env(OPENROAD_EXE) -no_init -no_splash << "
-    read_db $::env(RESULTS_DIR)/8_route.odb
+    read_db $extracted
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
     exit
 " >@ stdout 2>@1
-# Nets that repair makes or changes have no extracted parasitics. Without an estimate for them the
-# resizer fell back on wire-load models (EST-0027) and read its new buffers' wires as free: the first
-# round's slew buffer on load_data[5] read +3.6 ps of setup in the round and -12.0 ps once routed and
-# extracted. Placement estimates are made first, and the extracted parasitics then replace them on every
-# net that the routed database has, so only new and changed nets keep an estimate (on the routed top of
-# da8e02c, load_data[5] read -9.5 ps before and after the estimate, -30.5 ps on the estimate alone).
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
@@ -65,41 +101,6 @@ foreach bterm [$block getBTerms] {
 set_dont_touch [get_nets [dict keys $port_nets]]
 set port_cells [lsort -unique $port_cells]
 
-# Pins of every net
-# A net keeps its wires only if it has the same pins, on cells of the same footprint at the same place.
-# Comparing whole pin lists also catches clones, swapped pins and removed buffers, which leave the
-# driver and the loads of a net where they were.
-proc net_pins {block} {
-    set pins {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set terms {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
-            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] $footprint]
-        }
-        foreach bterm [$net getBTerms] {
-            lappend terms [$bterm getName]
-        }
-        dict set pins [$net getName] [lsort $terms]
-    }
-    return $pins
-}
-set pins_before [net_pins $block]
-set masters_before {}
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-
-# Far clock loads
-# A clock pin far from its leaf buffer moves to the nearest leaf buffer of its tree (clock_far_loads.tcl),
-# ahead of the SLVT swaps and timing repair, which then see its new arrival.
-if {$::env(ECO_CLOCK_FAR_SHARE) > 0} {
-    report_clock_pin_slew 60
-    move_far_clock_loads [slow_clock_pins $::env(CLOCK_SLEW_TARGET)] $::env(ECO_CLOCK_FAR_SHARE)
-}
-
 # Repair on extracted wires
 # Buffer removal stays off, as at global route: it leaves long routed wires undriven.
 # Clock leaves and data pins near their slew limits take SLVT drivers of the same footprint first, which
@@ -110,6 +111,18 @@ if {$::env(ECO_VT_SLEW)} {
     swap_drivers_to_slvt [slew_violating_pins $::env(SLEW_LIMIT) $::env(ECO_VT_SLEW_MARGIN)] \
         "pins within $::env(ECO_VT_SLEW_MARGIN) ps of $::env(SLEW_LIMIT) ps"
     report_clock_pin_slew 60
+}
+# Nets that repair makes or changes have no extracted parasitics. Without an estimate for them the
+# resizer fell back on wire-load models (EST-0027) and read its new buffers' wires as free: the first
+# round's slew buffer on load_data[5] read +3.6 ps of setup in the round and -12.0 ps once routed and
+# extracted. Placement estimates are therefore made for every net, and the extracted parasitics then
+# replace them on every net that has wires, so only new and changed nets keep an estimate (on the routed
+# top of da8e02c, load_data[5] read -9.5 ps before and after the estimate, -30.5 ps on the estimate
+# alone). It comes after the SLVT swaps: a cell changed by odb once the estimates exist stops repair with
+# EST-0104 (inconsistent parasitics state).
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
 }
 # The test controls are freed while repair buffers their nets, as in placement: repair leaves a net under
 # case analysis alone, and the routed scan_en branch to the storage gate copies' SE pins read up to
