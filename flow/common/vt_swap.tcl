@@ -89,3 +89,36 @@ proc slew_violating_pins {limit margin} {
     }
     return $pins
 }
+
+# Cells on setup paths take their SLVT masters
+# The resizer's own repair, run on a routed database with placement estimates, left the wires of about
+# a hundred nets destroyed on the partition although it changed one cell (the pins of every net were as
+# before), so those nets would have to be routed again. Here each round takes the worst path to every
+# endpoint below the margin (ps, slow corner) and swaps each standard cell on it to its SLVT master of
+# the same footprint, which keeps every pin and wire. Rounds stop when no endpoint is below the margin or
+# no cell on those paths has a swap left. Returns the number of cells swapped.
+proc swap_setup_paths_to_slvt {margin rounds} {
+    set swapped 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set path_ends [find_timing_paths -path_delay max -slack_max [expr {$margin * 1e-12}] \
+            -group_path_count 1000 -endpoint_path_count 1]
+        set this_round 0
+        foreach path_end $path_ends {
+            foreach pin [[$path_end path] pins] {
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL"} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock]} continue
+                set master [slvt_master $inst]
+                if {$master eq ""} continue
+                $inst swapMaster $master
+                incr this_round
+            }
+        }
+        puts "setup swaps, round $round: [llength $path_ends] endpoints below $margin ps, $this_round cells to SLVT"
+        incr swapped $this_round
+        if {$this_round == 0} break
+    }
+    report_worst_slack -max
+    return $swapped
+}

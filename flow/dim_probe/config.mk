@@ -95,6 +95,9 @@ export ECO_HOLD_MARGIN = 10
 ## Hold buffers in the round; at 0 the round only swaps cells of the same footprint, rewires no net and
 ## does not run the router
 export ECO_REPAIR_HOLD = 0
+## Setup margin of the swaps-only round's SLVT swaps along failing paths (ps, SS); sign-off read the
+## partition's setup within a few ps of the flow's extraction
+export ECO_SETUP_MARGIN = 10
 export ECO_DROUTE_END_ITER = 16
 
 # ECO round

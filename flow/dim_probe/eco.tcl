@@ -96,26 +96,29 @@ if {$::env(ECO_VT_SLEW)} {
         "pins within $::env(ECO_VT_SLEW_MARGIN) ps of $::env(SLEW_LIMIT) ps"
     report_clock_pin_slew 60
 }
-# New and changed nets get placement estimates, and the extracted parasitics replace them on every
-# net with wires (at the top, the resizer otherwise read a new buffer's wire as free: +3.6 ps in the
-# round, -12.0 ps routed). After the swaps, since a cell changed by odb once the estimates exist stops
-# repair with EST-0104.
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-}
-if {$::env(ECO_CLOCK_LEAF_SPLIT)} {
-    split_slow_clock_leaves $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_LEAF_SPLIT)
-}
-if {$::env(ECO_REPAIR_SLEW)} {
-    repair_design -slew_margin 10 -cap_margin 10
-}
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal \
-    -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffering
-# With ECO_REPAIR_HOLD at 0 the round makes swaps alone, so no net changes and nothing is routed again.
-if {$::env(ECO_REPAIR_HOLD)} {
+# Swaps only (ECO_REPAIR_HOLD = 0): setup is repaired by SLVT swaps along the failing paths
+# (swap_setup_paths_to_slvt), and nothing else changes, so no net loses its wires. Otherwise the resizer
+# repairs on extracted wires with placement estimates for new and changed nets (at the top, the resizer
+# otherwise read a new buffer's wire as free: +3.6 ps in the round, -12.0 ps routed), made after the
+# swaps, since a cell changed by odb once the estimates exist stops repair with EST-0104.
+if {!$::env(ECO_REPAIR_HOLD)} {
+    swap_setup_paths_to_slvt $::env(ECO_SETUP_MARGIN) 4
+} else {
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    if {$::env(ECO_CLOCK_LEAF_SPLIT)} {
+        split_slow_clock_leaves $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_LEAF_SPLIT)
+    }
+    if {$::env(ECO_REPAIR_SLEW)} {
+        repair_design -slew_margin 10 -cap_margin 10
+    }
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal \
+        -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffering
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
+report_worst_slack -min
 
 # Hold leftovers
 # repair_timing -hold can leave a few endpoints below zero (RSZ-0064). Each such endpoint with setup
@@ -191,8 +194,11 @@ dict for {name pins} $pins_after {
     incr rerouted
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $rerouted nets rerouted"
-set unrouted [lmap net [$block getNets] {expr {[$net isSpecial] || [$net getWire] ne "NULL" ? [continue] : 1}}]
-puts "eco: [llength $unrouted] nets to route"
+set to_route [lmap net [$block getNets] {
+    expr {[$net isSpecial] || [$net getWire] ne "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 ? [continue] : $net}
+}]
+puts "eco: [llength $to_route] nets to route"
 
 # Detailed route
 # The router can stop on a pin without an access point (DRT-1231) on a net that kept its wires. Every
@@ -201,9 +207,11 @@ puts "eco: [llength $unrouted] nets to route"
 # own (without them, a retry at the top rerouted 478 nets from nothing and read 1,001 markers), and the
 # route runs again.
 # Where no net lost its wires, the router is not run: it would only work again on the detailed route's
-# own markers, which stand as they were.
+# own markers, which stand as they were. The resizer's setup repair destroyed the wires of 102 nets
+# whose pins it left as they were (seen on the clean-checkout route), so the nets to route are all nets
+# of two pins or more without wires, not only those whose pins changed.
 file delete $::env(REPORTS_DIR)/9_eco_drc.rpt
-for {set attempt 1} {[llength $unrouted] > 0} {incr attempt} {
+for {set attempt 1} {[llength $to_route] > 0} {incr attempt} {
     if {$attempt == 1} {
         route_guides_in_own_session 9_eco
     }
@@ -241,7 +249,7 @@ if {[file exists $::env(REPORTS_DIR)/9_eco_drc.rpt]} {
     set markers [regexp -all {violation type} [read $drc_report]]
     close $drc_report
 }
-if {[llength $unrouted] > 0} {
+if {[llength $to_route] > 0} {
     puts "eco: $markers router markers"
 } else {
     puts "eco: no net to route; the detailed route's markers stand"
