@@ -100,7 +100,7 @@ proc slew_violating_pins {limit margin} {
 proc swap_setup_paths_to_slvt {margin rounds} {
     set swapped 0
     for {set round 1} {$round <= $rounds} {incr round} {
-        set path_ends [find_timing_paths -path_delay max -slack_max [expr {$margin * 1e-12}] \
+        set path_ends [find_timing_paths -path_delay max -slack_max $margin \
             -group_path_count 1000 -endpoint_path_count 1]
         set this_round 0
         foreach path_end $path_ends {
