@@ -96,8 +96,11 @@ proc slew_violating_pins {limit margin} {
 # before), so those nets would have to be routed again. Here each round takes the worst path to every
 # endpoint below the margin (ps, slow corner) and swaps each standard cell on it to its SLVT master of
 # the same footprint, which keeps every pin and wire. Rounds stop when no endpoint is below the margin or
-# no cell on those paths has a swap left. Returns the number of cells swapped.
-proc swap_setup_paths_to_slvt {margin rounds} {
+# no cell on those paths has a swap left. A cell whose output has less hold slack than hold_guard (ps,
+# fast corner) keeps its master: on the clean-checkout partition, swaps to a 10 ps setup margin without
+# that guard took hold from -9.0 to -3.9 ps, and to a 0 ps margin to +0.7 ps. Returns the number of
+# cells swapped.
+proc swap_setup_paths_to_slvt {margin rounds {hold_guard 15}} {
     set swapped 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set path_ends [find_timing_paths -path_delay max -slack_max $margin \
@@ -105,12 +108,13 @@ proc swap_setup_paths_to_slvt {margin rounds} {
         set this_round 0
         foreach path_end $path_ends {
             foreach pin [[$path_end path] pins] {
+                if {[get_property $pin direction] ne "output"} continue
                 set iterm [sta::sta_to_db_pin $pin]
                 if {$iterm eq "NULL"} continue
                 set inst [$iterm getInst]
                 if {[[$inst getMaster] isBlock]} continue
                 set master [slvt_master $inst]
-                if {$master eq ""} continue
+                if {$master eq "" || [get_property $pin slack_min] < $hold_guard} continue
                 $inst swapMaster $master
                 incr this_round
             }
