@@ -105,19 +105,24 @@ proc swap_setup_paths_to_slvt {margin rounds {hold_guard 15}} {
     for {set round 1} {$round <= $rounds} {incr round} {
         set path_ends [find_timing_paths -path_delay max -slack_max $margin \
             -group_path_count 1000 -endpoint_path_count 1]
-        set this_round 0
+        # Every cell is chosen before the first swap: a swap updates the timing graph, and the paths
+        # found before it then point at removed edges (the timer stopped with signal 6).
+        set chosen {}
         foreach path_end $path_ends {
             foreach pin [[$path_end path] pins] {
                 if {[get_property $pin direction] ne "output"} continue
                 set iterm [sta::sta_to_db_pin $pin]
                 if {$iterm eq "NULL"} continue
                 set inst [$iterm getInst]
-                if {[[$inst getMaster] isBlock]} continue
-                set master [slvt_master $inst]
-                if {$master eq "" || [get_property $pin slack_min] < $hold_guard} continue
-                $inst swapMaster $master
-                incr this_round
+                if {[[$inst getMaster] isBlock] || [dict exists $chosen [$inst getName]]} continue
+                if {[slvt_master $inst] eq "" || [get_property $pin slack_min] < $hold_guard} continue
+                dict set chosen [$inst getName] $inst
             }
+        }
+        set this_round 0
+        dict for {name inst} $chosen {
+            $inst swapMaster [slvt_master $inst]
+            incr this_round
         }
         puts "setup swaps, round $round: [llength $path_ends] endpoints below $margin ps, $this_round cells to SLVT"
         incr swapped $this_round
