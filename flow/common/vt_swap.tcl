@@ -96,7 +96,7 @@ proc slew_violating_pins {limit margin} {
 # before), so those nets would have to be routed again. Here each round takes the worst path to every
 # endpoint below the margin (ps, slow corner) and swaps each standard cell on it to its SLVT master of
 # the same footprint, which keeps every pin and wire. Rounds stop when no endpoint is below the margin or
-# no cell on those paths has a swap left. A cell whose output has less hold slack than hold_guard (ps,
+# no cell on those paths has a swap left. A cell on a path with less hold slack than hold_guard (ps,
 # fast corner) keeps its master: on the clean-checkout partition, swaps to a 10 ps setup margin without
 # that guard took hold from -9.0 to -3.9 ps, and to a 0 ps margin to +0.7 ps. Returns the number of
 # cells swapped.
@@ -107,15 +107,26 @@ proc swap_setup_paths_to_slvt {margin rounds {hold_guard 15}} {
             -group_path_count 1000 -endpoint_path_count 1]
         # Every cell is chosen before the first swap: a swap updates the timing graph, and the paths
         # found before it then point at removed edges (the timer stopped with signal 6).
+        # Cells on the worst hold path to each endpoint with less than hold_guard of hold slack are left
+        # alone (reading a pin's hold slack directly stopped the timer with signal 6 after the swaps).
+        set hold_cells {}
+        foreach path_end [find_timing_paths -path_delay min -slack_max $hold_guard \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            foreach pin [[$path_end path] pins] {
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm ne "NULL"} {
+                    dict set hold_cells [[$iterm getInst] getName] 1
+                }
+            }
+        }
         set chosen {}
         foreach path_end $path_ends {
             foreach pin [[$path_end path] pins] {
-                if {[get_property $pin direction] ne "output"} continue
                 set iterm [sta::sta_to_db_pin $pin]
                 if {$iterm eq "NULL"} continue
                 set inst [$iterm getInst]
                 if {[[$inst getMaster] isBlock] || [dict exists $chosen [$inst getName]]} continue
-                if {[slvt_master $inst] eq "" || [get_property $pin slack_min] < $hold_guard} continue
+                if {[slvt_master $inst] eq "" || [dict exists $hold_cells [$inst getName]]} continue
                 dict set chosen [$inst getName] $inst
             }
         }
@@ -124,7 +135,7 @@ proc swap_setup_paths_to_slvt {margin rounds {hold_guard 15}} {
             $inst swapMaster [slvt_master $inst]
             incr this_round
         }
-        puts "setup swaps, round $round: [llength $path_ends] endpoints below $margin ps, $this_round cells to SLVT"
+        puts "setup swaps, round $round: [llength $path_ends] endpoints below $margin ps, $this_round cells to SLVT, [dict size $hold_cells] cells held for hold"
         incr swapped $this_round
         if {$this_round == 0} break
     }
