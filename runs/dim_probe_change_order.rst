@@ -69,3 +69,16 @@ On the clean-checkout partition without its ECO round (0053caf, second clean clo
 - Frozen could not run: the configuration named the base's ECO round (``build/dim_probe/9_eco.odb``) as the start, and that round is now off, so the file did not exist; goals then had no moved-cell figure. The configuration now starts from the detailed route (``start = "8_route.odb"``, -D start=9_eco.odb where the round is on); with it, ``signoff run signoff/dim_probe_xor.toml --only lock,design,frozen -j 4 --out build/signoff/xor_frozen`` passed frozen (ports, pins, pin order, outline and clock tree against the base's route, 5 of 5). The full run was not repeated, so goals was not judged again.
 
 Every failure but the frozen error and 3 more clock pins is the base's. The revised top was not made, since the base top was not rebuilt on this partition.
+
+Revised top (second clean clone, the base top of da8e02c with the revised partition)
+------------------------------------------------------------------------------------
+
+``make kirtle_bsf-xor-gds`` copied the routed base top (adc716f's record in kirtle_bsf_closure.rst) and merged the revised clean-checkout partition's GDS into its GDS; its database is the base's, unchanged. ``signoff run signoff/kirtle_bsf_xor.toml -j 7 --record`` (2 h 10 min beside two other runs; DRC alone 1 h 52 min): **SIGNOFF FAIL**, 24 passed; failed: frozen, slack, clocks, electrical, levels. The run's rows in runs/signoff.csv are the kirtle_bsf_xor rows.
+
+- Passed among them: DRC, LVS (with the revised partition's GDS), routing, equivalence with the revised design's synthesis, gate-level simulation 24 of 24 and the bench on the revised RTL, coverage, mutants, IR, power, grid, macros, crossings, the SDC checks.
+- Slack: the base top's misses on the same database (setup -15.6 ps at SS on ``load_addr[8]``; hold -7.1 ps at FF on ``port_rdata[10]``), and one more: output setup -0.98 ps at SS from the revised partition's scan output (``u_dim4/scan_out[1]`` to ``scan_out[17]``), whose view differs from the base's.
+- Clocks and electrical: the base top's (140.3 ps clock-pin slew at TT; 14 slew pins at SS).
+- Levels: the revised partition's run is SIGNOFF FAIL.
+- Frozen: the command refuses a [frozen] start that is the final layout itself ("frozen.start is the final layout itself"), and the revised top's database is by construction a copy of the base's. This is a 'tool:' row in signoff/pending; the copy in eco/eco.mk stands in for the check.
+
+Every miss now has a row of its own for both revision configurations in signoff/pending (kirtle_bsf_xor and dim_probe_xor), so that a rerun reads OPEN where nothing else fails.
