@@ -113,6 +113,7 @@ proc swap_setup_paths_to_slvt {margin rounds {hold_guard 15}} {
         foreach path_end [find_timing_paths -path_delay min -slack_max $hold_guard \
                 -group_path_count 100000 -endpoint_path_count 1] {
             foreach pin [[$path_end path] pins] {
+                if {[$pin is_top_level_port]} continue
                 set iterm [sta::sta_to_db_pin $pin]
                 if {$iterm ne "NULL"} {
                     dict set hold_cells [[$iterm getInst] getName] 1
@@ -122,6 +123,7 @@ proc swap_setup_paths_to_slvt {margin rounds {hold_guard 15}} {
         set chosen {}
         foreach path_end $path_ends {
             foreach pin [[$path_end path] pins] {
+                if {[$pin is_top_level_port]} continue
                 set iterm [sta::sta_to_db_pin $pin]
                 if {$iterm eq "NULL"} continue
                 set inst [$iterm getInst]

@@ -98,6 +98,8 @@ export ECO_REPAIR_HOLD = 0
 ## Setup margin of the swaps-only round's SLVT swaps along failing paths (ps, SS); sign-off read the
 ## partition's setup within a few ps of the flow's extraction
 export ECO_SETUP_MARGIN = 10
+## Cells on hold paths with less slack than this (ps, FF) keep their masters in those swaps
+export ECO_SWAP_HOLD_GUARD = 15
 export ECO_DROUTE_END_ITER = 16
 
 # ECO round

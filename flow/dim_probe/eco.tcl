@@ -102,7 +102,7 @@ if {$::env(ECO_VT_SLEW)} {
 # otherwise read a new buffer's wire as free: +3.6 ps in the round, -12.0 ps routed), made after the
 # swaps, since a cell changed by odb once the estimates exist stops repair with EST-0104.
 if {!$::env(ECO_REPAIR_HOLD)} {
-    swap_setup_paths_to_slvt $::env(ECO_SETUP_MARGIN) 4
+    swap_setup_paths_to_slvt $::env(ECO_SETUP_MARGIN) 4 $::env(ECO_SWAP_HOLD_GUARD)
 } else {
     estimate_parasitics -placement
     foreach corner $::env(CORNERS) {
