@@ -294,3 +294,17 @@ The round now routes to 0 markers at the top from a clean start. Its database wa
 - clocks, routing, IR, crossings, power and the SDC checks had not reported, and DRC was left out.
 
 FINAL_FROM stays 8_route.odb until the round's database passes a full sign-off with DRC; the round is the candidate for the default, since it closes the top's hold and most of its slew misses.
+
+Full sign-off of the first ECO round's database (third clone, with DRC)
+-----------------------------------------------------------------------
+
+``signoff run signoff/kirtle_bsf.toml -j 8 --record --out build/signoff/kirtle_bsf_eco`` on the round above (build/kirtle_bsf linked to the copy build; 2 h 40 min beside three other runs, DRC the last to end): **SIGNOFF OPEN**, 24 passed; open: slack, clocks, electrical, levels; nothing failed outside the pending rows. The figures in runs/signoff.csv for kirtle_bsf are this run's; lines in runs/excerpts/signoff_kirtle_bsf_eco.txt.
+
+- DRC passes on the round's database with its 1,730,512 FILLER cells; LVS, routing (0 markers), grid, IR, port skew, equivalence and gate-level simulation pass.
+- Hold passes at every corner in both modes (+9.7 ps at FF as recorded; -7.1 ps before the round).
+- Setup -14.3 ps at SS on 5 load-input endpoints (``load_data[5]`` to ``ld_data[5]``, -36.6 ps in all; -15.6 ps before). The flow's extraction of the same database read -12.0 ps through a BUFx2 that the round's repair_design had put on the last wire: the round's resizer had no parasitics for that new net (EST-0027) and read it as free.
+- Clock-pin slew 136.9 ps at TT (140.3 before): the round's SLVT swap of the leaf driver does not shorten the 165 um wire to ``u_registers.replays[190]``.
+- Slew: 3 pins at SS and TT, 6 at FF, all on the storage gate copies' SE pins (336 ps at FF), which repair did not see under case analysis (14 at SS before).
+
+The second version of the round (flow/kirtle_bsf/eco.tcl at aa40c54) answers the last three: placement estimates for new and changed nets under the extracted parasitics, a 20 ps setup margin, the test controls freed while repair_design buffers, and the far clock loads moved to the nearest leaf buffer of their tree before extraction.
+

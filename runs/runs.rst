@@ -622,3 +622,25 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - not run
      - 80 cells added, 159 nets rewired, 269 drivers to SLVT; router 0 markers after 7 passes (1 h 33 min, 6 threads); hold passes at every corner; 3 slew pins at SS
      - kirtle_bsf_closure.rst
+   * - Top after the first ECO round, full sign-off with DRC
+     - 87cf81a
+     - kirtle_bsf
+     - sign-off
+     - -14.3
+     - -36.6
+     - +9.7
+     - 0
+     - 0
+     - SIGNOFF OPEN, 24 passed (DRC, LVS, routing pass); open: slack (setup, load inputs), clocks (136.9 ps), electrical (3 SE pins at SS), levels
+     - kirtle_bsf_closure.rst
+   * - Revised top (base top with the revised partition), sign-off
+     - da8e02c
+     - kirtle_bsf_xor
+     - sign-off
+     - -15.6
+     - -34.8
+     - -7.1
+     - 0
+     - 0
+     - SIGNOFF FAIL, 24 passed (DRC, LVS, equivalence pass); failed: frozen (tool row), slack, clocks, electrical, levels
+     - dim_probe_change_order.rst
