@@ -103,12 +103,11 @@ proc slew_violating_pins {limit margin} {
 proc swap_setup_paths_to_slvt {margin rounds {hold_guard 15}} {
     set swapped 0
     for {set round 1} {$round <= $rounds} {incr round} {
-        set path_ends [find_timing_paths -path_delay max -slack_max $margin \
-            -group_path_count 1000 -endpoint_path_count 1]
-        # Every cell is chosen before the first swap: a swap updates the timing graph, and the paths
-        # found before it then point at removed edges (the timer stopped with signal 6).
+        # Every cell is chosen before the first swap, and the hold search comes before the setup search:
+        # each search frees the paths of the one before it, and the timer stopped with signal 6 and 11
+        # on paths read after a later search.
         # Cells on the worst hold path to each endpoint with less than hold_guard of hold slack are left
-        # alone (reading a pin's hold slack directly stopped the timer with signal 6 after the swaps).
+        # alone.
         set hold_cells {}
         foreach path_end [find_timing_paths -path_delay min -slack_max $hold_guard \
                 -group_path_count 100000 -endpoint_path_count 1] {
@@ -120,6 +119,8 @@ proc swap_setup_paths_to_slvt {margin rounds {hold_guard 15}} {
                 }
             }
         }
+        set path_ends [find_timing_paths -path_delay max -slack_max $margin \
+            -group_path_count 1000 -endpoint_path_count 1]
         set chosen {}
         foreach path_end $path_ends {
             foreach pin [[$path_end path] pins] {
