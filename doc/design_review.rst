@@ -46,7 +46,7 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - high
      - The pin registers sit on an ungated branch of the tree, and the root gate is enabled from their registered valid one cycle ahead of the pick.
      - sign-off timing (gating check at SS on the routed partition), flat-timing script, idle-power script
-     - open: the partition's sign-off after its ECO round (route of d19aa08, round of 5e76103) passes slack in both modes at every corner, the gating checks at the root gate included (setup +0.44 ps at SS, hold +2.3 ps at FF); idle power is 11.6% of load on the final netlists of b604fcb and 1b40c66; flat timing misses on the top of d19aa08 (a load input and a partition input's hold, not the wake-up path) and has not been run with the budget reference of 9b9cadd
+     - open: the partition's sign-off after its ECO round (route of d19aa08, round of 5e76103) passed slack in both modes at every corner, the gating checks at the root gate included (setup +0.44 ps at SS, hold +2.3 ps at FF), but that round is off; idle power is 11.6% of load (b604fcb and 1b40c66); flat timing on the routed top of da8e02c with the clean-checkout partition misses by -26 ps setup (a scan input still timed in the functional mode) and -15 ps hold (a partition's key input), not on the wake-up path
    * - R6
      - The SRAM Liberty charges 1.345 pJ on each clock edge, so an ungated macro draws 3.0 mW rather than the 1.0 mW planned, and sign-off adds the specified 1.0 mW on top. The 16 macros of a partition alone would then draw 16 x 4.0 = 64 mW, over 5 W/mm^2 across the bank rows, and the drop would pass the 3% limit.
      - high
@@ -76,7 +76,7 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - medium
      - Port registers are never behind a leaf gate, and their enables go through the data input.
      - sign-off clocks at both levels, port-skew script
-     - open: sign-off port skew passes at both levels (31.9 ps partition, 24.1 ps top, d19aa08), but the clock-report script read 154.7 ps among the top's own port registers at SS and 97.4 ps flat on the top of d19aa08; since 9b9cadd the script leaves out registers whose port path is a bounded crossing from the register port, and it has not been run on a routed top since
+     - open: sign-off port skew passes at both levels (31.9 ps partition, d19aa08; 25.9 ps top, da8e02c on the clean-checkout partition), but the clock-report script reads 127.4 ps (SS) and 90.9 ps (FF) among the top's own port registers on that top, 95.5 and 68.4 ps flat (runs/excerpts/flat_timing_clock_report.txt)
    * - S1
      - A reset synchronizer asserts asynchronously, so its output reaches synchronous-reset registers at any point in the cycle. An output register can then capture a half-cleared beat with ``out_valid`` high.
      - high
@@ -118,4 +118,4 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - medium
      - One spare group per lower channel, found from that lane's key-bit registers, sized to the change's cell counts. Cells may also be added in the ECO, so a shortfall costs placement moves rather than function.
      - the change order's ECO run
-     - open: the change order's ECO (16986ea, on the routed partition of 9bd126b) used 28 spares (16 AO22 of the load path in one group, 4 XOR2, 8 buffers and inverters), but the bank-bit registers that the XOR must follow stood at y 60 to 80 um, 40 to 70 um from the lower channels, so 77 new XNOR2 cells were placed beside them; setup fell from -40.3 to -86.8 ps on the partner wires
+     - shown on the change order's ECO run on the clean-checkout partition route (0053caf; runs/dim_probe_change_order.rst): 225 cells added, 28 of them spares (16 AO22 of the load path in one group), 0 of 25,388 cells moved, equivalence with the revised RTL passes, and setup at SS went from -21.8 to -23.6 ps, well inside the planned 60 ps; the request path's XOR went to 77 new cells beside the bank-bit registers, not to the spares
