@@ -97,14 +97,18 @@ export ECO_HOLD_MARGIN = 10
 export ECO_REPAIR_HOLD = 0
 ## Setup margin of the swaps-only round's SLVT swaps along failing paths (ps, SS); sign-off read the
 ## partition's setup within a few ps of the flow's extraction
-export ECO_SETUP_MARGIN = 10
-## Cells on hold paths with less slack than this (ps, FF) keep their masters in those swaps
-export ECO_SWAP_HOLD_GUARD = 15
+export ECO_SETUP_MARGIN = 0
+## Cells on hold paths with less slack than this (ps, FF) keep their masters in those swaps; -1000 is off.
+## At 15 ps with a 10 ps margin, the swaps met setup by 12.1 ps and left hold at -9.0 ps (the guard also
+## kept the capture clock's cells); off with no margin, 5.7 ps and -6.9 ps (flow's extraction)
+export ECO_SWAP_HOLD_GUARD = -1000
 export ECO_DROUTE_END_ITER = 16
 
 # ECO round
 ## SLVT drivers of the same footprint for slow clock pins and pins near the library's slew limit (ps, SS)
 export ECO_VT_SLEW = 1
+## The same for the drivers of clock pins over CLOCK_SLEW_TARGET (eco.tcl says why it is off)
+export ECO_VT_CLOCK = 0
 export SLEW_LIMIT = 320
 export ECO_VT_SLEW_MARGIN = 20
 

@@ -90,8 +90,13 @@ foreach inst [$block getInsts] {
 # Clock leaves and data pins over their slew limits get SLVT drivers of the same footprint first, which
 # rewires nothing: sign-off read 8 clock pins over 60 ps at TT and 21 pins over 320 ps at SS on the
 # round of 5e76103, which had no such step.
+# The clock drivers' swap stays off (ECO_VT_CLOCK = 0): on the clean-checkout route it took 19 leaf
+# drivers to SLVT, and sign-off then read the port registers spread 45.6 ps (limit 44.45; 31.9 before)
+# and hold at the request pins -5.8 ps on 15 endpoints, for a clock-pin slew of 69.2 ps against 70.3.
 if {$::env(ECO_VT_SLEW)} {
-    swap_drivers_to_slvt [slow_clock_pins $::env(CLOCK_SLEW_TARGET)] "clock pins over $::env(CLOCK_SLEW_TARGET) ps"
+    if {$::env(ECO_VT_CLOCK)} {
+        swap_drivers_to_slvt [slow_clock_pins $::env(CLOCK_SLEW_TARGET)] "clock pins over $::env(CLOCK_SLEW_TARGET) ps"
+    }
     swap_drivers_to_slvt [slew_violating_pins $::env(SLEW_LIMIT) $::env(ECO_VT_SLEW_MARGIN)] \
         "pins within $::env(ECO_VT_SLEW_MARGIN) ps of $::env(SLEW_LIMIT) ps"
     report_clock_pin_slew 60
