@@ -345,3 +345,35 @@ Result with both (BANK_CONE_LEVELS = 3, WRITE_DATA_TREE = 1): placement and the 
 With the write-data trees alone (BANK_CONE_LEVELS = 0, WRITE_DATA_TREE = 1, 4 threads; a first try of this did not rebuild placement, since a comment line inside the Placement section of config.mk had left the new settings out of the stage stamps; such comments now start with ``##``): global route ended without overflow at 315,267 um of wire (316,493 um before), and setup read -139.2 ps before repair (-133.3 ps before). The stage then stopped in repair_design with EST-0104 (inconsistent parasitics state): this placement left one clock leaf over the split target with more loads than a group, so the leaf split made its first driver copy in odb, which the clean-checkout build never did. Legalizing, routing and estimating the copies again before repair did not cure it (the same error at repair_design), so that change was not kept; a split of a clock leaf at global route is therefore a latent stop in the partition's flow, listed under the known weaknesses. The trees alone were not taken to a detailed route, so their effect on the markers at bank 10's foot is not known, and WRITE_DATA_TREE is 0.
 
 This is the fourth attempt at the partition's routing class, after the mirrored north banks, the corner capacity cut and the marker repair; it leaves the class open with the 9 markers of the clean-checkout route.
+
+ECO round by cell swaps on the clean-checkout route (clean clones of 8dea475 to c962ded, 4 threads)
+----------------------------------------------------------------------------------------------------
+
+The partition's ECO round had been off since its hold buffers, routed again through the band, left 52 markers and hold -21.0 ps. The round now has a mode that changes no net (``ECO_REPAIR_HOLD = 0``): SLVT masters of the same footprint for the drivers of pins near the slew limit, and for every cell on the failing setup paths (``swap_setup_paths_to_slvt`` in flow/common/vt_swap.tcl), and no router run when no net of two pins or more lacks its wires. Each run took a copy of the clean-checkout route (8_route.odb of 0053caf, 9 markers), then the final stage and the three views, about 17 minutes in all.
+
+What the tries showed on the way:
+
+- With placement estimates made before the SLVT swaps, repair stopped with EST-0104 (inconsistent parasitics state) at both levels: a cell changed by odb once estimates exist. The estimates now come after the swaps.
+- The resizer's own setup repair, with footprint-matching swaps only (one cell changed), left 102 nets without wires whose pins were as before, so the router would have run through the band again. The swaps are now made by path search in place of the resizer.
+- The timer stopped with signal 6 and then 11 when the paths of one search were read after another search (each search frees the paths of the one before it); the hold search now runs first.
+
+Three settings were built to the views, two of them signed off (``signoff run signoff/dim_probe.toml -j 8 --record`` in a clean clone whose build/dim_probe links the run's folder):
+
+====================================  ===================  =====================  ===================  ===================
+figure                                clean-checkout       clock and data swaps,  swaps, hold guard    data swaps, 0 ps
+                                      route (0053caf)      0 ps margin            15 ps, 10 ps margin  margin (the setting)
+====================================  ===================  =====================  ===================  ===================
+cells to SLVT                         -                    19 clock + 13 data     19 clock + 13 data   13 data + 105 on
+                                                           + 29 on paths          + 54 on paths        paths
+flow, setup SS / hold FF              -21.85 / -9.01 ps    +5.65 / -6.91 ps       +12.06 / -9.01 ps    +11.48 / +1.62 ps
+sign-off                              FAIL, 23 passed      OPEN, 22 passed        not run              see below
+setup func SS                         -21.8 ps             pass                   -                    see below
+hold func FF                          -9.0 ps (1 ep.)      -5.8 ps (15 ep.,       -                    see below
+                                                           request pins)
+port skew SS (limit 44.45 ps)         31.9 ps              45.6 ps (rst_n_pin)    -                    see below
+clock-pin slew TT (limit 60 ps)       70.3 ps, 8 pins      69.2 ps, 3 pins        -                    see below
+slew pins SS (limit 320 ps)           21                   6                      -                    see below
+router markers, LVS shorts            9, 1                 9, 1 (not routed)      9, 1                 9, 1
+====================================  ===================  =====================  ===================  ===================
+
+The SLVT swap of 19 clock-leaf drivers bought 1 ps of clock slew and moved the port registers' arrivals: port skew failed and hold moved to the request pins. It is now off (``ECO_VT_CLOCK = 0``). The hold guard (cells on hold paths under 15 ps keep their masters) also kept the capture clock's cells and left hold as it was; it is off (``ECO_SWAP_HOLD_GUARD = -1000``).

@@ -130,6 +130,11 @@ proc swap_setup_paths_to_slvt {margin rounds {hold_guard 15}} {
                 set inst [$iterm getInst]
                 if {[[$inst getMaster] isBlock] || [dict exists $chosen [$inst getName]]} continue
                 if {[slvt_master $inst] eq "" || [dict exists $hold_cells [$inst getName]]} continue
+                # A path's pins include its clock path; the tree's cells keep their masters, since a
+                # faster branch moves every register on it (with them swapped, sign-off read hold at
+                # the request pins -7.1 ps on 16 endpoints).
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
                 dict set chosen [$inst getName] $inst
             }
         }
