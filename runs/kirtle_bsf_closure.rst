@@ -308,3 +308,15 @@ Full sign-off of the first ECO round's database (third clone, with DRC)
 
 The second version of the round (flow/kirtle_bsf/eco.tcl at aa40c54) answers the last three: placement estimates for new and changed nets under the extracted parasitics, a 20 ps setup margin, the test controls freed while repair_design buffers, and the far clock loads moved to the nearest leaf buffer of their tree before extraction.
 
+
+Second ECO round on the routed top (fourth clone, aa40c54, 6 threads)
+---------------------------------------------------------------------
+
+The round of aa40c54 on a copy of the same routed top (clean-checkout partition views of 0053caf): far clock loads moved first (13 clock pins more than 50 um from their leaf buffer, each to a leaf buffer within 0.7 of that distance; their 13 leaf nets lost their wires), then extraction in its own session, the SLVT swaps, placement estimates under the extracted parasitics, repair_design with scan_en and test_mode freed, setup repair to 20 ps and hold repair. Two earlier starts stopped with EST-0104 (the far loads had been moved once estimates existed); the order above is the fix.
+
+- After the moves, on the extraction: setup -60.5 ps (``u_output.full``), hold -21.3 ps; clock-pin slew 62.8 ps at SS on 2 pins before routing, on the estimates.
+- repair_design: 7 buffers on 8 nets. Setup repair: 178 cells resized (128 Vt, 50 up), 11 buffers, 6 clones, +20.3 ps on the estimates. Hold repair: 57 buffers, +10.0 ps. 81 cells added, 195 nets rerouted.
+- Detailed route: 927, 215, 2 and 0 markers, ended on its own (20:28 to 21:50 beside three other runs).
+- Extracted after the round (the flow's own timer): setup -20.38 ps (TNS -195.6 ps), 12 and more ``u_output.entry_row_id`` endpoints; hold -3.07 ps at FF (``port_rdata[14]``); clock-pin slew at SS 177.2 ps on three scan lockups of ``clknet_leaf_16`` and at most 62.8 ps elsewhere (5 pins over 60 ps, against 40 before the round).
+
+The moves cured the long leaves but changed the leaves' latencies, which the tree had balanced with the far loads on them: ``clkbuf_leaf_39`` lost its 165 um wire and now clocks the output stage earlier, and the lockups left on ``clknet_leaf_16`` read more slew after their net was routed again. The round is worse than the first in setup and hold, so the far-load move is off (``ECO_CLOCK_FAR_SHARE = 0``); the moved leaves would need their latency restored (a delay pad) before it can serve. The committed round (the first round's steps with the estimates, the 20 ps setup margin and the freed test controls) has not itself been run; its database was not signed off in this session.

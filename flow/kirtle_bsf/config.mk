@@ -100,9 +100,11 @@ export SLEW_LIMIT = 320
 export ECO_VT_SLEW_MARGIN = 20
 ## A clock pin more than ECO_CLOCK_FAR_UM from its leaf buffer moves to the nearest leaf buffer of its tree
 ## when that stands nearer than ECO_CLOCK_FAR_SHARE of the distance (clock_far_loads.tcl); a share of 0
-## leaves every clock pin on its leaf
+## leaves every clock pin on its leaf. Off: with 0.7 the round's routed top read setup -20.4 ps (u_output,
+## whose leaf lost its far load and now clocks earlier) and three scan lockups at 177 ps of clock slew
+## (runs/kirtle_bsf_closure.rst); the leaves would need their latency restored after a move
 export ECO_CLOCK_FAR_UM = 50
-export ECO_CLOCK_FAR_SHARE = 0.7
+export ECO_CLOCK_FAR_SHARE = 0
 
 # Final
 export FINAL_FROM = 9_eco.odb
