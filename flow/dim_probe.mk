@@ -46,11 +46,12 @@ $(DIM_PROBE_BUILD)/stamps/route: FORCE
 	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/route.tcl,Clock tree|Routing|Detailed route)
 $(DIM_PROBE_BUILD)/stamps/eco: FORCE
 	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/eco.tcl flow/common/clock_leaf_split.tcl flow/common/eco_guides.tcl flow/common/vt_swap.tcl,Clock tree|Routing|Detailed route|Repair after routing|ECO round)
-# The final stage starts from the detailed route, or from the ECO round's database where DIM_PROBE_ECO is 1.
-# The round is off by default: on the clean-checkout route (9 markers) it met setup (+11.1 ps at SS) but its
-# router left 52 markers, 14 shorts, hold -21.0 ps at FF, clock-pin slew 162 ps and 68 slew pins at
-# sign-off (runs/dim_probe_closure.rst), so the routed partition without it is the better one.
-DIM_PROBE_ECO ?= 0
+# The final stage starts from the ECO round's database, or from the detailed route where DIM_PROBE_ECO is 0.
+# The round makes cell swaps only (ECO_REPAIR_HOLD = 0 in config.mk) and routes nothing: on the
+# clean-checkout route it met setup (+12.1 ps at SS in the flow) and took the slew pins at SS from 21 to 6,
+# with hold, clocks, markers and shorts as before (runs/dim_probe_closure.rst). Its earlier form, with
+# hold buffers routed again through the band, left 52 markers and hold -21.0 ps.
+DIM_PROBE_ECO ?= 1
 DIM_PROBE_FINAL_FROM := $(if $(filter 1,$(DIM_PROBE_ECO)),9_eco.odb,8_route.odb)
 $(DIM_PROBE_BUILD)/stamps/final: FORCE
 	@$(call dim_probe_stamp,$(DIM_PROBE_FLOW)/final.tcl flow/common/picture.py,Routing,$(DIM_PROBE_FINAL_FROM))

@@ -3,10 +3,10 @@ include = "signoff/dim_probe.limits.toml"
 design = "designs/dim_probe_xor.json"
 patience = 2
 
-# The ECO starts from the base partition's detailed route, since the base's ECO round is off
-# (DIM_PROBE_ECO=0), or from the round's database where it is on (-D start=9_eco.odb).
+# The ECO starts from the base partition's ECO round (DIM_PROBE_ECO=1, cell swaps only), or from its
+# detailed route where the round is off (-D start=8_route.odb).
 [vars]
-start = "8_route.odb"
+start = "9_eco.odb"
 
 [files]
 synth = "build/rev_xor/dim_probe/1_2_yosys.v"
