@@ -357,23 +357,23 @@ What the tries showed on the way:
 - The resizer's own setup repair, with footprint-matching swaps only (one cell changed), left 102 nets without wires whose pins were as before, so the router would have run through the band again. The swaps are now made by path search in place of the resizer.
 - The timer stopped with signal 6 and then 11 when the paths of one search were read after another search (each search frees the paths of the one before it); the hold search now runs first.
 
-Three settings were built to the views, two of them signed off (``signoff run signoff/dim_probe.toml -j 8 --record`` in a clean clone whose build/dim_probe links the run's folder):
+Four settings were built to the views, three of them signed off (``signoff run signoff/dim_probe.toml -j 8 --record``, or ``-j 10``, in a clean clone whose build/dim_probe links the run's folder). Columns: A, the clean-checkout route without the round (0053caf); B, clock-leaf and data drivers to SLVT and path swaps to a 0 ps margin; C, as B with a 10 ps margin and cells on hold paths under 15 ps held back (flow only); D, data drivers and path swaps to 0 ps, the paths' clock cells included; E, as D with the clock tree's cells left alone (the setting, 7a226e7).
 
-====================================  ===================  =====================  ===================  ===================
-figure                                clean-checkout       clock and data swaps,  swaps, hold guard    data swaps, 0 ps
-                                      route (0053caf)      0 ps margin            15 ps, 10 ps margin  margin (the setting)
-====================================  ===================  =====================  ===================  ===================
-cells to SLVT                         -                    19 clock + 13 data     19 clock + 13 data   13 data + 105 on
-                                                           + 29 on paths          + 54 on paths        paths
-flow, setup SS / hold FF              -21.85 / -9.01 ps    +5.65 / -6.91 ps       +12.06 / -9.01 ps    +11.48 / +1.62 ps
-sign-off                              FAIL, 23 passed      OPEN, 22 passed        not run              see below
-setup func SS                         -21.8 ps             pass                   -                    see below
-hold func FF                          -9.0 ps (1 ep.)      -5.8 ps (15 ep.,       -                    see below
-                                                           request pins)
-port skew SS (limit 44.45 ps)         31.9 ps              45.6 ps (rst_n_pin)    -                    see below
-clock-pin slew TT (limit 60 ps)       70.3 ps, 8 pins      69.2 ps, 3 pins        -                    see below
-slew pins SS (limit 320 ps)           21                   6                      -                    see below
-router markers, LVS shorts            9, 1                 9, 1 (not routed)      9, 1                 9, 1
-====================================  ===================  =====================  ===================  ===================
+==============================  ===============  ================  ===============  ================  ================
+figure                          A                B                 C                D                 E
+==============================  ===============  ================  ===============  ================  ================
+cells to SLVT                   -                19 clock, 13      19 clock, 13     13 data, 105 on   13 data, 79 on
+                                                 data, 29 paths    data, 54 paths   paths             paths
+flow setup SS / hold FF (ps)    -21.85 / -9.01   +5.65 / -6.91     +12.06 / -9.01   +11.48 / +1.62    +12.06 / -9.01
+sign-off verdict                FAIL, 23 passed  OPEN, 22 passed   not run          OPEN              OPEN
+setup func SS                   -21.8 ps         pass              -                pass              +12.1 ps
+hold func FF                    -9.0 ps, 1 ep.   -5.8 ps, 15 ep.   -                -7.1 ps, 16 ep.   -9.0 ps, 1 ep.
+port skew SS (limit 44.45)      31.9 ps          45.6 ps           -                52.0 ps           pass
+clock-pin slew TT (limit 60)    70.3 ps, 8 pins  69.2 ps, 3 pins   -                70.3 ps, 8 pins   70.3 ps, 8 pins
+slew pins SS (limit 320 ps)     21               6                 -                6                 6
+router markers, LVS shorts      9, 1             9, 1              9, 1             9, 1              9, 1
+==============================  ===============  ================  ===============  ================  ================
 
-The SLVT swap of 19 clock-leaf drivers bought 1 ps of clock slew and moved the port registers' arrivals: port skew failed and hold moved to the request pins. It is now off (``ECO_VT_CLOCK = 0``). The hold guard (cells on hold paths under 15 ps keep their masters) also kept the capture clock's cells and left hold as it was; it is off (``ECO_SWAP_HOLD_GUARD = -1000``).
+In B and D the hold misses moved to the request pins' registers (``req_keys[25]`` to ``req_keys_pin[25]``) and port skew failed: a faster clock branch moves every port register on it. In the flow's own timing (the round times with scan_en free, and the final stage with it held) D read hold +1.62 ps where sign-off read -7.1 ps, so the round's hold figure is not the one to judge by. E keeps the tree as it was: setup passes at every corner, the slew pins at SS fall from 21 to 6, and hold, port skew, clock slew, markers and the short stay as on A. E is the default from 7a226e7 (``DIM_PROBE_ECO ?= 1``). Its sign-off: **SIGNOFF OPEN**, 22 passed; open: routing, lvs, slack (hold), clocks, electrical; DRC, equivalence, gate-level simulation 24 of 24, IR and power pass (runs/excerpts/signoff_dim_probe.txt, the dim_probe rows of runs/signoff.csv).
+
+The SLVT swap of clock-leaf drivers (B) bought 1 ps of clock slew; it is off (``ECO_VT_CLOCK = 0``). The hold guard (C) kept the capture clock's cells too and left hold as it was; it is off (``ECO_SWAP_HOLD_GUARD = -1000``). The top was not built again on E's views in this session, so the default flow (round on) has not been run through the top.

@@ -644,3 +644,25 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - 0
      - SIGNOFF FAIL, 24 passed (DRC, LVS, equivalence pass); failed: frozen (tool row), slack, clocks, electrical, levels
      - dim_probe_change_order.rst
+   * - Partition swap round (setting E) on the clean-checkout route, sign-off
+     - 7a226e7
+     - dim_probe
+     - sign-off
+     - +12.1
+     - 0
+     - -9.0
+     - 0
+     - 0
+     - 13 data drivers and 79 path cells to SLVT, no net changed, nothing routed; 6 slew pins at SS (21 before); 9 markers and 1 short as before
+     - dim_probe_closure.rst
+   * - Top second ECO round (far clock loads moved), flow figures
+     - aa40c54
+     - kirtle_bsf
+     - ECO round
+     - -20.4
+     - -195.6
+     - -3.1
+     - 0
+     - not run
+     - 13 clock pins moved, 81 cells added, 195 nets rewired; router 0 markers after 4 passes; three lockups at 177 ps clock slew; far-load move now off
+     - kirtle_bsf_closure.rst

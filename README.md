@@ -10,27 +10,27 @@ The specification is in doc/: the design (doc/plan.rst), the ports and registers
 
 ## Status
 
-The design is **not signed off**. Figures below come from the records in runs/ at this commit (the builds of adc716f and 87cf81a); the builds behind them ran in clean clones of this repository on this machine, 8 threads, in the flow's order (partition route, its views, the top on them).
+The design is **not signed off**. Figures below come from the records in runs/ at this commit; the builds behind them ran in clean clones of this repository on this machine, in the flow's order (partition route, its views, the top on them). The latest figures are from the runs of 87cf81a (top, first ECO round) and 7a226e7 (partition, swap round), named in each line.
 
-Latest runs (adc716f, 87cf81a):
+Latest runs:
 
-- Top (`kirtle_bsf`), built on the routed views of the clean-checkout partition with the bulk hold padding of da8e02c: detailed route ended on its own at 0 markers after 5 passes (58 min). Sign-off: SIGNOFF FAIL with 23 checks passed; the one failure was grid's stale pending row (the miss it named is gone, and the row is removed); open: setup -15.6 ps at SS (4 load-input endpoints under a partition), hold -7.1 ps at FF (8 register-port endpoints), clock-pin slew 140.3 ps at TT (a leaf spread over 204 um), 14 slew pins at SS, and the level check, which waits for the partition. DRC, LVS, routing, IR (2.28%), port skew (25.9 ps), equivalence, gate-level simulation, bench, coverage and mutants pass. Record: runs/kirtle_bsf_closure.rst.
-- Own checks on that pair: flat timing misses by -26 ps setup (SS) and -15 ps hold (FF), against -76.6 / -22 ps before; the clock report's port-register spread is 127.4 ps at SS among the top's own as it counts them (154.7 ps before).
-- Partition (`dim_probe`): its fourth routing attempt, holding each bank's input cone in its own channel during placement, overflowed global route (3,216 edges, +26% wire) and is off; write-data trees by channel routed globally without overflow but met a latent stop in the global-route stage's clock-leaf split and were not taken further. The partition stays at the clean-checkout route of 0053caf (SIGNOFF FAIL: setup -21.8 ps SS, hold -9.0 ps FF, 9 router markers and 1 LVS short at bank 10's foot, clock-pin slew 70.3 ps, 21 slew pins). Record: runs/dim_probe_closure.rst.
-- Top ECO round on a copy of that top (5 clock and 264 data drivers to SLVT, 1 resized cell, 80 buffers, 159 nets rewired): its router ended at 0 markers after 7 passes (1 h 33 min, 6 threads). A sign-off without DRC, unfinished when recorded, read hold passing at every corner, setup -14.3 ps at SS (load inputs, whose port nets the round may not touch), 3 slew pins at SS, and LVS, grid, equivalence and gate-level simulation passing. FINAL_FROM stays 8_route.odb until a full sign-off with DRC passes on it. Record: runs/kirtle_bsf_closure.rst.
+- Partition (`dim_probe`), ECO round by cell swaps on the clean-checkout route of 0053caf (8dea475 to 7a226e7, now on by default): SLVT masters for 13 drivers near the slew limit and 79 cells on the failing setup paths, no net changed and nothing routed again. Sign-off (7a226e7 settings, clean clone): setup passes at every corner (-21.8 ps at SS before); slew pins at SS 21 to 6; hold -9.0 ps at FF on the one scan input as before; router markers (9) and the LVS short at bank 10's foot as before. Record: runs/dim_probe_closure.rst.
+- Top (`kirtle_bsf`), first ECO round (87cf81a) on the routed top of da8e02c's flow, full sign-off with DRC: **SIGNOFF OPEN**, 24 passed, nothing failed outside the pending rows; open: setup -14.3 ps at SS (5 load-input endpoints), clock-pin slew 136.9 ps at TT (one far register on a leaf), 3 slew pins at SS (the storage gate copies' SE pins), and the level check. Hold passes at every corner (+9.7 ps at FF; -7.1 ps before the round); DRC, LVS, routing (0 markers), IR, port skew, equivalence and gate-level simulation pass. Record: runs/kirtle_bsf_closure.rst.
+- Top, second ECO round (aa40c54) with far clock loads moved to nearer leaves: routed to 0 markers, but the flow's extraction read setup -20.4 ps and hold -3.1 ps, since the leaves' latencies changed; the move is now off. The committed round (the first round's steps, plus placement estimates for new nets, a 20 ps setup margin and the test controls freed for slew repair) has not been run as committed. FINAL_FROM is now the round's database.
+- Revised top (the base top with the revised partition): SIGNOFF FAIL, 24 passed (DRC, LVS, equivalence with the revised design pass); its misses are the base top's, one output-setup miss of 0.98 ps from the revised partition's scan output, and a 'tool:' row for frozen. Record: runs/dim_probe_change_order.rst.
 
-Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; the one change since, a kept copy of the core reset for the storage gate's enable at 4d10586, answers a sign-off report), the testbench at both levels and for the change-order revision, the constraints, the partition's DRC, gate-level simulation, equivalence, power, IR and port skew, the top's DRC, LVS, routing, grid, IR, port skew and macro views on the routed partition's views, idle power (11.6% of load, on the netlists of b604fcb and 1b40c66), and the hand-off target (`make handoff`). Release 1.0 is not made, since neither level is signed off.
+Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; the one change since, a kept copy of the core reset for the storage gate's enable at 4d10586, answers a sign-off report), the testbench at both levels and for the change-order revision, the constraints, the partition's setup, DRC, gate-level simulation, equivalence, power, IR and port skew, the top's hold, DRC, LVS, routing, grid, IR, port skew and macro views on the routed partition's views, idle power (11.6% of load, on the netlists of b604fcb and 1b40c66), and the hand-off target (`make handoff`). Release 1.0 is not made, since neither level is signed off.
 
 Open, by class (signoff/pending has every figure and cause):
 
-- partition (0053caf, as d19aa08): setup -21.8 ps at SS on 14 endpoints from bank 2's read data, hold -9.0 ps at FF on one scan input; 9 router markers and 1 LVS short at the foot of bank 10 after four attempts at their cause; clock-pin slew 70.3 ps at TT on 8 pins; 21 slew pins at SS; its ECO round is off (it met setup but left 52 markers and hold -21.0 ps).
-- top (adc716f records, da8e02c flow): setup -15.6 ps, hold -7.1 ps, clock-pin slew 140.3 ps, 14 slew pins, levels.
-- change order: the revised partition (225 cells, 0 moved, equivalence and frozen pass) carries the base's misses; the revised top (the base top streamed with the revised partition's GDS) was started on this top and its sign-off had passed LVS, gate-level simulation and mutants but not finished its DRC when this was written.
-- own checks: flat timing and the clock report miss (above); the IR sum and SLVT share passed on the d19aa08 pair; scan shift and idle power passed on b604fcb with 1b40c66 and were not run again.
+- partition (swap round on 0053caf's route): hold -9.0 ps at FF on one scan input; 9 router markers and 1 LVS short at the foot of bank 10 after four attempts at their cause; clock-pin slew at TT (70.3 ps on 8 pins before the round); 6 slew pins at SS.
+- top (first ECO round): setup -14.3 ps on load inputs, clock-pin slew 136.9 ps, 3 slew pins, levels; the top was built on the partition views from before the swap round, so the default flow (round on) has not been run through the top.
+- change order: the revised partition (225 cells, 0 moved, equivalence and frozen pass) and the revised top carry the base's misses; `dim_probe_xor` now starts from the base's swap round, which it has not yet been run on.
+- own checks: flat timing (-26 ps setup, -15 ps hold) and the clock report (127.4 ps port-register spread as it counts them) miss on the top of da8e02c; the IR sum and SLVT share passed on the d19aa08 pair; scan shift and idle power passed on b604fcb with 1b40c66 and were not run again.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 889 ps at SS and FF after routing | dim_probe sign-off: setup -21.8 ps (SS), hold -9.0 ps (FF) on the clean-checkout route of 0053caf (as d19aa08); kirtle_bsf sign-off: setup -15.6 ps (SS), hold -7.1 ps (FF) on the routed top of da8e02c's flow; flat: -26 / -15 ps | runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst (adc716f) |
+| Core clock 889 ps at SS and FF after routing | dim_probe sign-off after the swap round: setup passes, hold -9.0 ps (FF) on one scan input (7a226e7 settings on the route of 0053caf); kirtle_bsf sign-off after the first ECO round: setup -14.3 ps (SS), hold passes (+9.7 ps FF) (87cf81a); flat: -26 / -15 ps on the top of da8e02c | runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst |
 | Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL of both revisions and on the final netlists of b604fcb (top) and 1b40c66 (partition) | sign-off bench, `make power-workload` |
 | Latency at most 11 cycles without conflicts | 8 cycles; 41 with one hot bank | sign-off bench (d19aa08) |
 | About 22,000 cells per partition (limit 44,000) | 19,596 logic cells, 22,417 from synthesis | partition sign-off (d19aa08) |
@@ -43,7 +43,7 @@ Open, by class (signoff/pending has every figure and cause):
 | Idle standard-cell power at most 15% of full load | 11.6% (load 87.38 mW, idle 10.1 mW), all 81,361 register and 25,527 clock-network pins from the VCD | `make power-workload check-idle-power` on the final netlists of b604fcb (top) and 1b40c66 (partition) |
 | Function checks | bench 15 of 15 and 16 of 16; coverage 100%/100% (partition); mutants pass at both levels and for the revision; gatesim 24 of 24 at both levels | sign-off (d19aa08) |
 
-Known weaknesses: the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition (their wires now pass, with no hold buffer left that the routed clock does not need); a clock leaf split in the partition's global-route stage stops it with EST-0104 (seen on a changed placement; the clean-checkout build splits none); config.mk comments inside a section must start with ## or the settings under them leave the stage stamps; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms. The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
+Known weaknesses: the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition (their wires now pass, with no hold buffer left that the routed clock does not need); a clock leaf split in the partition's global-route stage stops it with EST-0104 (seen on a changed placement; the clean-checkout build splits none); config.mk comments inside a section must start with ## or the settings under them leave the stage stamps; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms; the partition's ECO round times with scan_en free, so its own hold reading can differ from the final stage's (+0.7 against -6.9 ps in one run); SLVT swaps of clock-leaf drivers or of cells on the clock paths moved the partition's port registers past the 44.45 ps skew limit, so both are left out of the swap round; moving far clock loads to nearer leaves at the top changed the leaves' latencies (setup -20.4 ps), so that move is off until the leaves' latencies can be restored; the resizer's setup repair on a routed database with placement estimates destroyed the wires of unchanged nets (102 on the partition), which the swap round avoids by swapping along paths itself. The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
 
 ## Building
 
@@ -51,7 +51,7 @@ One command rebuilds every result from a clean checkout:
 
     make signoff        # both levels to GDS, the sign-off command on each, then the project's own checks
 
-It takes more than one eight-hour session on 8 threads, and no run of it from a clean checkout has finished in one piece: on this machine the partition's detailed route alone took 4 h 35 min (runs/dim_probe_closure.rst), and the top's stages to global route take about 35 minutes with the bulk hold padding of da8e02c, its detailed route about an hour more (58 minutes to 0 markers in the run of adc716f; runs/kirtle_bsf_closure.rst); the partition's final stage, views and sign-off take about 35 minutes. The partition signed off in this state (d19aa08) was routed with `DROUTE_END_ITER=40` on the command line (8 threads, 2 h 14 min on a shared machine); the setting stays at 64. The top of d19aa08 was built from the tree of b604fcb with its later stages run straight from ORFS on the ac40627 partition's views (runs/kirtle_bsf_closure.rst). Keep other routers off the machine while the partition routes: it peaks at 14 GB. The partition's ECO round is off (DIM_PROBE_ECO=0; `make dim_probe-final DIM_PROBE_ECO=1` runs it) and the top's final stage starts from its detailed route (FINAL_FROM in flow/kirtle_bsf/config.mk). CI runs `make ci` (through `.ci/run`): the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the reference-model tests, the project's own checks on their bad inputs, the partition flow through global placement with its floorplan check and early constraint check, and the top's synthesis with its early check.
+It takes more than one eight-hour session on 8 threads, and no run of it from a clean checkout has finished in one piece: on this machine the partition's detailed route alone took 4 h 35 min (runs/dim_probe_closure.rst), and the top's stages to global route take about 35 minutes with the bulk hold padding of da8e02c, its detailed route about an hour more (58 minutes to 0 markers in the run of adc716f; runs/kirtle_bsf_closure.rst); the partition's final stage, views and sign-off take about 35 minutes. The partition signed off in this state (d19aa08) was routed with `DROUTE_END_ITER=40` on the command line (8 threads, 2 h 14 min on a shared machine); the setting stays at 64. The top of d19aa08 was built from the tree of b604fcb with its later stages run straight from ORFS on the ac40627 partition's views (runs/kirtle_bsf_closure.rst). Keep other routers off the machine while the partition routes: it peaks at 14 GB. The partition's ECO round (cell swaps only, no routing) is on (DIM_PROBE_ECO=1; `DIM_PROBE_ECO=0` skips it), and the top's final stage starts from its ECO round (FINAL_FROM in flow/kirtle_bsf/config.mk), whose detailed route took 1 h 20 to 1 h 33 min on 6 threads. CI runs `make ci` (through `.ci/run`): the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the reference-model tests, the project's own checks on their bad inputs, the partition flow through global placement with its floorplan check and early constraint check, and the top's synthesis with its early check.
 
 Other targets: `make handoff`, `make bench`, `make mutants`, `make model` (the Murphi models, needs rumur, outside CI), `make model-test`, `make dim_probe-place`, `make kirtle_bsf-place`, `make check-scripts`, `make scan-sim-dim_probe`, `make flat-timing`.
 
