@@ -377,3 +377,8 @@ router markers, LVS shorts      9, 1             9, 1              9, 1         
 In B and D the hold misses moved to the request pins' registers (``req_keys[25]`` to ``req_keys_pin[25]``) and port skew failed: a faster clock branch moves every port register on it. In the flow's own timing (the round times with scan_en free, and the final stage with it held) D read hold +1.62 ps where sign-off read -7.1 ps, so the round's hold figure is not the one to judge by. E keeps the tree as it was: setup passes at every corner, the slew pins at SS fall from 21 to 6, and hold, port skew, clock slew, markers and the short stay as on A. E is the default from 7a226e7 (``DIM_PROBE_ECO ?= 1``). Its sign-off: **SIGNOFF OPEN**, 22 passed; open: routing, lvs, slack (hold), clocks, electrical; DRC, equivalence, gate-level simulation 24 of 24, IR and power pass (runs/excerpts/signoff_dim_probe.txt, the dim_probe rows of runs/signoff.csv).
 
 The SLVT swap of clock-leaf drivers (B) bought 1 ps of clock slew; it is off (``ECO_VT_CLOCK = 0``). The hold guard (C) kept the capture clock's cells too and left hold as it was; it is off (``ECO_SWAP_HOLD_GUARD = -1000``). The top was not built again on E's views in this session, so the default flow (round on) has not been run through the top.
+
+Release bars on the partition (clean clone of 7a226e7)
+------------------------------------------------------
+
+``signoff run signoff/dim_probe.toml -j 12 --release --out build/signoff/dim_probe_release`` on setting E: **SIGNOFF FAIL**, 23 passed; failed: routing, lvs, slack, clocks, electrical. Under the release bars an item on the pending list fails instead of standing open; the five classes are those of the sign-off above.

@@ -320,3 +320,11 @@ The round of aa40c54 on a copy of the same routed top (clean-checkout partition 
 - Extracted after the round (the flow's own timer): setup -20.38 ps (TNS -195.6 ps), 12 and more ``u_output.entry_row_id`` endpoints; hold -3.07 ps at FF (``port_rdata[14]``); clock-pin slew at SS 177.2 ps on three scan lockups of ``clknet_leaf_16`` and at most 62.8 ps elsewhere (5 pins over 60 ps, against 40 before the round).
 
 The moves cured the long leaves but changed the leaves' latencies, which the tree had balanced with the far loads on them: ``clkbuf_leaf_39`` lost its 165 um wire and now clocks the output stage earlier, and the lockups left on ``clknet_leaf_16`` read more slew after their net was routed again. The round is worse than the first in setup and hold, so the far-load move is off (``ECO_CLOCK_FAR_SHARE = 0``); the moved leaves would need their latency restored (a delay pad) before it can serve. The committed round (the first round's steps with the estimates, the 20 ps setup margin and the freed test controls) has not itself been run; its database was not signed off in this session.
+
+Flat timing and clock report on the latest pair (clean clone of 7a226e7, 3 threads)
+-----------------------------------------------------------------------------------
+
+``make -k flat-timing clock-report`` with the top's sign-off folder of the first ECO round and the partition's sign-off folder of its swap round (runs/excerpts/flat_timing_clock_report.txt). The top was built on the partition's views from before the swap round, so this pair is the check of that mix.
+
+- Flat timing: setup -26 ps at SS in function (TNS -78 ps; ``scan_lockup_2`` to ``u_dim0`` ``req_keys_pin[61]/SI``, a scan input that the functional mode still times, as on the pair before); hold -8 ps at FF in function (``head_mask[5]`` to ``u_dim5`` ``req_valid_pin``) and -6 ps in shift, against -15 and -1 ps on the pair before the rounds. It misses.
+- Clock report: the top's own port registers spread 127.8 ps at SS and 91.1 ps at FF as the script counts them, 104.1 and 72.3 ps flat; the partition alone 31.9 ps at SS. It misses; sign-off's port-skew checks of both levels pass.

@@ -26,11 +26,12 @@ Open, by class (signoff/pending has every figure and cause):
 - partition (swap round on 0053caf's route): hold -9.0 ps at FF on one scan input; 9 router markers and 1 LVS short at the foot of bank 10 after four attempts at their cause; clock-pin slew 70.3 ps at TT on 8 pins, as before the round; 6 slew pins at SS.
 - top (first ECO round): setup -14.3 ps on load inputs, clock-pin slew 136.9 ps, 3 slew pins, levels; the top was built on the partition views from before the swap round, so the default flow (round on) has not been run through the top.
 - change order: the revised partition (225 cells, 0 moved, equivalence and frozen pass) and the revised top carry the base's misses; `dim_probe_xor` now starts from the base's swap round, which it has not yet been run on.
-- own checks: flat timing (-26 ps setup, -15 ps hold) and the clock report (127.4 ps port-register spread as it counts them) miss on the top of da8e02c; the IR sum and SLVT share passed on the d19aa08 pair; scan shift and idle power passed on b604fcb with 1b40c66 and were not run again.
+- own checks: flat timing (-26 ps setup on a scan input timed in the functional mode, -8 ps hold) and the clock report (127.8 ps port-register spread among the top's own as it counts them, 104.1 ps flat) miss on the top of the first ECO round with the partition of the swap round; the IR sum and SLVT share passed on the d19aa08 pair; scan shift and idle power passed on b604fcb with 1b40c66 and were not run again.
+- release: `signoff run signoff/dim_probe.toml --release` on the partition of the swap round reads SIGNOFF FAIL (23 passed; routing, lvs, slack, clocks and electrical fail, since the release bars allow no open item). It was not run on the top or the revision in this state; they would fail on their open items the same way.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 889 ps at SS and FF after routing | dim_probe sign-off after the swap round: setup passes, hold -9.0 ps (FF) on one scan input (7a226e7 settings on the route of 0053caf); kirtle_bsf sign-off after the first ECO round: setup -14.3 ps (SS), hold passes (+9.7 ps FF) (87cf81a); flat: -26 / -15 ps on the top of da8e02c | runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst |
+| Core clock 889 ps at SS and FF after routing | dim_probe sign-off after the swap round: setup passes, hold -9.0 ps (FF) on one scan input (7a226e7 settings on the route of 0053caf); kirtle_bsf sign-off after the first ECO round: setup -14.3 ps (SS), hold passes (+9.7 ps FF) (87cf81a); flat: -26 / -8 ps on that pair | runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst |
 | Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL of both revisions and on the final netlists of b604fcb (top) and 1b40c66 (partition) | sign-off bench, `make power-workload` |
 | Latency at most 11 cycles without conflicts | 8 cycles; 41 with one hot bank | sign-off bench (d19aa08) |
 | About 22,000 cells per partition (limit 44,000) | 19,596 logic cells, 22,417 from synthesis | partition sign-off (d19aa08) |
@@ -39,7 +40,7 @@ Open, by class (signoff/pending has every figure and cause):
 | Top outline, at most 205,000 um2 | die 640.71 x 319.95 um (204,995 um2) | top sign-off (adc716f) |
 | SLVT at most 28% of cells at each level | 0.6% (partition), 0.5% (top), d19aa08 | scripts/check_vt_share.py |
 | Static IR drop, partition 0.5%, top 2.5% | partition 0.212% (0053caf); top 2.28% with the partitions' power counted (adc716f) | sign-off ir |
-| Port registers within 44 ps of the mean arrival | partition 31.9 ps (SS, d19aa08); top 25.9 ps (adc716f); the project's clock report counts the top's port registers wider and misses (127.4 ps) | sign-off clocks, `make clock-report` |
+| Port registers within 44 ps of the mean arrival | partition 31.9 ps (SS, d19aa08; passes after the swap round); top 25.9 ps (adc716f; passes after the first ECO round); the project's clock report counts the top's port registers wider and misses (127.8 ps, 104.1 ps flat) | sign-off clocks, `make clock-report` |
 | Idle standard-cell power at most 15% of full load | 11.6% (load 87.38 mW, idle 10.1 mW), all 81,361 register and 25,527 clock-network pins from the VCD | `make power-workload check-idle-power` on the final netlists of b604fcb (top) and 1b40c66 (partition) |
 | Function checks | bench 15 of 15 and 16 of 16; coverage 100%/100% (partition); mutants pass at both levels and for the revision; gatesim 24 of 24 at both levels | sign-off (d19aa08) |
 
