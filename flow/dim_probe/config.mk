@@ -102,6 +102,10 @@ export ECO_SETUP_MARGIN = 0
 ## At 15 ps with a 10 ps margin, the swaps met setup by 12.1 ps and left hold at -9.0 ps (the guard also
 ## kept the capture clock's cells); off with no margin, 5.7 ps and -6.9 ps (flow's extraction)
 export ECO_SWAP_HOLD_GUARD = -1000
+## Cells on the hold paths below zero take RVT masters of the same footprint where setup through them keeps
+## ECO_HOLD_SWAP_SETUP_GUARD (ps, SS)
+export ECO_HOLD_SWAP = 1
+export ECO_HOLD_SWAP_SETUP_GUARD = 50
 export ECO_DROUTE_END_ITER = 16
 
 # ECO round

@@ -108,6 +108,9 @@ if {$::env(ECO_VT_SLEW)} {
 # swaps, since a cell changed by odb once the estimates exist stops repair with EST-0104.
 if {!$::env(ECO_REPAIR_HOLD)} {
     swap_setup_paths_to_slvt $::env(ECO_SETUP_MARGIN) 4 $::env(ECO_SWAP_HOLD_GUARD)
+    if {$::env(ECO_HOLD_SWAP)} {
+        swap_hold_paths_to_rvt $::env(ECO_HOLD_SWAP_SETUP_GUARD)
+    }
 } else {
     estimate_parasitics -placement
     foreach corner $::env(CORNERS) {
