@@ -666,3 +666,14 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - not run
      - 13 clock pins moved, 81 cells added, 195 nets rewired; router 0 markers after 4 passes; three lockups at 177 ps clock slew; far-load move now off
      - kirtle_bsf_closure.rst
+   * - Partition swap round with hold swaps (setting F), sign-off
+     - 47c9e30
+     - dim_probe
+     - sign-off
+     - +12.1
+     - 0
+     - -0.19
+     - 0
+     - 0
+     - as setting E plus the launching flop of the one hold miss in RVT; SIGNOFF OPEN (routing, lvs, slack, clocks, electrical)
+     - dim_probe_closure.rst

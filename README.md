@@ -10,11 +10,11 @@ The specification is in doc/: the design (doc/plan.rst), the ports and registers
 
 ## Status
 
-The design is **not signed off**. Figures below come from the records in runs/ at this commit; the builds behind them ran in clean clones of this repository on this machine, in the flow's order (partition route, its views, the top on them). The latest figures are from the runs of 87cf81a (top, first ECO round) and 7a226e7 (partition, swap round), named in each line.
+The design is **not signed off**. Figures below come from the records in runs/ at this commit; the builds behind them ran in clean clones of this repository on this machine, in the flow's order (partition route, its views, the top on them). The latest figures are from the runs of 87cf81a (top, first ECO round) and 47c9e30 (partition, swap round), named in each line.
 
 Latest runs:
 
-- Partition (`dim_probe`), ECO round by cell swaps on the clean-checkout route of 0053caf (8dea475 to 7a226e7, now on by default): SLVT masters for 13 drivers near the slew limit and 79 cells on the failing setup paths, no net changed and nothing routed again. Sign-off (7a226e7 settings, clean clone): setup passes at every corner (-21.8 ps at SS before); slew pins at SS 21 to 6; hold -9.0 ps at FF on the one scan input as before; router markers (9) and the LVS short at bank 10's foot as before. Record: runs/dim_probe_closure.rst.
+- Partition (`dim_probe`), ECO round by cell swaps on the clean-checkout route of 0053caf (8dea475 to 47c9e30, now on by default): SLVT masters for 13 drivers near the slew limit and 79 cells on the failing setup paths, and RVT for the launching flop of the one hold miss; no net changed and nothing routed again. Sign-off (47c9e30, clean clone): setup passes at every corner (+12.1 ps at SS; -21.8 ps before); hold -0.19 ps at FF on one scan input (-9.0 ps before); slew pins at SS 21 to 6; port skew passes; clock-pin slew, the 9 router markers and the LVS short at bank 10's foot as before. Record: runs/dim_probe_closure.rst.
 - Top (`kirtle_bsf`), first ECO round (87cf81a) on the routed top of da8e02c's flow, full sign-off with DRC: **SIGNOFF OPEN**, 24 passed, nothing failed outside the pending rows; open: setup -14.3 ps at SS (5 load-input endpoints), clock-pin slew 136.9 ps at TT (one far register on a leaf), 3 slew pins at SS (the storage gate copies' SE pins), and the level check. Hold passes at every corner (+9.7 ps at FF; -7.1 ps before the round); DRC, LVS, routing (0 markers), IR, port skew, equivalence and gate-level simulation pass. Record: runs/kirtle_bsf_closure.rst.
 - Top, second ECO round (aa40c54) with far clock loads moved to nearer leaves: routed to 0 markers, but the flow's extraction read setup -20.4 ps and hold -3.1 ps, since the leaves' latencies changed; the move is now off. The committed round (the first round's steps, plus placement estimates for new nets, a 20 ps setup margin and the test controls freed for slew repair) has not been run as committed. FINAL_FROM is now the round's database.
 - Revised top (the base top with the revised partition): SIGNOFF FAIL, 24 passed (DRC, LVS, equivalence with the revised design pass); its misses are the base top's, one output-setup miss of 0.98 ps from the revised partition's scan output, and a 'tool:' row for frozen. Record: runs/dim_probe_change_order.rst.
@@ -23,15 +23,15 @@ Closed: the specification, the protocol models, the reference model, the RTL of 
 
 Open, by class (signoff/pending has every figure and cause):
 
-- partition (swap round on 0053caf's route): hold -9.0 ps at FF on one scan input; 9 router markers and 1 LVS short at the foot of bank 10 after four attempts at their cause; clock-pin slew 70.3 ps at TT on 8 pins, as before the round; 6 slew pins at SS.
+- partition (swap round on 0053caf's route): hold -0.19 ps at FF on one scan input; 9 router markers and 1 LVS short at the foot of bank 10 after four attempts at their cause; clock-pin slew 70.3 ps at TT on 8 pins, as before the round; 6 slew pins at SS.
 - top (first ECO round): setup -14.3 ps on load inputs, clock-pin slew 136.9 ps, 3 slew pins, levels; the top was built on the partition views from before the swap round, so the default flow (round on) has not been run through the top.
 - change order: the revised partition (225 cells, 0 moved, equivalence and frozen pass) and the revised top carry the base's misses; `dim_probe_xor` now starts from the base's swap round, which it has not yet been run on.
-- own checks: flat timing (-26 ps setup on a scan input timed in the functional mode, -8 ps hold) and the clock report (127.8 ps port-register spread among the top's own as it counts them, 104.1 ps flat) miss on the top of the first ECO round with the partition of the swap round; the IR sum and SLVT share passed on the d19aa08 pair; scan shift and idle power passed on b604fcb with 1b40c66 and were not run again.
-- release: `signoff run signoff/dim_probe.toml --release` on the partition of the swap round reads SIGNOFF FAIL (23 passed; routing, lvs, slack, clocks and electrical fail, since the release bars allow no open item). It was not run on the top or the revision in this state; they would fail on their open items the same way.
+- own checks: flat timing (-26 ps setup on a scan input timed in the functional mode, -8 ps hold) and the clock report (127.8 ps port-register spread among the top's own as it counts them, 104.1 ps flat) miss on the top of the first ECO round with the partition of the swap round without its hold swaps (7a226e7); the IR sum and SLVT share passed on the d19aa08 pair; scan shift and idle power passed on b604fcb with 1b40c66 and were not run again.
+- release: `signoff run signoff/dim_probe.toml --release` on the partition of the swap round without its hold swaps (7a226e7) reads SIGNOFF FAIL (23 passed; routing, lvs, slack, clocks and electrical fail, since the release bars allow no open item). It was not run on the top or the revision in this state; they would fail on their open items the same way.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 889 ps at SS and FF after routing | dim_probe sign-off after the swap round: setup passes, hold -9.0 ps (FF) on one scan input (7a226e7 settings on the route of 0053caf); kirtle_bsf sign-off after the first ECO round: setup -14.3 ps (SS), hold passes (+9.7 ps FF) (87cf81a); flat: -26 / -8 ps on that pair | runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst |
+| Core clock 889 ps at SS and FF after routing | dim_probe sign-off after the swap round: setup passes (+12.1 ps SS), hold -0.19 ps (FF) on one scan input (47c9e30 on the route of 0053caf); kirtle_bsf sign-off after the first ECO round: setup -14.3 ps (SS), hold passes (+9.7 ps FF) (87cf81a); flat: -26 / -8 ps on that pair | runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst |
 | Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL of both revisions and on the final netlists of b604fcb (top) and 1b40c66 (partition) | sign-off bench, `make power-workload` |
 | Latency at most 11 cycles without conflicts | 8 cycles; 41 with one hot bank | sign-off bench (d19aa08) |
 | About 22,000 cells per partition (limit 44,000) | 19,596 logic cells, 22,417 from synthesis | partition sign-off (d19aa08) |
