@@ -374,11 +374,11 @@ slew pins SS (limit 320 ps)     21               6                 -            
 router markers, LVS shorts      9, 1             9, 1              9, 1             9, 1              9, 1
 ==============================  ===============  ================  ===============  ================  ================
 
-In B and D the hold misses moved to the request pins' registers (``req_keys[25]`` to ``req_keys_pin[25]``) and port skew failed: a faster clock branch moves every port register on it. In the flow's own timing (the round times with scan_en free, and the final stage with it held) D read hold +1.62 ps where sign-off read -7.1 ps, so the round's hold figure is not the one to judge by. E keeps the tree as it was: setup passes at every corner, the slew pins at SS fall from 21 to 6, and hold, port skew, clock slew, markers and the short stay as on A. E was the default from 7a226e7 (``DIM_PROBE_ECO ?= 1``) to 47c9e30. Its sign-off: **SIGNOFF OPEN**, 22 passed; open: routing, lvs, slack (hold), clocks, electrical; DRC, equivalence, gate-level simulation 24 of 24, IR and power pass (runs/excerpts/signoff_dim_probe.txt, the dim_probe rows of runs/signoff.csv).
+In B and D the hold misses moved to the request pins' registers (``req_keys[25]`` to ``req_keys_pin[25]``) and port skew failed: a faster clock branch moves every port register on it. In the flow's own timing (the round times with scan_en free, and the final stage with it held) D read hold +1.62 ps where sign-off read -7.1 ps, so the round's hold figure is not the one to judge by. E keeps the tree as it was: setup passes at every corner, the slew pins at SS fall from 21 to 6, and hold, port skew, clock slew, markers and the short stay as on A. E was the default from 7a226e7 (``DIM_PROBE_ECO ?= 1``) to 47c9e30. Its sign-off: **SIGNOFF OPEN**, 22 passed; open: routing, lvs, slack (hold), clocks, electrical; DRC, equivalence, gate-level simulation 24 of 24, IR and power pass.
 
 The SLVT swap of clock-leaf drivers (B) bought 1 ps of clock slew; it is off (``ECO_VT_CLOCK = 0``). The hold guard (C) kept the capture clock's cells too and left hold as it was; it is off (``ECO_SWAP_HOLD_GUARD = -1000``). The top was not built again on E's views in this session, so the default flow (round on) has not been run through the top.
 
-Setting F (47c9e30, now the setting) adds hold swaps to E: each cell on the worst hold path to an endpoint below zero takes its RVT master of the same footprint where setup through its output keeps 50 ps (``swap_hold_paths_to_rvt``). On E's one hold miss only the launching flop had such a twin (the cells between it and the scan input are RVT already): ``ld_valid_pin`` went to SDFHx1 RVT, with 516 ps of setup left through it. Flow: setup +12.06 ps, hold -0.19 ps. Sign-off (clean clone of 47c9e30, ``-j 14 --record``): setup passes (+12.1 ps at SS), hold **-0.19 ps** at FF on that one scan input (was -9.0), port skew passes, 6 slew pins at SS, clock-pin slew 70.3 ps at TT on 8 pins, and the router markers and the short as before; verdict in runs/excerpts/signoff_dim_probe.txt.
+Setting F (47c9e30, now the setting) adds hold swaps to E: each cell on the worst hold path to an endpoint below zero takes its RVT master of the same footprint where setup through its output keeps 50 ps (``swap_hold_paths_to_rvt``). On E's one hold miss only the launching flop had such a twin (the cells between it and the scan input are RVT already): ``ld_valid_pin`` went to SDFHx1 RVT, with 516 ps of setup left through it. Flow: setup +12.06 ps, hold -0.19 ps. Sign-off (clean clone of 47c9e30, ``-j 14 --record``): setup passes (+12.1 ps at SS), hold **-0.19 ps** at FF on that one scan input (was -9.0), port skew passes, 6 slew pins at SS, clock-pin slew 70.3 ps at TT on 8 pins, and the router markers and the short as before: **SIGNOFF OPEN**, 22 passed; open: routing, lvs, slack (hold), clocks, electrical (runs/excerpts/signoff_dim_probe.txt, the dim_probe rows of runs/signoff.csv).
 
 Release bars on the partition (clean clone of 7a226e7)
 ------------------------------------------------------
