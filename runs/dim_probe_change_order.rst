@@ -79,6 +79,7 @@ Revised top (second clean clone, the base top of da8e02c with the revised partit
 - Slack: the base top's misses on the same database (setup -15.6 ps at SS on ``load_addr[8]``; hold -7.1 ps at FF on ``port_rdata[10]``), and one more: output setup -0.98 ps at SS from the revised partition's scan output (``u_dim4/scan_out[1]`` to ``scan_out[17]``), whose view differs from the base's.
 - Clocks and electrical: the base top's (140.3 ps clock-pin slew at TT; 14 slew pins at SS).
 - Levels: the revised partition's run is SIGNOFF FAIL.
-- Frozen: the command refuses a [frozen] start that is the final layout itself ("frozen.start is the final layout itself"), and the revised top's database is by construction a copy of the base's. This is a 'tool:' row in signoff/pending; the copy in eco/eco.mk stands in for the check.
+- Frozen: the command refuses a [frozen] start that is the final layout itself ("frozen.start is the final layout itself"), and the revised top's database is by construction a copy of the base's. This was a 'tool:' row in signoff/pending until the next entry.
+- Frozen, run again on signoff 1.6d (2026-12-24, clean clone of fa12b2b, ``--only frozen``): the same refusal. The refusal is right: a start equal to the final layout makes the check compare a file with itself. The configuration now names the base top's routed database that its final stage starts from (``start = build/kirtle_bsf/$start``, ``9_eco.odb`` by default) and keeps ports, netlist, clock tree, placement, pins, pin order, outline and every wiring layer; base_layers is left out since the final stage adds fill and decap. Tried on the same data with the start set to that top's ``8_route.odb`` (its final stage started there): every kept item and all 17 layers read 0 changes, and base_layers alone failed, with 186,059 fill and decap cells new. The 'tool:' row is removed.
 
 Every miss now has a row of its own for both revision configurations in signoff/pending (kirtle_bsf_xor and dim_probe_xor), so that a rerun reads OPEN where nothing else fails.
