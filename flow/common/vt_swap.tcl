@@ -208,3 +208,154 @@ proc swap_hold_paths_to_rvt {setup_guard} {
     report_worst_slack -min
     return [llength $chosen]
 }
+
+# Buffers on hold paths take the delay cell of the same footprint
+# After the RVT swaps, the partition's one hold miss (-0.19 ps at FF, ld_valid_pin to source_row[142]/SI,
+# a scan stitch between two port registers 68 ps apart on the tree) ran through three BUFx2 hold buffers,
+# all RVT already. HB2xp67 has BUFx2's outline, and its pins share the bars where the router lands: with
+# the middle buffer swapped, that path read +9.7 ps at FF in the flow's timing of the routed partition.
+# A buffer whose routed vias onto its pins do not all lie on the delay cell's pin shapes keeps its master,
+# so that no wire needs routing again.
+# The delay cell of the same outline and threshold voltage, or "".
+proc delay_cell_master {inst} {
+    set old [$inst getMaster]
+    if {![regexp {^BUFx\d+f?_ASAP7_75t_(L|R|SL)$} [$old getName] -> vt]} {
+        return ""
+    }
+    foreach drive {1 2 3 4} {
+        set master [[ord::get_db] findMaster HB${drive}xp67_ASAP7_75t_$vt]
+        if {$master ne "NULL" && [$master getWidth] == [$old getWidth] && [$master getHeight] == [$old getHeight]} {
+            return $master
+        }
+    }
+    return ""
+}
+
+# A point of the die in the master's own coordinates, for the four row orientations.
+proc master_point {inst x y} {
+    set box [$inst getBBox]
+    set master [$inst getMaster]
+    set dx [expr {$x - [$box xMin]}]
+    set dy [expr {$y - [$box yMin]}]
+    switch [$inst getOrient] {
+        R0 { return [list $dx $dy] }
+        MX { return [list $dx [expr {[$master getHeight] - $dy}]] }
+        MY { return [list [expr {[$master getWidth] - $dx}] $dy] }
+        R180 { return [list [expr {[$master getWidth] - $dx}] [expr {[$master getHeight] - $dy}]] }
+    }
+    return ""
+}
+
+# True when every via of the instance's signal nets that lands on a pin's own layer inside that pin lies
+# on a shape of the same pin and layer in the new master.
+proc vias_fit_master {inst master} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            return 0
+        }
+        set pin_box [$iterm getBBox]
+        set new_mterm [$master findMTerm [[$iterm getMTerm] getName]]
+        if {$new_mterm eq "NULL"} {
+            return 0
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set layer ""
+        while {1} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} break
+            if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+                set layer [[$decoder getLayer] getName]
+                continue
+            }
+            if {$op != $odb::dbWireDecoder_TECH_VIA && $op != $odb::dbWireDecoder_VIA} continue
+            lassign [$decoder getPoint] x y
+            if {$x < [$pin_box xMin] || $x > [$pin_box xMax] || $y < [$pin_box yMin] || $y > [$pin_box yMax]} continue
+            if {$op == $odb::dbWireDecoder_TECH_VIA} {
+                set bottom [[[$decoder getTechVia] getBottomLayer] getName]
+            } else {
+                set bottom [[[$decoder getVia] getBottomLayer] getName]
+            }
+            set pin_layers [lsort -unique [lmap box [concat {*}[lmap mpin [[$iterm getMTerm] getMPins] {$mpin getGeometry}]] {
+                [$box getTechLayer] getName
+            }]]
+            if {$bottom ni $pin_layers} continue
+            lassign [master_point $inst $x $y] mx my
+            set fits 0
+            foreach mpin [$new_mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[[$box getTechLayer] getName] eq $bottom && $mx >= [$box xMin] && $mx <= [$box xMax]
+                            && $my >= [$box yMin] && $my <= [$box yMax]} {
+                        set fits 1
+                    }
+                }
+            }
+            if {!$fits} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Worst slack (ps) of the given kind through a pin, or 1e6 where no path runs through it.
+proc worst_slack_through {pin_name kind} {
+    set worst 1e6
+    foreach path_end [find_timing_paths -path_delay $kind -through [get_pins $pin_name] -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+    return $worst
+}
+
+# Each endpoint below margin (ps, fast corner) has the buffers on its worst hold path swapped to their
+# delay cells one at a time, from the endpoint back, until it reaches the margin. A buffer whose worst
+# setup path (slow corner) would keep less than setup_guard (ps) after the swap goes back to its master.
+# Returns the number of cells swapped.
+proc swap_hold_paths_to_delay_cells {margin setup_guard} {
+    set block [ord::get_db_block]
+    set endpoints {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+        set buffers {}
+        foreach pin [[$path_end path] pins] {
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} continue
+            set net [$iterm getNet]
+            set inst [$iterm getInst]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            if {[delay_cell_master $inst] eq ""} continue
+            lappend buffers [list [$inst getName] [get_full_name $pin]]
+        }
+        lappend endpoints [list [get_full_name [$path_end pin]] [lreverse $buffers]]
+    }
+    set swapped 0
+    set refused 0
+    foreach entry $endpoints {
+        lassign $entry endpoint buffers
+        foreach buffer $buffers {
+            lassign $buffer name pin_name
+            if {[worst_slack_through $endpoint min] >= $margin} break
+            set inst [$block findInst $name]
+            set master [delay_cell_master $inst]
+            if {$master eq ""} continue
+            if {![vias_fit_master $inst $master]} {
+                incr refused
+                continue
+            }
+            set old [$inst getMaster]
+            $inst swapMaster $master
+            if {[worst_slack_through $pin_name max] < $setup_guard} {
+                $inst swapMaster $old
+                continue
+            }
+            puts "hold delay cell: $name [$old getName] to [$master getName] for $endpoint"
+            incr swapped
+        }
+    }
+    puts "hold delay cells: [llength $endpoints] endpoints below $margin ps, $swapped buffers swapped, $refused whose vias do not fit"
+    report_worst_slack -min
+    return $swapped
+}

@@ -106,6 +106,11 @@ export ECO_SWAP_HOLD_GUARD = -1000
 ## ECO_HOLD_SWAP_SETUP_GUARD (ps, SS)
 export ECO_HOLD_SWAP = 1
 export ECO_HOLD_SWAP_SETUP_GUARD = 50
+## Then buffers on hold paths below ECO_HOLD_DELAY_MARGIN (ps, FF) take the delay cell of their outline
+## where their vias fit its pins and setup through them keeps ECO_HOLD_SWAP_SETUP_GUARD; the margin is for
+## hold read in flat timing at the top, a few ps worse than in the partition
+export ECO_HOLD_DELAY_SWAP = 1
+export ECO_HOLD_DELAY_MARGIN = 5
 export ECO_DROUTE_END_ITER = 16
 
 # ECO round

@@ -111,6 +111,9 @@ if {!$::env(ECO_REPAIR_HOLD)} {
     if {$::env(ECO_HOLD_SWAP)} {
         swap_hold_paths_to_rvt $::env(ECO_HOLD_SWAP_SETUP_GUARD)
     }
+    if {$::env(ECO_HOLD_DELAY_SWAP)} {
+        swap_hold_paths_to_delay_cells $::env(ECO_HOLD_DELAY_MARGIN) $::env(ECO_HOLD_SWAP_SETUP_GUARD)
+    }
 } else {
     estimate_parasitics -placement
     foreach corner $::env(CORNERS) {
