@@ -351,6 +351,7 @@ proc swap_hold_paths_to_delay_cells {margin setup_guard} {
                 $inst swapMaster $old
                 continue
             }
+            dict set ::delay_cell_swaps $name [$old getName]
             puts "hold delay cell: $name [$old getName] to [$master getName] for $endpoint"
             incr swapped
         }

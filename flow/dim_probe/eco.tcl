@@ -57,6 +57,17 @@ set port_cells [lsort -unique $port_cells]
 # A net keeps its wires only if it has the same pins, on cells of the same footprint at the same place.
 # Comparing whole pin lists also catches clones, swapped pins and removed buffers, which leave the
 # driver and the loads of a net where they were.
+# A cell's footprint: its master without the threshold voltage, and for a buffer that took its delay cell
+# (vt_swap.tcl, which keeps every routed via on the new pins), the buffer it was.
+proc cell_footprint {inst} {
+    set name [[$inst getMaster] getName]
+    if {[info exists ::delay_cell_swaps] && [dict exists $::delay_cell_swaps [$inst getName]]} {
+        set name [dict get $::delay_cell_swaps [$inst getName]]
+    }
+    regsub {_ASAP7_75t_(L|R|SL)$} $name {} footprint
+    return $footprint
+}
+
 proc net_pins {block} {
     set pins {}
     foreach net [$block getNets] {
@@ -64,7 +75,7 @@ proc net_pins {block} {
         set terms {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+            set footprint [cell_footprint $inst]
             lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] $footprint]
         }
         foreach bterm [$net getBTerms] {
@@ -167,14 +178,14 @@ foreach name $port_cells {
 puts "eco: $restored cells on port nets restored to their size"
 
 # Only new and resized cells move
-# A Vt swap keeps the footprint and the pins, so such cells stay locked like unchanged ones.
+# A Vt swap keeps the footprint and the pins, and a delay cell swap its outline and every routed via, so
+# such cells stay locked like unchanged ones.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
     regsub {_ASAP7_75t_(L|R|SL)$} [dict get $masters_before $name] {} footprint_before
-    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
-    if {$footprint eq $footprint_before} {
+    if {[cell_footprint $inst] eq $footprint_before} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
