@@ -677,3 +677,14 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - 0
      - as setting E plus the launching flop of the one hold miss in RVT; SIGNOFF OPEN (routing, lvs, slack, clocks, electrical)
      - dim_probe_closure.rst
+   * - Partition swap round with RVT and delay-cell hold swaps (setting G), sign-off
+     - e118939
+     - dim_probe
+     - sign-off
+     - +12.1
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - as setting F plus one hold buffer (hold4579) from BUFx2 to HB2xp67 of the same outline, its vias on the new pins, nothing routed; SIGNOFF OPEN, 23 passed (routing, lvs, clocks, electrical)
+     - dim_probe_closure.rst

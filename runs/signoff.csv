@@ -12,7 +12,7 @@ dim_probe,core_area_um2,16889.3
 dim_probe,die_area_um2,17460.3
 dim_probe,excepted_endpoints,0
 dim_probe,exceptions,1
-dim_probe,hold_slack_ns,-0.000188
+dim_probe,hold_slack_ns,0.002347
 dim_probe,period_ns,0.889
 dim_probe,power_mw,28.5971
 dim_probe,setup_slack_ns,0.012061

@@ -10,20 +10,20 @@ The specification is in doc/: the design (doc/plan.rst), the ports and registers
 
 ## Status
 
-The design is **not signed off**. Figures below come from the records in runs/ at this commit; the builds behind them ran in clean clones of this repository on this machine, in the flow's order (partition route, its views, the top on them). The latest figures are from the runs of 87cf81a (top, first ECO round) and 47c9e30 (partition, swap round), named in each line.
+The design is **not signed off**. Figures below come from the records in runs/ at this commit; the builds behind them ran in clean clones of this repository on this machine, in the flow's order (partition route, its views, the top on them). The latest figures are from the runs of 87cf81a (top, first ECO round) and e118939 (partition, swap round with hold swaps), named in each line.
 
 Latest runs:
 
-- Partition (`dim_probe`), ECO round by cell swaps on the clean-checkout route of 0053caf (8dea475 to 47c9e30, now on by default): SLVT masters for 13 drivers near the slew limit and 79 cells on the failing setup paths, and RVT for the launching flop of the one hold miss; no net changed and nothing routed again. Sign-off (47c9e30, clean clone): setup passes at every corner (+12.1 ps at SS; -21.8 ps before); hold -0.19 ps at FF on one scan input (-9.0 ps before); slew pins at SS 21 to 6; port skew passes; clock-pin slew, the 9 router markers and the LVS short at bank 10's foot as before. Record: runs/dim_probe_closure.rst.
+- Partition (`dim_probe`), ECO round by cell swaps on the clean-checkout route of 0053caf (8dea475 to e118939, on by default): SLVT masters for 13 drivers near the slew limit and 79 cells on the failing setup paths, RVT for the launching flop of the last hold miss, and the delay cell of the same outline (HB2xp67 for BUFx2) for one hold buffer on it, its vias on the new pins; no net changed and nothing routed again. Sign-off (e118939, clean clone): **SIGNOFF OPEN**, 23 passed; slack passes at every mode and corner (setup +12.1 ps at SS, hold +2.3 ps at FF; -21.8 and -9.0 ps before the round); slew pins at SS 21 to 6 (all on one net); port skew passes; clock-pin slew, the 9 router markers and the LVS short at bank 10's foot as before. Record: runs/dim_probe_closure.rst.
 - Top (`kirtle_bsf`), first ECO round (87cf81a) on the routed top of da8e02c's flow, full sign-off with DRC: **SIGNOFF OPEN**, 24 passed, nothing failed outside the pending rows; open: setup -14.3 ps at SS (5 load-input endpoints), clock-pin slew 136.9 ps at TT (one far register on a leaf), 3 slew pins at SS (the storage gate copies' SE pins), and the level check. Hold passes at every corner (+9.7 ps at FF; -7.1 ps before the round); DRC, LVS, routing (0 markers), IR, port skew, equivalence and gate-level simulation pass. Record: runs/kirtle_bsf_closure.rst.
 - Top, second ECO round (aa40c54) with far clock loads moved to nearer leaves: routed to 0 markers, but the flow's extraction read setup -20.4 ps and hold -3.1 ps, since the leaves' latencies changed; the move is now off. The committed round (the first round's steps, plus placement estimates for new nets, a 20 ps setup margin and the test controls freed for slew repair) has not been run as committed. FINAL_FROM is now the round's database.
 - Revised top (the base top with the revised partition): SIGNOFF FAIL, 24 passed (DRC, LVS, equivalence with the revised design pass); its misses are the base top's, one output-setup miss of 0.98 ps from the revised partition's scan output, and a frozen error on a start equal to the final layout. The frozen table now names the base top's routed database before fill as the start; on the same data every kept item read 0 changes, and the 'tool:' row is gone. Record: runs/dim_probe_change_order.rst.
 
-Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; the one change since, a kept copy of the core reset for the storage gate's enable at 4d10586, answers a sign-off report), the testbench at both levels and for the change-order revision, the constraints, the partition's setup, DRC, gate-level simulation, equivalence, power, IR and port skew, the top's hold, DRC, LVS, routing, grid, IR, port skew and macro views on the routed partition's views, idle power (11.6% of load, on the netlists of b604fcb and 1b40c66), and the hand-off target (`make handoff`). Release 1.0 is not made, since neither level is signed off.
+Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; the one change since, a kept copy of the core reset for the storage gate's enable at 4d10586, answers a sign-off report), the testbench at both levels and for the change-order revision, the constraints, the partition's setup, hold, DRC, gate-level simulation, equivalence, power, IR and port skew, the top's hold, DRC, LVS, routing, grid, IR, port skew and macro views on the routed partition's views, idle power (11.6% of load, on the netlists of b604fcb and 1b40c66), and the hand-off target (`make handoff`). Release 1.0 is not made, since neither level is signed off.
 
 Open, by class (signoff/pending has every figure and cause):
 
-- partition (swap round on 0053caf's route): hold -0.19 ps at FF on one scan input; 9 router markers and 1 LVS short at the foot of bank 10 after four attempts at their cause; clock-pin slew 70.3 ps at TT on 8 pins, as before the round; 6 slew pins at SS.
+- partition (swap round on 0053caf's route): 9 router markers and 1 LVS short at the foot of bank 10 after four attempts at their cause; clock-pin slew 70.3 ps at TT on 8 pins, as before the round; 6 slew pins at SS.
 - top (first ECO round): setup -14.3 ps on load inputs, clock-pin slew 136.9 ps, 3 slew pins, levels; the top was built on the partition views from before the swap round, so the default flow (round on) has not been run through the top.
 - change order: the revised partition (225 cells, 0 moved, equivalence and frozen pass) and the revised top carry the base's misses; `dim_probe_xor` now starts from the base's swap round, which it has not yet been run on.
 - own checks: flat timing (-26 ps setup on a scan input timed in the functional mode, -8 ps hold) and the clock report (127.8 ps port-register spread among the top's own as it counts them, 104.1 ps flat) miss on the top of the first ECO round with the partition of the swap round without its hold swaps (7a226e7); the IR sum and SLVT share passed on the d19aa08 pair; scan shift and idle power passed on b604fcb with 1b40c66 and were not run again.
@@ -31,7 +31,7 @@ Open, by class (signoff/pending has every figure and cause):
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 889 ps at SS and FF after routing | dim_probe sign-off after the swap round: setup passes (+12.1 ps SS), hold -0.19 ps (FF) on one scan input (47c9e30 on the route of 0053caf); kirtle_bsf sign-off after the first ECO round: setup -14.3 ps (SS), hold passes (+9.7 ps FF) (87cf81a); flat: -26 / -8 ps on that pair | runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst |
+| Core clock 889 ps at SS and FF after routing | dim_probe sign-off after the swap round: setup +12.1 ps (SS), hold +2.3 ps (FF), both pass (e118939 on the route of 0053caf); kirtle_bsf sign-off after the first ECO round: setup -14.3 ps (SS), hold passes (+9.7 ps FF) (87cf81a); flat: -26 / -8 ps on that pair | runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst |
 | Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL of both revisions and on the final netlists of b604fcb (top) and 1b40c66 (partition) | sign-off bench, `make power-workload` |
 | Latency at most 11 cycles without conflicts | 8 cycles; 41 with one hot bank | sign-off bench (d19aa08) |
 | About 22,000 cells per partition (limit 44,000) | 19,596 logic cells, 22,417 from synthesis | partition sign-off (d19aa08) |
