@@ -328,3 +328,26 @@ Flat timing and clock report on the latest pair (clean clone of 7a226e7, 3 threa
 
 - Flat timing: setup -26 ps at SS in function (TNS -78 ps; ``scan_lockup_2`` to ``u_dim0`` ``req_keys_pin[61]/SI``, a scan input that the functional mode still times, as on the pair before); hold -8 ps at FF in function (``head_mask[5]`` to ``u_dim5`` ``req_valid_pin``) and -6 ps in shift, against -15 and -1 ps on the pair before the rounds. It misses.
 - Clock report: the top's own port registers spread 127.8 ps at SS and 91.1 ps at FF as the script counts them, 104.1 and 72.3 ps flat; the partition alone 31.9 ps at SS. It misses; sign-off's port-skew checks of both levels pass.
+
+Far clock loads in the tree stage (experiment, 4 threads at low priority, 2026-12-24 23:42 to 01:11)
+-----------------------------------------------------------------------------------------------------
+
+Cause, read on the tree stage's database of the clean-checkout top (6_cts.odb, da8e02c's flow): the far clock pins that sign-off reads are there before any repair or routing. Six leaf buffers of the register tree drove a pin 83 to 164 um away: ``clkbuf_leaf_39`` (x 574 um) drove ``u_registers.replays[190]`` (x 419), ``clkbuf_leaf_88`` ``u_key_skid.spill_keys[93]`` (153 um), ``clkbuf_leaf_16`` and ``clkbuf_leaf_40`` the scan lockups beside the partitions' scan pins (157 and 92 um), ``clkbuf_leaf_62`` three registers about 100 um off. The tree builder hangs a register that stands apart on some cluster, whatever the distance, although its cluster diameter is 40 um. Moved after routing (the second ECO round), such a pin changed its leaf's latency with nothing left to balance it.
+
+Fix, in flow/kirtle_bsf/cts.tcl (``CTS_FAR_UM = 50``, ``CTS_FAR_SHARE = 0.7``): right after the tree is built, and before the padding that brings every leaf to the common latency, a register clock pin more than 50 um from its leaf buffer moves to the nearest leaf buffer of its tree where that is nearer than 0.7 of the distance (``move_far_clock_loads``); the far pins left are grouped, each group within 50 um of its farthest pin, and each group gets a copy of its leaf's driver at its centre, fed from the driver's input net (``split_far_clock_loads``). The padding then treats the copies as leaves.
+
+Runs from the clean-checkout top's placement (5_place.odb) on the partition views of the swap round, tree stage, clock stage and global route, judged on the clock stage's report (placement parasitics) and at global route:
+
+=============================================  ==================  ==================  ==================
+figure                                         before (clean2)     move only           move and copies
+=============================================  ==================  ==================  ==================
+pins moved / leaf copies                       -                   14 / -              14 / 6 (17 pins)
+clock stage: clock-pin slew, pins over 60 ps   123.7 ps, 62        116.6 ps, 36        **59.5 ps, 0**
+clock stage: port registers about the mean SS  -29.6 to +17.8 ps   -16.0 to +16.4 ps   -19.9 to +24.0 ps
+clock stage: setup / hold (ps)                 -11.40 / -14.71     -10.62 / -14.19     -21.55 / -15.45
+global route: setup / hold (ps)                +0.95 / -3.41       not run             +0.18 / +15.05
+global route: overflow, wire length            0, 512,216 um       -                   0, 512,209 um
+placed cells after global route                20,027              -                   20,164
+=============================================  ==================  ==================  ==================
+
+With the move alone the worst pins were the lockups of ``clknet_leaf_16``, which have no leaf buffer near them; the copies took them too. The worst clock-pin slew left (59.5 ps) is on the partitions' own clock pins, driven by the column taps. The setting is in the flow from the commit of this record on, but the routed top of the sign-off that follows was built before it: its tree stage has no far-load step, so a top routed from this stage is still to be run and signed off.

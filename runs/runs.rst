@@ -688,3 +688,14 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - 0
      - as setting F plus one hold buffer (hold4579) from BUFx2 to HB2xp67 of the same outline, its vias on the new pins, nothing routed; SIGNOFF OPEN, 23 passed (routing, lvs, clocks, electrical)
      - dim_probe_closure.rst
+   * - Top tree stage with far clock loads moved or given leaf copies, to global route
+     - this record's commit
+     - kirtle_bsf
+     - global route
+     - +0.18
+     - 0
+     - +15.05
+     - 0
+     - not run
+     - 14 pins moved, 6 leaf copies; clock stage 59.5 ps clock-pin slew, 0 pins over 60 ps (123.7 ps, 62 pins before); no overflow
+     - kirtle_bsf_closure.rst

@@ -72,3 +72,76 @@ proc move_far_clock_loads {far_um far_share} {
     puts "clock far loads: $moved pins moved, [llength [lsort -unique $changed]] leaf nets lose their wires"
     return $moved
 }
+
+# Far loads left after the move: a leaf of their own
+# Where no leaf buffer stands near a far clock pin (the scan lockups beside the partitions' scan pins,
+# 154 um from their leaf buffer after the move in the tree stage of the routed top of da8e02c's flow),
+# the far pins of a leaf are grouped, each group within far_um of its farthest pin, and each group gets
+# a copy of the leaf's driver at its centre, fed from the driver's input net. Called in the tree stage
+# ahead of the leaf padding, which then brings the new leaves to the common latency. Returns the number
+# of copies.
+proc split_far_clock_loads {far_um} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set copies 0
+    foreach driver [$block getInsts] {
+        if {![regexp {^clkbuf_leaf_\d+_\S+$} [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set output [$driver findITerm Y]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        lassign [$output getAvgXY] -> driver_x driver_y
+        set far {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] ne "CLK"
+                    || ![regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} continue
+            lassign [$iterm getAvgXY] -> x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance > $far_um * $units} {
+                lappend far [list $distance $x $y $iterm]
+            }
+        }
+        set far [lsort -real -decreasing -index 0 $far]
+        set group_index 0
+        while {[llength $far]} {
+            lassign [lindex $far 0] -> seed_x seed_y
+            set group {}
+            set rest {}
+            foreach entry $far {
+                lassign $entry -> x y
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $far_um * $units} {
+                    lappend group $entry
+                } else {
+                    lappend rest $entry
+                }
+            }
+            set far $rest
+            set sum_x 0
+            set sum_y 0
+            foreach entry $group {
+                lassign $entry -> x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set name [$driver getName]_far$group_index
+            incr group_index
+            set copy [odb::dbInst_create $block [$driver getMaster] $name]
+            $copy setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+            $copy setPlacementStatus PLACED
+            set copy_net [odb::dbNet_create $block ${name}_net]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect [[$driver findITerm A] getNet]
+            [$copy findITerm Y] connect $copy_net
+            foreach entry $group {
+                set iterm [lindex $entry 3]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            puts [format "clock far group: %d pins of %s to %s at %.1f, %.1f um" [llength $group] [$driver getName] \
+                $name [expr {$sum_x / [llength $group] / double($units)}] [expr {$sum_y / [llength $group] / double($units)}]]
+            incr copies
+        }
+    }
+    puts "clock far groups: $copies leaf copies"
+    return $copies
+}

@@ -71,6 +71,10 @@ export CTS_GATE_CLUSTER = 24
 export CTS_PAD_BUF = BUFx2_ASAP7_75t_L
 export CTS_PAD_STEP = 20
 export CTS_PAD_QUANTILE = 0.95
+## A register clock pin more than CTS_FAR_UM from its leaf buffer moves to the nearest leaf buffer of its
+## tree when that is nearer than CTS_FAR_SHARE of the distance, ahead of the leaf padding (cts.tcl)
+export CTS_FAR_UM = 50
+export CTS_FAR_SHARE = 0.7
 export REPAIR_ITERATIONS = 600
 export REG_CLOCK_GROUP_SPAN = 40
 ## Hold padding in the tree stage: a buffer per HOLD_PAD_STEP ps missing, if setup keeps HOLD_PAD_SETUP_RESERVE ps per buffer

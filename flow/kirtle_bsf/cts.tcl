@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] ../common/clock_spread.tcl]
 source [file join [file dirname [info script]] ../common/clock_pad.tcl]
 source [file join [file dirname [info script]] ../common/scan_timing.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] clock_far_loads.tcl]
 open_stage 5_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -128,6 +129,20 @@ if {[llength $delay_buffers]} {
     remove_buffers {*}$delay_buffers
 }
 puts "[llength $delay_buffers] delay buffers of the tree builder removed"
+
+# Far loads of the register trees
+# The tree builder hangs a register that stands apart on some cluster whatever the distance: in this
+# stage's database of the routed top of da8e02c's flow, six leaves drove a clock pin 83 to 164 um away
+# (clkbuf_leaf_39 at x 574 um and u_registers.replays[190] at x 419, which sign-off read at 137 ps of
+# clock-pin slew at TT against 60; clkbuf_leaf_16 and scan_lockup_0, 157 um). Moved after routing, such
+# a pin changed its leaf's latency with nothing left to balance it (runs/kirtle_bsf_closure.rst). Here
+# it moves to the nearest leaf buffer of its tree (clock_far_loads.tcl) before the padding below sets
+# every leaf's latency.
+# Pins with no leaf buffer near them get a copy of their leaf's driver among them.
+if {$::env(CTS_FAR_SHARE) > 0} {
+    move_far_clock_loads $::env(CTS_FAR_UM) $::env(CTS_FAR_SHARE)
+    split_far_clock_loads $::env(CTS_FAR_UM)
+}
 
 # Clock entry
 # core_clk comes in at the south end of the centre channel. One buffer at the pin drives the climb through
