@@ -80,6 +80,6 @@ Revised top (second clean clone, the base top of da8e02c with the revised partit
 - Clocks and electrical: the base top's (140.3 ps clock-pin slew at TT; 14 slew pins at SS).
 - Levels: the revised partition's run is SIGNOFF FAIL.
 - Frozen: the command refuses a [frozen] start that is the final layout itself ("frozen.start is the final layout itself"), and the revised top's database is by construction a copy of the base's. This was a 'tool:' row in signoff/pending until the next entry.
-- Frozen, run again on signoff 1.6d (2026-12-24, clean clone of fa12b2b, ``--only frozen``): the same refusal. The refusal is right: a start equal to the final layout makes the check compare a file with itself. The configuration now names the base top's routed database that its final stage starts from (``start = build/kirtle_bsf/$start``, ``9_eco.odb`` by default) and keeps ports, netlist, clock tree, placement, pins, pin order, outline and every wiring layer; base_layers is left out since the final stage adds fill and decap. Tried on the same data with the start set to that top's ``8_route.odb`` (its final stage started there): every kept item and all 17 layers read 0 changes, and base_layers alone failed, with 186,059 fill and decap cells new. The 'tool:' row is removed.
+- Frozen, run again on signoff 1.6d (2026-12-24, clean clone of fa12b2b, ``--only frozen``): the same refusal, which is right: the revised top's database is a copy of the base's final one, so the check would compare a file with itself. A start at the database that the base's final stage starts from passed there, on a base top with no ECO round (its 8_route.odb: every kept item and all 17 layers 0 changes, base_layers failing on 186,059 fill and decap cells). On the base top of the committed ECO round (below), that start (9_eco.odb) was refused again: the round places the fill, so its database, the final one and the revised top's copy are byte-identical (MD5 11312a7a... for all three). The start is now the base top's detailed route before its ECO round (``start = build/kirtle_bsf/$start``, ``8_route.odb``), and the kept items are those that the base's own round leaves alone: ports, placement (no cell moved or removed), pins, pin order and outline. ``signoff run signoff/kirtle_bsf_xor.toml --only frozen`` (clean clone of this record's commit): **PASS**, 5 of 5 items, 0 changes each; figures cells_added 76, cells_resized 280, nets_rerouted 355, all from the base's round. The 'tool:' row is removed.
 
 Every miss now has a row of its own for both revision configurations in signoff/pending (kirtle_bsf_xor and dim_probe_xor), so that a rerun reads OPEN where nothing else fails.
