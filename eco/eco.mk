@@ -58,9 +58,18 @@ XOR_DROUTE_END_ITER ?= 10
 $(DIM_PROBE_XOR_BUILD)/9_xor.odb: $(DIM_PROBE_XOR_BUILD)/start.odb $(DIM_PROBE_FLOW)/change_order.tcl flow/common/eco_guides.tcl
 	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/change_order.tcl,9_xor) XOR_DROUTE_END_ITER=$(XOR_DROUTE_END_ITER)
 
-$(DIM_PROBE_XOR_BUILD)/final.odb: $(DIM_PROBE_XOR_BUILD)/9_xor.odb $(DIM_PROBE_FLOW)/final.tcl
+# The base's swap round, run again on the changed partition: on the change order's route of the swap round's
+# database, sign-off read setup -12.7 ps at SS through the change's own cells (bank_xor_73, an LVT XNOR2,
+# on u_fifo.entries[130] to stat_replay[1]); the round swaps masters of the same footprint and routes
+# nothing (runs/dim_probe_change_order.rst). XOR_ECO=0 skips it.
+XOR_ECO ?= 1
+XOR_FINAL_FROM := $(if $(filter 1,$(XOR_ECO)),9_xor_eco,9_xor)
+$(DIM_PROBE_XOR_BUILD)/9_xor_eco.odb: private DIM_PROBE_RESULTS = $(CURDIR)/$(DIM_PROBE_XOR_BUILD)
+$(DIM_PROBE_XOR_BUILD)/9_xor_eco.odb: $(DIM_PROBE_XOR_BUILD)/9_xor.odb $(DIM_PROBE_FLOW)/eco.tcl flow/common/vt_swap.tcl
+	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/eco.tcl,9_xor_eco) ECO_FROM=9_xor ECO_TO=9_xor_eco
+$(DIM_PROBE_XOR_BUILD)/final.odb: $(DIM_PROBE_XOR_BUILD)/$(XOR_FINAL_FROM).odb $(DIM_PROBE_FLOW)/final.tcl
 	$(DIM_PROBE_ORFS) do-klayout_tech do-klayout
-	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/final.tcl,final) FINAL_FROM=9_xor.odb
+	$(call dim_probe_stage,$(DIM_PROBE_FLOW)/final.tcl,final) FINAL_FROM=$(XOR_FINAL_FROM).odb
 
 # At most 2% of the start's placed cells may move.
 $(DIM_PROBE_XOR_BUILD)/reports/moved_cells.txt: $(DIM_PROBE_XOR_BUILD)/final.odb scripts/moved_cells.py

@@ -5,7 +5,10 @@ source [file join [file dirname [info script]] ../common/clock_spread.tcl]
 source [file join [file dirname [info script]] ../common/clock_leaf_split.tcl]
 source [file join [file dirname [info script]] ../common/vt_swap.tcl]
 set ::clock_tree_built 1
-open_stage 8_route.odb
+# The round starts from ECO_FROM (the detailed route, or the change order's database) and writes ECO_TO.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "8_route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "9_eco"}]
+open_stage $eco_from.odb
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports scan_en]
@@ -16,9 +19,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # Extraction rewrites the wires of the session that runs it, and the router then finds markers on every
 # net (at the top, 58,110 in a tenth of its first pass on an unchanged database). The routed database
 # is therefore extracted in a session of its own, and this one only reads the parasitics.
-set spef $::env(RESULTS_DIR)/8_route.spef
+set spef $::env(RESULTS_DIR)/$eco_from.spef
 exec $::env(OPENROAD_EXE) -no_init -no_splash << "
-    read_db $::env(RESULTS_DIR)/8_route.odb
+    read_db $::env(RESULTS_DIR)/$eco_from.odb
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
     exit
@@ -232,14 +235,14 @@ puts "eco: [llength $to_route] nets to route"
 # own markers, which stand as they were. The resizer's setup repair destroyed the wires of 102 nets
 # whose pins it left as they were (seen on the clean-checkout route), so the nets to route are all nets
 # of two pins or more without wires, not only those whose pins changed.
-file delete $::env(REPORTS_DIR)/9_eco_drc.rpt
+file delete $::env(REPORTS_DIR)/${eco_to}_drc.rpt
 for {set attempt 1} {[llength $to_route] > 0} {incr attempt} {
     if {$attempt == 1} {
-        route_guides_in_own_session 9_eco
+        route_guides_in_own_session $eco_to
     }
     utl::teeStringBegin
     set failed [catch {
-        detailed_route -output_drc $::env(REPORTS_DIR)/9_eco_drc.rpt -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1
+        detailed_route -output_drc $::env(REPORTS_DIR)/${eco_to}_drc.rpt -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1
     } message]
     set router_log [utl::teeStringEnd]
     if {!$failed} break
@@ -263,11 +266,11 @@ for {set attempt 1} {[llength $to_route] > 0} {incr attempt} {
         }
     }
     puts "eco: $pin_name has no access point, [dict size $cleared] nets around it lose their wires"
-    route_guides_in_own_session 9_eco_retry$attempt
+    route_guides_in_own_session ${eco_to}_retry$attempt
 }
 set markers 0
-if {[file exists $::env(REPORTS_DIR)/9_eco_drc.rpt]} {
-    set drc_report [open $::env(REPORTS_DIR)/9_eco_drc.rpt]
+if {[file exists $::env(REPORTS_DIR)/${eco_to}_drc.rpt]} {
+    set drc_report [open $::env(REPORTS_DIR)/${eco_to}_drc.rpt]
     set markers [regexp -all {violation type} [read $drc_report]]
     close $drc_report
 }
@@ -282,10 +285,10 @@ if {[llength $to_route] > 0} {
 filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 global_connect
 check_placement -verbose
-write_db $::env(RESULTS_DIR)/9_eco.odb
+write_db $::env(RESULTS_DIR)/$eco_to.odb
 
 # Timing after the round
-extract_for_timing $::env(RESULTS_DIR)/9_eco.spef
+extract_for_timing $::env(RESULTS_DIR)/$eco_to.spef
 report_clock_spread core_clk
 report_worst_slack -max
 report_worst_slack -min
