@@ -83,3 +83,14 @@ Revised top (second clean clone, the base top of da8e02c with the revised partit
 - Frozen, run again on signoff 1.6d (2026-12-24, clean clone of fa12b2b, ``--only frozen``): the same refusal, which is right: the revised top's database is a copy of the base's final one, so the check would compare a file with itself. A start at the database that the base's final stage starts from passed there, on a base top with no ECO round (its 8_route.odb: every kept item and all 17 layers 0 changes, base_layers failing on 186,059 fill and decap cells). On the base top of the committed ECO round (below), that start (9_eco.odb) was refused again: the round places the fill, so its database, the final one and the revised top's copy are byte-identical (MD5 11312a7a... for all three). The start is now the base top's detailed route before its ECO round (``start = build/kirtle_bsf/$start``, ``8_route.odb``), and the kept items are those that the base's own round leaves alone: ports, placement (no cell moved or removed), pins, pin order and outline. ``signoff run signoff/kirtle_bsf_xor.toml --only frozen`` (clean clone of this record's commit): **PASS**, 5 of 5 items, 0 changes each; figures cells_added 76, cells_resized 280, nets_rerouted 355, all from the base's round. The 'tool:' row is removed.
 
 Every miss now has a row of its own for both revision configurations in signoff/pending (kirtle_bsf_xor and dim_probe_xor), so that a rerun reads OPEN where nothing else fails.
+
+Change order on the partition's swap round with hold swaps (setting G; clean clones of a89eb17 to a77f96b, 4 threads)
+---------------------------------------------------------------------------------------------------------------------
+
+The change ran on a copy of setting G's round database (9_eco.odb, the start that signoff/dim_probe_xor.toml names), with flow/dim_probe/change_order.tcl as committed: 00:12 to 01:27 for the change and its route (``XOR_DROUTE_END_ITER=10``), then the final stage, the moved-cell count and the three views, one corner a session, to 01:34 (2026-12-25).
+
+- The change: 225 cells added (28 of the 96 spare XOR2 and AO22 cells used, 68 left), 0 removed, 558 nets rerouted; the router ended with the base's 9 markers at bank 10's foot. scripts/moved_cells.py: 0 cells moved, 0.000% (limit 2%).
+- Sign-off (clean clone of 137ee7a, ``signoff run signoff/dim_probe_xor.toml -j 4 --record``): **SIGNOFF OPEN**, 22 passed; frozen 5 of 5, equivalence with the revised synthesis, DRC, gate-level simulation 24 of 24, bench 15 of 15, mutants, IR and power pass. Open: setup **-12.65 ps** at SS on 2 endpoints (``u_fifo.entries[130]`` to ``stat_replay[1]``, through the change's own ``bank_partner_73`` BUFx4 and ``bank_xor_73`` XNOR2x2, both LVT, 117 ps for the XNOR alone), and with it the goal on setup; hold +2.1 ps at FF. Routing, LVS, clock-pin slew (71.1 ps at TT, 11 pins) and the 6 slew pins are the base's.
+
+The setup miss is the change's own cells at LVT on a path that the base's swap round had brought to +12 ps. The base's round now runs again on the changed database (flow/dim_probe/eco.tcl with ``ECO_FROM=9_xor ECO_TO=9_xor_eco``; ``XOR_ECO ?= 1`` in eco/eco.mk, a77f96b): 19 cells on the 2 failing paths to SLVT; the slew step found 12 pins within 20 ps of the limit, all behind drivers that are SLVT already; no hold swap; no net changed. Flow: setup -12.65 to **+0.64 ps**, hold +6.37 ps, 0 nets to route, 0 cells moved (02:27 to 02:38 with the final stage and views). The revised top's GDS was merged again with this partition.
+- Sign-off after that round (clean clone of a77f96b, ``signoff run signoff/dim_probe_xor.toml -j 4 --record``, 42 min beside the top's run): **SIGNOFF OPEN**, 24 passed; open: routing, lvs, clocks, electrical, all the base partition's (the 9 markers and the short at bank 10's foot, clock-pin slew 71.1 ps at TT on 11 pins, the 6 slew pins on one net). Slack passes at every mode and corner: setup **+0.64 ps** at SS, hold +2.1 ps at FF. Frozen 5 of 5 (ports, pins, pin order, outline, clock tree); goals pass (die 17,460 um2, moved cells 0%, setup at least 0). Figures: cells_added 225, cells_resized 17, nets_rerouted 558, cells_moved 0. The plan's 60 ps of margin for the change is not there: the revised partition meets setup by 0.6 ps. The dim_probe_xor rows of runs/signoff.csv are this run's.

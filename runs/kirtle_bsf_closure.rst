@@ -351,3 +351,14 @@ placed cells after global route                20,027              -            
 =============================================  ==================  ==================  ==================
 
 With the move alone the worst pins were the lockups of ``clknet_leaf_16``, which have no leaf buffer near them; the copies took them too. The worst clock-pin slew left (59.5 ps) is on the partitions' own clock pins, driven by the column taps. The setting is in the flow from the commit of this record on, but the routed top of the sign-off that follows was built before it: its tree stage has no far-load step, so a top routed from this stage is still to be run and signed off.
+
+Committed ECO round on the routed top, on setting G's partition views (clean clones of a89eb17 and 137ee7a, 8 threads)
+-------------------------------------------------------------------------------------------------------------------------
+
+The round as committed (the first round's steps; placement estimates for new nets made after the SLVT swaps; a 20 ps setup margin; scan_en and test_mode freed around repair_design; far clock loads left on their leaves) ran on a copy of the clean-checkout top's detailed route (8_route.odb, built on the base partition's views), with the partition views of setting G (the swap round only changes masters of the same footprint, so the abstract is the same): 2026-12-24 23:36 to 2026-12-25 01:16, then the final stage and the GDS with setting G's partition merged (to 01:23).
+
+- On the extraction before the round: setup -15.29 ps, hold -7.09 ps; clock-pin slew at SS 156.7 ps, 56 pins over 60 ps.
+- SLVT drivers: 5 for clock pins over 70 ps, 264 for pins within 20 ps of the slew limit (1 without a twin); clock-pin slew at SS 149.3 ps, 40 pins over.
+- repair_design: 7 buffers on 8 nets. Setup repair: 26 cells resized (14 Vt, 12 up), one pin swap, -15.31 to +20.01 ps on the estimates. Hold repair: 69 buffers, +10.10 ps. 3 cells on port nets restored to their size. 76 cells added, 157 nets rewired.
+- Detailed route: 705, 216, 213, 6, 2 and 0 markers, ending on its own after 1 h 31 min.
+- Flow's extraction after the round and in the final stage: setup +9.72 ps, hold +9.71 ps, TNS 0.

@@ -699,3 +699,14 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - not run
      - 14 pins moved, 6 leaf copies; clock stage 59.5 ps clock-pin slew, 0 pins over 60 ps (123.7 ps, 62 pins before); no overflow
      - kirtle_bsf_closure.rst
+   * - Change order on setting G with the swap round run again, sign-off
+     - a77f96b
+     - dim_probe_xor
+     - sign-off
+     - +0.6
+     - 0
+     - +2.1
+     - 9
+     - 0
+     - 225 cells added, 17 resized, 0 moved (0.000%), 558 nets rerouted; SIGNOFF OPEN, 24 passed (routing, lvs, clocks, electrical: the base's); before the round setup -12.65 ps on the change's LVT cells
+     - dim_probe_change_order.rst

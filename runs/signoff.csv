@@ -32,14 +32,14 @@ dim_probe_xor,core_area_um2,16889.3
 dim_probe_xor,die_area_um2,17460.3
 dim_probe_xor,excepted_endpoints,0
 dim_probe_xor,exceptions,1
-dim_probe_xor,hold_slack_ns,-0.009017
+dim_probe_xor,hold_slack_ns,0.002147
 dim_probe_xor,moved_cells_percent,0
 dim_probe_xor,period_ns,0.889
-dim_probe_xor,power_mw,28.6206
-dim_probe_xor,setup_slack_ns,-0.028237
+dim_probe_xor,power_mw,28.6256
+dim_probe_xor,setup_slack_ns,0.000639
 dim_probe_xor,synth_cells,22336
 dim_probe_xor,timed_endpoints,8090
-dim_probe_xor,wire_length_um,282901
+dim_probe_xor,wire_length_um,282807
 kirtle_bsf,bench_cycles,3318
 kirtle_bsf,bench_hot_latency_cycles,41
 kirtle_bsf,bench_idle_end_ns,2708
