@@ -710,3 +710,14 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - 0
      - 225 cells added, 17 resized, 0 moved (0.000%), 558 nets rerouted; SIGNOFF OPEN, 24 passed (routing, lvs, clocks, electrical: the base's); before the round setup -12.65 ps on the change's LVT cells
      - dim_probe_change_order.rst
+   * - Top, committed ECO round on setting G's views, sign-off
+     - 137ee7a
+     - kirtle_bsf
+     - sign-off
+     - -14.8
+     - -17.5
+     - +9.7
+     - 0
+     - 0
+     - 76 cells added, 157 nets rewired, routed to 0 markers in 1 h 31 min (8 threads); SIGNOFF FAIL, 24 passed (electrical on a stale pending row, all its items pass); open: slack (a lockup latch into a partition scan input), clocks (136.9 ps), levels
+     - kirtle_bsf_closure.rst
