@@ -10,28 +10,28 @@ The specification is in doc/: the design (doc/plan.rst), the ports and registers
 
 ## Status
 
-The design is **not signed off**. Figures below come from the records in runs/ at this commit; the builds behind them ran in clean clones of this repository on this machine, in the flow's order (partition route, its views, the top on them). The latest figures are from the runs of 87cf81a (top, first ECO round) and e118939 (partition, swap round with hold swaps), named in each line.
+The design is **not signed off**. Figures below come from the records in runs/ at this commit; the builds behind them ran in clean clones of this repository on this machine, in the flow's order (partition route, its views, the top on them). The latest figures are from the runs of e118939 (partition, swap round with hold swaps), 137ee7a (top, committed ECO round) and a77f96b (revised partition), named in each line.
 
 Latest runs:
 
 - Partition (`dim_probe`), ECO round by cell swaps on the clean-checkout route of 0053caf (8dea475 to e118939, on by default): SLVT masters for 13 drivers near the slew limit and 79 cells on the failing setup paths, RVT for the launching flop of the last hold miss, and the delay cell of the same outline (HB2xp67 for BUFx2) for one hold buffer on it, its vias on the new pins; no net changed and nothing routed again. Sign-off (e118939, clean clone): **SIGNOFF OPEN**, 23 passed; slack passes at every mode and corner (setup +12.1 ps at SS, hold +2.3 ps at FF; -21.8 and -9.0 ps before the round); slew pins at SS 21 to 6 (all on one net); port skew passes; clock-pin slew, the 9 router markers and the LVS short at bank 10's foot as before. Record: runs/dim_probe_closure.rst.
-- Top (`kirtle_bsf`), first ECO round (87cf81a) on the routed top of da8e02c's flow, full sign-off with DRC: **SIGNOFF OPEN**, 24 passed, nothing failed outside the pending rows; open: setup -14.3 ps at SS (5 load-input endpoints), clock-pin slew 136.9 ps at TT (one far register on a leaf), 3 slew pins at SS (the storage gate copies' SE pins), and the level check. Hold passes at every corner (+9.7 ps at FF; -7.1 ps before the round); DRC, LVS, routing (0 markers), IR, port skew, equivalence and gate-level simulation pass. Record: runs/kirtle_bsf_closure.rst.
-- Top, second ECO round (aa40c54) with far clock loads moved to nearer leaves: routed to 0 markers, but the flow's extraction read setup -20.4 ps and hold -3.1 ps, since the leaves' latencies changed; the move is now off. The committed round (the first round's steps, plus placement estimates for new nets, a 20 ps setup margin and the test controls freed for slew repair) has not been run as committed. FINAL_FROM is now the round's database.
-- Revised top (the base top with the revised partition): SIGNOFF FAIL, 24 passed (DRC, LVS, equivalence with the revised design pass); its misses are the base top's, one output-setup miss of 0.98 ps from the revised partition's scan output, and a frozen error on a start equal to the final layout. The frozen table now starts from the base top's detailed route (its final database and the revision's are byte-identical) and keeps ports, placement, pins, pin order and outline: PASS, and the 'tool:' row is gone. Record: runs/dim_probe_change_order.rst.
+- Top (`kirtle_bsf`), the committed ECO round (137ee7a) on the clean-checkout top's route with setting G's partition views, full sign-off with DRC: **SIGNOFF FAIL**, 24 passed; the one failure is a stale pending row on electrical, whose every item passes (the storage gate copies' SE pins are fixed), and the row is gone; open: setup -14.8 ps at SS on a scan lockup latch timed into a partition's scan input, clock-pin slew 136.9 ps at TT on one far register, and levels. Hold passes (+9.7 ps at FF); the load-input setup miss of the first round is gone; DRC, LVS, routing (0 markers), IR 2.28%, port skew, equivalence and gate-level simulation pass. Record: runs/kirtle_bsf_closure.rst.
+- Top tree stage: the far register clock pins that both remaining top misses sit on come from the tree builder itself. The stage now moves a pin over 50 um from its leaf buffer to a nearer leaf, or gives a group of such pins a copy of the leaf driver, before the leaf padding: from the same placement the clock stage read 59.5 ps and 0 pins over 60 ps (123.7 ps, 62 pins before), and global route setup +0.18 ps and hold +15.05 ps with no overflow. A top routed from this stage has not been run. (An earlier try moved far loads after routing, aa40c54, and broke setup; that move stays off.)
+- Change order on setting G: 225 cells added, 0 moved, the base's swap round run again on the changed database (the change's LVT cells had left setup -12.65 ps). Revised partition sign-off (a77f96b): **SIGNOFF OPEN**, 24 passed; setup +0.64 ps, hold +2.1 ps, frozen, equivalence and goals pass; open classes are the base's. The revised top's frozen table now starts from the base top's detailed route (its final database and the revision's copy are byte-identical): PASS, and the 'tool:' row is gone. The revised top was not signed off in full on this database. Record: runs/dim_probe_change_order.rst.
 
-Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; the one change since, a kept copy of the core reset for the storage gate's enable at 4d10586, answers a sign-off report), the testbench at both levels and for the change-order revision, the constraints, the partition's setup, hold, DRC, gate-level simulation, equivalence, power, IR and port skew, the top's hold, DRC, LVS, routing, grid, IR, port skew and macro views on the routed partition's views, idle power (11.6% of load, on the netlists of b604fcb and 1b40c66), and the hand-off target (`make handoff`). Release 1.0 is not made, since neither level is signed off.
+Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; the one change since, a kept copy of the core reset for the storage gate's enable at 4d10586, answers a sign-off report), the testbench at both levels and for the change-order revision, the constraints, the partition's setup, hold, DRC, gate-level simulation, equivalence, power, IR and port skew, the top's hold, electrical, DRC, LVS, routing, grid, IR, port skew and macro views on the routed partition's views, idle power (11.6% of load, on the netlists of b604fcb and 1b40c66), and the hand-off target (`make handoff`). Release 1.0 is not made, since neither level is signed off.
 
 Open, by class (signoff/pending has every figure and cause):
 
 - partition (swap round on 0053caf's route): 9 router markers and 1 LVS short at the foot of bank 10 after four attempts at their cause; clock-pin slew 70.3 ps at TT on 8 pins, as before the round; 6 slew pins at SS.
-- top (first ECO round): setup -14.3 ps on load inputs, clock-pin slew 136.9 ps, 3 slew pins, levels; the top was built on the partition views from before the swap round, so the default flow (round on) has not been run through the top.
-- change order: the revised partition (225 cells, 0 moved, equivalence and frozen pass) and the revised top carry the base's misses; `dim_probe_xor` now starts from the base's swap round, which it has not yet been run on.
-- own checks: flat timing (-26 ps setup on a scan input timed in the functional mode, -8 ps hold) and the clock report (127.8 ps port-register spread among the top's own as it counts them, 104.1 ps flat) miss on the top of the first ECO round with the partition of the swap round without its hold swaps (7a226e7); the IR sum and SLVT share passed on the d19aa08 pair; scan shift and idle power passed on b604fcb with 1b40c66 and were not run again.
+- top (committed ECO round): setup -14.8 ps at SS on a lockup latch into a partition scan input, clock-pin slew 136.9 ps at TT, levels; both timing misses are far clock loads that the tree-stage step now handles, on a top not yet rebuilt from that stage.
+- change order: the revised partition carries the base's routing, LVS, clock-slew and slew classes; it meets setup by 0.6 ps, not the 60 ps that the plan set aside for the change; the revised top (same database as the base) carries the base top's misses and has had only frozen, electrical, slack, clocks and levels run on this database.
+- own checks: flat timing (-33 ps setup at SS through the same lockup into a partition's first scan flop, timed in the functional mode; -6 ps hold at FF at a partition request input) and the clock report (127.8 ps port-register spread among the top's own as it counts them, 104.1 ps flat) miss on the committed ECO top with setting G's partition; the IR sum and SLVT share passed on the d19aa08 pair; scan shift and idle power passed on b604fcb with 1b40c66 and were not run again.
 - release: `signoff run signoff/dim_probe.toml --release` on the partition of the swap round without its hold swaps (7a226e7) reads SIGNOFF FAIL (23 passed; routing, lvs, slack, clocks and electrical fail, since the release bars allow no open item). It was not run on the top or the revision in this state; they would fail on their open items the same way.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 889 ps at SS and FF after routing | dim_probe sign-off after the swap round: setup +12.1 ps (SS), hold +2.3 ps (FF), both pass (e118939 on the route of 0053caf); kirtle_bsf sign-off after the first ECO round: setup -14.3 ps (SS), hold passes (+9.7 ps FF) (87cf81a); flat: -26 / -8 ps on that pair | runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst |
+| Core clock 889 ps at SS and FF after routing | dim_probe sign-off after the swap round: setup +12.1 ps (SS), hold +2.3 ps (FF), both pass (e118939 on the route of 0053caf); dim_probe_xor +0.6 / +2.1 ps, both pass (a77f96b); kirtle_bsf sign-off after the committed ECO round: setup -14.8 ps (SS), hold +9.7 ps (FF) (137ee7a); flat: -33 / -6 ps on that pair | runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst |
 | Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL of both revisions and on the final netlists of b604fcb (top) and 1b40c66 (partition) | sign-off bench, `make power-workload` |
 | Latency at most 11 cycles without conflicts | 8 cycles; 41 with one hot bank | sign-off bench (d19aa08) |
 | About 22,000 cells per partition (limit 44,000) | 19,596 logic cells, 22,417 from synthesis | partition sign-off (d19aa08) |
@@ -44,7 +44,7 @@ Open, by class (signoff/pending has every figure and cause):
 | Idle standard-cell power at most 15% of full load | 11.6% (load 87.38 mW, idle 10.1 mW), all 81,361 register and 25,527 clock-network pins from the VCD | `make power-workload check-idle-power` on the final netlists of b604fcb (top) and 1b40c66 (partition) |
 | Function checks | bench 15 of 15 and 16 of 16; coverage 100%/100% (partition); mutants pass at both levels and for the revision; gatesim 24 of 24 at both levels | sign-off (d19aa08) |
 
-Known weaknesses: the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition, and their last wires still miss setup by up to 14.3 ps at SS; a clock leaf split in the partition's global-route stage stops it with EST-0104 (seen on a changed placement; the clean-checkout build splits none); config.mk comments inside a section must start with ## or the settings under them leave the stage stamps; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms; the partition's ECO round times with scan_en free, so its own hold reading can differ from the final stage's (+0.7 against -6.9 ps in one run); SLVT swaps of clock-leaf drivers or of cells on the clock paths moved the partition's port registers past the 44.45 ps skew limit, so both are left out of the swap round; moving far clock loads to nearer leaves at the top changed the leaves' latencies (setup -20.4 ps), so that move is off until the leaves' latencies can be restored; the resizer's setup repair on a routed database with placement estimates destroyed the wires of unchanged nets (102 on the partition), which the swap round avoids by swapping along paths itself. The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
+Known weaknesses: the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition, and met setup only after the committed ECO round's estimates for new nets (-14.3 ps before); a clock leaf split in the partition's global-route stage stops it with EST-0104 (seen on a changed placement; the clean-checkout build splits none); config.mk comments inside a section must start with ## or the settings under them leave the stage stamps; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms; the partition's ECO round times with scan_en free, so its own hold reading can differ from the final stage's (+0.7 against -6.9 ps in one run); SLVT swaps of clock-leaf drivers or of cells on the clock paths moved the partition's port registers past the 44.45 ps skew limit, so both are left out of the swap round; moving far clock loads to nearer leaves after routing changed the leaves' latencies (setup -20.4 ps), so that move is off in the ECO round and now runs in the tree stage, ahead of the leaf padding; the resizer's setup repair on a routed database with placement estimates destroyed the wires of unchanged nets (102 on the partition), which the swap round avoids by swapping along paths itself. The delay-cell swap's via check tests the via centres against the new pin shapes, not the enclosure, so sign-off's DRC and LVS are what judge a swap (both passed on the one swap made). The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
 
 ## Building
 
@@ -56,7 +56,7 @@ It takes more than one eight-hour session on 8 threads, and no run of it from a 
 
 Other targets: `make handoff`, `make bench`, `make mutants`, `make model` (the Murphi models, needs rumur, outside CI), `make model-test`, `make dim_probe-place`, `make kirtle_bsf-place`, `make check-scripts`, `make scan-sim-dim_probe`, `make flat-timing`.
 
-The change-order revision (bank index `k[8:5] ^ k[12:9]`) is kept as patches in eco/. `make rev_xor` copies rtl/, tb/ and model/ to build/rev_xor and applies them, and `make rev_xor-bench`, `make rev_xor-mutants` and `make rev_xor-model-test` test the copy, with the sign-off configurations signoff/dim_probe_xor.toml and signoff/kirtle_bsf_xor.toml. `make dim_probe-xor-eco` makes the change on a routed base partition (flow/dim_probe/change_order.tcl, runs/dim_probe_change_order.rst), `make dim_probe-xor-views` writes its views and `make kirtle_bsf-xor-gds` streams the base top with it. `make handoff` collects GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of both levels into build/handoff/base (`REVISION=xor` for the revision, which fails until its layouts exist). `make signoff` builds the revision after the base with `make rev_xor-synth dim_probe-xor-eco dim_probe-xor-views kirtle_bsf-xor-gds`, runs both revision configurations and then the project's own checks on the revision's sign-off folders. Its workload runs the patched bench (`POWER_BENCH`, `POWER_PLUSARGS=+revision=xor`), and its results go to build/scan_sim_xor, build/hier_xor, build/power_xor, build/xprop_xor and build/checks/idle_power_xor. The revision's layout sign-off is not done.
+The change-order revision (bank index `k[8:5] ^ k[12:9]`) is kept as patches in eco/. `make rev_xor` copies rtl/, tb/ and model/ to build/rev_xor and applies them, and `make rev_xor-bench`, `make rev_xor-mutants` and `make rev_xor-model-test` test the copy, with the sign-off configurations signoff/dim_probe_xor.toml and signoff/kirtle_bsf_xor.toml. `make dim_probe-xor-eco` makes the change on a routed base partition (flow/dim_probe/change_order.tcl, runs/dim_probe_change_order.rst) and runs the base's swap round on the result (`XOR_ECO=0` skips it), `make dim_probe-xor-views` writes its views and `make kirtle_bsf-xor-gds` streams the base top with it. `make handoff` collects GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of both levels into build/handoff/base (`REVISION=xor` for the revision, which fails until its layouts exist). `make signoff` builds the revision after the base with `make rev_xor-synth dim_probe-xor-eco dim_probe-xor-views kirtle_bsf-xor-gds`, runs both revision configurations and then the project's own checks on the revision's sign-off folders. Its workload runs the patched bench (`POWER_BENCH`, `POWER_PLUSARGS=+revision=xor`), and its results go to build/scan_sim_xor, build/hier_xor, build/power_xor, build/xprop_xor and build/checks/idle_power_xor. The revised partition is signed off as OPEN on its base's classes; the revised top has had a partial run only on the committed ECO top.
 
 ## Tools
 
