@@ -26,7 +26,7 @@ Open, by class (signoff/pending has every figure and cause):
 - partition (swap round on 0053caf's route): 9 router markers and 1 LVS short at the foot of bank 10 after four attempts at their cause; clock-pin slew 70.3 ps at TT on 8 pins, as before the round; 6 slew pins at SS.
 - top (committed ECO round): setup -14.8 ps at SS on a lockup latch into a partition scan input, clock-pin slew 136.9 ps at TT, levels; both timing misses are far clock loads that the tree-stage step now handles, on a top not yet rebuilt from that stage.
 - change order: the revised partition carries the base's routing, LVS, clock-slew and slew classes; it meets setup by 0.6 ps, not the 60 ps that the plan set aside for the change; the revised top (same database as the base) carries the base top's misses and has had only frozen, electrical, slack, clocks and levels run on this database.
-- own checks: flat timing (-33 ps setup at SS through the same lockup into a partition's first scan flop, timed in the functional mode; -6 ps hold at FF at a partition request input) and the clock report (127.8 ps port-register spread among the top's own as it counts them, 104.1 ps flat) miss on the committed ECO top with setting G's partition; the IR sum and SLVT share passed on the d19aa08 pair; scan shift and idle power passed on b604fcb with 1b40c66 and were not run again.
+- own checks: flat timing (-33 ps setup at SS through the same lockup into a partition's first scan flop, timed in the functional mode; -6 ps hold at FF at a partition request input) and the clock report (127.8 ps port-register spread among the top's own as it counts them, 104.1 ps flat) miss on the committed ECO top with setting G's partition; the IR sum (2.44% VDD, 2.49% VSS against 3%), the SLVT share (1.0%, 1.8%, 1.0% with the revised partition) and scan shift (4 and 33 chains) pass on that pair; idle power passed on b604fcb with 1b40c66 and was not run again.
 - release: `signoff run signoff/dim_probe.toml --release` on the partition of the swap round without its hold swaps (7a226e7) reads SIGNOFF FAIL (23 passed; routing, lvs, slack, clocks and electrical fail, since the release bars allow no open item). It was not run on the top or the revision in this state; they would fail on their open items the same way.
 
 | Target (the specification's) | Measured | Run |
@@ -38,8 +38,8 @@ Open, by class (signoff/pending has every figure and cause):
 | About 12,000 cells at the top (limit 24,000) | 12,808 cells from synthesis, 11,796 logic cells, 20,027 placed | top sign-off (adc716f) |
 | Partition outline, at most 17,500 um2 | die 150.39 x 116.10 um (17,460 um2) | partition sign-off (d19aa08) |
 | Top outline, at most 205,000 um2 | die 640.71 x 319.95 um (204,995 um2) | top sign-off (adc716f) |
-| SLVT at most 28% of cells at each level | 0.6% (partition), 0.5% (top), d19aa08 | scripts/check_vt_share.py |
-| Static IR drop, partition 0.5%, top 2.5% | partition 0.212% (0053caf); top 2.28% with the partitions' power counted (adc716f) | sign-off ir |
+| SLVT at most 28% of cells at each level | 1.0% (partition, e118939), 1.8% (top, 137ee7a), 1.0% (revised partition, a77f96b) | scripts/check_vt_share.py |
+| Static IR drop, partition 0.5%, top 2.5% | partition 0.212% (0053caf); top 2.28% with the partitions' power counted (137ee7a; 2.44% and 2.49% summed with the partition's) | sign-off ir |
 | Port registers within 44 ps of the mean arrival | partition 31.9 ps (SS, d19aa08; passes after the swap round); top 25.9 ps (adc716f; passes after the first ECO round); the project's clock report counts the top's port registers wider and misses (127.8 ps, 104.1 ps flat) | sign-off clocks, `make clock-report` |
 | Idle standard-cell power at most 15% of full load | 11.6% (load 87.38 mW, idle 10.1 mW), all 81,361 register and 25,527 clock-network pins from the VCD | `make power-workload check-idle-power` on the final netlists of b604fcb (top) and 1b40c66 (partition) |
 | Function checks | bench 15 of 15 and 16 of 16; coverage 100%/100% (partition); mutants pass at both levels and for the revision; gatesim 24 of 24 at both levels | sign-off (d19aa08) |
