@@ -94,3 +94,8 @@ The change ran on a copy of setting G's round database (9_eco.odb, the start tha
 
 The setup miss is the change's own cells at LVT on a path that the base's swap round had brought to +12 ps. The base's round now runs again on the changed database (flow/dim_probe/eco.tcl with ``ECO_FROM=9_xor ECO_TO=9_xor_eco``; ``XOR_ECO ?= 1`` in eco/eco.mk, a77f96b): 19 cells on the 2 failing paths to SLVT; the slew step found 12 pins within 20 ps of the limit, all behind drivers that are SLVT already; no hold swap; no net changed. Flow: setup -12.65 to **+0.64 ps**, hold +6.37 ps, 0 nets to route, 0 cells moved (02:27 to 02:38 with the final stage and views). The revised top's GDS was merged again with this partition.
 - Sign-off after that round (clean clone of a77f96b, ``signoff run signoff/dim_probe_xor.toml -j 4 --record``, 42 min beside the top's run): **SIGNOFF OPEN**, 24 passed; open: routing, lvs, clocks, electrical, all the base partition's (the 9 markers and the short at bank 10's foot, clock-pin slew 71.1 ps at TT on 11 pins, the 6 slew pins on one net). Slack passes at every mode and corner: setup **+0.64 ps** at SS, hold +2.1 ps at FF. Frozen 5 of 5 (ports, pins, pin order, outline, clock tree); goals pass (die 17,460 um2, moved cells 0%, setup at least 0). Figures: cells_added 225, cells_resized 17, nets_rerouted 558, cells_moved 0. The plan's 60 ps of margin for the change is not there: the revised partition meets setup by 0.6 ps. The dim_probe_xor rows of runs/signoff.csv are this run's.
+
+Revised top on the committed ECO top (clean clone of 5865f27)
+--------------------------------------------------------------
+
+The revised top was made as eco/eco.mk makes it: the base top's final database of the committed ECO round, copied, with the revised partition (after its swap round) merged into its GDS. ``signoff run signoff/kirtle_bsf_xor.toml --only frozen,electrical,slack,clocks,levels -j 5`` (03:29 to 04:20, beside the base top's partial run): **SIGNOFF PARTIAL**, nothing failed. Frozen PASS 5 of 5 against the base top's detailed route; electrical PASS 13 of 13; slack OPEN, setup -12.4 ps at SS on the base's lockup path (``scan_lockup_2/Q`` to ``u_dim0/scan_in[2]``, the revised partition's view), hold +9.7 ps at FF; clocks OPEN (136.9 ps, the base top's far register); levels OPEN (the revised partition's run is OPEN). DRC, LVS, routing, IR, equivalence and the function checks were not run on this database; a full run of the revised top is still to be made.

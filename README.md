@@ -25,7 +25,7 @@ Open, by class (signoff/pending has every figure and cause):
 
 - partition (swap round on 0053caf's route): 9 router markers and 1 LVS short at the foot of bank 10 after four attempts at their cause; clock-pin slew 70.3 ps at TT on 8 pins, as before the round; 6 slew pins at SS.
 - top (committed ECO round): setup -14.8 ps at SS on a lockup latch into a partition scan input, clock-pin slew 136.9 ps at TT, levels; both timing misses are far clock loads that the tree-stage step now handles, on a top not yet rebuilt from that stage.
-- change order: the revised partition carries the base's routing, LVS, clock-slew and slew classes; it meets setup by 0.6 ps, not the 60 ps that the plan set aside for the change; the revised top (same database as the base) carries the base top's misses and has had only frozen, electrical, slack, clocks and levels run on this database.
+- change order: the revised partition carries the base's routing, LVS, clock-slew and slew classes; it meets setup by 0.6 ps, not the 60 ps that the plan set aside for the change; the revised top (same database as the base) carries the base top's misses (setup -12.4 ps on the same lockup path, clock slew 136.9 ps) and has had only frozen, electrical, slack, clocks and levels run on this database (PARTIAL, nothing failed).
 - own checks: flat timing (-33 ps setup at SS through the same lockup into a partition's first scan flop, timed in the functional mode; -6 ps hold at FF at a partition request input) and the clock report (127.8 ps port-register spread among the top's own as it counts them, 104.1 ps flat) miss on the committed ECO top with setting G's partition; the IR sum (2.44% VDD, 2.49% VSS against 3%), the SLVT share (1.0%, 1.8%, 1.0% with the revised partition) and scan shift (4 and 33 chains) pass on that pair; idle power passed on b604fcb with 1b40c66 and was not run again.
 - release: `signoff run signoff/dim_probe.toml --release` on the partition of the swap round without its hold swaps (7a226e7) reads SIGNOFF FAIL (23 passed; routing, lvs, slack, clocks and electrical fail, since the release bars allow no open item). It was not run on the top or the revision in this state; they would fail on their open items the same way.
 
