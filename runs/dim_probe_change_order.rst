@@ -99,3 +99,13 @@ Revised top on the committed ECO top (clean clone of 5865f27)
 --------------------------------------------------------------
 
 The revised top was made as eco/eco.mk makes it: the base top's final database of the committed ECO round, copied, with the revised partition (after its swap round) merged into its GDS. ``signoff run signoff/kirtle_bsf_xor.toml --only frozen,electrical,slack,clocks,levels -j 5`` (03:29 to 04:20, beside the base top's partial run): **SIGNOFF PARTIAL**, nothing failed. Frozen PASS 5 of 5 against the base top's detailed route; electrical PASS 13 of 13; slack OPEN, setup -12.4 ps at SS on the base's lockup path (``scan_lockup_2/Q`` to ``u_dim0/scan_in[2]``, the revised partition's view), hold +9.7 ps at FF; clocks OPEN (136.9 ps, the base top's far register); levels OPEN (the revised partition's run is OPEN). DRC, LVS, routing, IR, equivalence and the function checks were not run on this database; a full run of the revised top is still to be made.
+
+Gate-level workload and idle power on the revision's final netlists (clean clone of 9022b62, 3 threads)
+-------------------------------------------------------------------------------------------------------
+
+``make power-workload check-idle-power`` with the revised partition's sign-off folder (a77f96b's run) and the revised top's netlist (the base top's of 137ee7a, byte-identical in both top folders), the patched bench (``POWER_BENCH`` = the revision's copy, ``POWER_PLUSARGS=+revision=xor``), 2026-12-25 05:00 to 05:30 beside the base's run:
+
+- The bench on the final netlists: ``BENCH PASS``, ``FIGURE rows_per_cycle 4.00`` over 3,318 cycles (the uniform workload, limit at least 3.4).
+- Idle power: PASS, idle 10.2 mW against 86.95 mW of load (standard cells, TT), **11.7%** (limit 15%); activity from the VCD for 81,361 of 81,361 register pins and 25,316 of 25,316 clock-network pins; OpenSTA annotated 810,345 of 812,132 pins.
+
+Lines: runs/excerpts/power_workload.txt.

@@ -19,20 +19,20 @@ Latest runs:
 - Top tree stage: the far register clock pins that both remaining top misses sit on come from the tree builder itself. The stage now moves a pin over 50 um from its leaf buffer to a nearer leaf, or gives a group of such pins a copy of the leaf driver, before the leaf padding: from the same placement the clock stage read 59.5 ps and 0 pins over 60 ps (123.7 ps, 62 pins before), and global route setup +0.18 ps and hold +15.05 ps with no overflow. A top routed from this stage has not been run. (An earlier try moved far loads after routing, aa40c54, and broke setup; that move stays off.)
 - Change order on setting G: 225 cells added, 0 moved, the base's swap round run again on the changed database (the change's LVT cells had left setup -12.65 ps). Revised partition sign-off (a77f96b): **SIGNOFF OPEN**, 24 passed; setup +0.64 ps, hold +2.1 ps, frozen, equivalence and goals pass; open classes are the base's. The revised top's frozen table now starts from the base top's detailed route (its final database and the revision's copy are byte-identical): PASS, and the 'tool:' row is gone. The revised top was not signed off in full on this database. Record: runs/dim_probe_change_order.rst.
 
-Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; the one change since, a kept copy of the core reset for the storage gate's enable at 4d10586, answers a sign-off report), the testbench at both levels and for the change-order revision, the constraints, the partition's setup, hold, DRC, gate-level simulation, equivalence, power, IR and port skew, the top's hold, electrical, DRC, LVS, routing, grid, IR, port skew and macro views on the routed partition's views, idle power (11.6% of load, on the netlists of b604fcb and 1b40c66), and the hand-off target (`make handoff`). Release 1.0 is not made, since neither level is signed off.
+Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; the one change since, a kept copy of the core reset for the storage gate's enable at 4d10586, answers a sign-off report), the testbench at both levels and for the change-order revision, the constraints, the partition's setup, hold, DRC, gate-level simulation, equivalence, power, IR and port skew, the top's hold, electrical, DRC, LVS, routing, grid, IR, port skew and macro views on the routed partition's views, idle power (11.8% of load for the base and 11.7% for the revision, on the final netlists of 137ee7a with e118939 and a77f96b), and the hand-off target (`make handoff`). Release 1.0 is not made, since neither level is signed off.
 
 Open, by class (signoff/pending has every figure and cause):
 
 - partition (swap round on 0053caf's route): 9 router markers and 1 LVS short at the foot of bank 10 after four attempts at their cause; clock-pin slew 70.3 ps at TT on 8 pins, as before the round; 6 slew pins at SS.
 - top (committed ECO round): setup -14.8 ps at SS on a lockup latch into a partition scan input, clock-pin slew 136.9 ps at TT, levels; both timing misses are far clock loads that the tree-stage step now handles, on a top not yet rebuilt from that stage.
 - change order: the revised partition carries the base's routing, LVS, clock-slew and slew classes; it meets setup by 0.6 ps, not the 60 ps that the plan set aside for the change; the revised top (same database as the base) carries the base top's misses (setup -12.4 ps on the same lockup path, clock slew 136.9 ps) and has had only frozen, electrical, slack, clocks and levels run on this database (PARTIAL, nothing failed).
-- own checks: flat timing (-33 ps setup at SS through the same lockup into a partition's first scan flop, timed in the functional mode; -6 ps hold at FF at a partition request input) and the clock report (127.8 ps port-register spread among the top's own as it counts them, 104.1 ps flat) miss on the committed ECO top with setting G's partition; the IR sum (2.44% VDD, 2.49% VSS against 3%), the SLVT share (1.0%, 1.8%, 1.0% with the revised partition) and scan shift (4 and 33 chains) pass on that pair; idle power passed on b604fcb with 1b40c66 and was not run again.
+- own checks: flat timing (-33 ps setup at SS through the same lockup into a partition's first scan flop, timed in the functional mode; -6 ps hold at FF at a partition request input) and the clock report (127.8 ps port-register spread among the top's own as it counts them, 104.1 ps flat) miss on the committed ECO top with setting G's partition; the IR sum (2.44% VDD, 2.49% VSS against 3%), the SLVT share (1.0%, 1.8%, 1.0% with the revised partition) and scan shift (4 and 33 chains) pass on that pair; idle power passes on that pair (11.8%) and on the revision's (11.7%), with the gate-level workload at 4.00 rows a cycle on both (runs of 9022b62).
 - release: `signoff run signoff/dim_probe.toml --release` on the partition of the swap round without its hold swaps (7a226e7) reads SIGNOFF FAIL (23 passed; routing, lvs, slack, clocks and electrical fail, since the release bars allow no open item). It was not run on the top or the revision in this state; they would fail on their open items the same way.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Core clock 889 ps at SS and FF after routing | dim_probe sign-off after the swap round: setup +12.1 ps (SS), hold +2.3 ps (FF), both pass (e118939 on the route of 0053caf); dim_probe_xor +0.6 / +2.1 ps, both pass (a77f96b); kirtle_bsf sign-off after the committed ECO round: setup -14.8 ps (SS), hold +9.7 ps (FF) (137ee7a); flat: -33 / -6 ps on that pair | runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst |
-| Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL of both revisions and on the final netlists of b604fcb (top) and 1b40c66 (partition) | sign-off bench, `make power-workload` |
+| Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL of both revisions; on the final netlists 4.00 for the base (top of 137ee7a, partition of e118939) and 4.00 for the revision (same top, revised partition of a77f96b), runs of 9022b62 | sign-off bench, `make power-workload` (runs/excerpts/power_workload.txt) |
 | Latency at most 11 cycles without conflicts | 8 cycles; 41 with one hot bank | sign-off bench (d19aa08) |
 | About 22,000 cells per partition (limit 44,000) | 19,596 logic cells, 22,417 from synthesis | partition sign-off (d19aa08) |
 | About 12,000 cells at the top (limit 24,000) | 12,808 cells from synthesis, 11,796 logic cells, 20,027 placed | top sign-off (adc716f) |
@@ -41,7 +41,7 @@ Open, by class (signoff/pending has every figure and cause):
 | SLVT at most 28% of cells at each level | 1.0% (partition, e118939), 1.8% (top, 137ee7a), 1.0% (revised partition, a77f96b) | scripts/check_vt_share.py |
 | Static IR drop, partition 0.5%, top 2.5% | partition 0.212% (0053caf); top 2.28% with the partitions' power counted (137ee7a; 2.44% and 2.49% summed with the partition's) | sign-off ir |
 | Port registers within 44 ps of the mean arrival | partition 31.9 ps (SS, d19aa08; passes after the swap round); top 25.9 ps (adc716f; passes after the first ECO round); the project's clock report counts the top's port registers wider and misses (127.8 ps, 104.1 ps flat) | sign-off clocks, `make clock-report` |
-| Idle standard-cell power at most 15% of full load | 11.6% (load 87.38 mW, idle 10.1 mW), all 81,361 register and 25,527 clock-network pins from the VCD | `make power-workload check-idle-power` on the final netlists of b604fcb (top) and 1b40c66 (partition) |
+| Idle standard-cell power at most 15% of full load | base 11.8% (load 86.5 mW, idle 10.17 mW), revision 11.7% (86.95 / 10.2 mW), all 81,361 register and 25,316 clock-network pins from the VCD | `make power-workload check-idle-power` on the final netlists of 137ee7a (top) with e118939 and a77f96b (partitions), runs of 9022b62 |
 | Function checks | bench 15 of 15 and 16 of 16; coverage 100%/100% (partition); mutants pass at both levels and for the revision; gatesim 24 of 24 at both levels | sign-off (d19aa08) |
 
 Known weaknesses: the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition, and met setup only after the committed ECO round's estimates for new nets (-14.3 ps before); a clock leaf split in the partition's global-route stage stops it with EST-0104 (seen on a changed placement; the clean-checkout build splits none); config.mk comments inside a section must start with ## or the settings under them leave the stage stamps; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms; the partition's ECO round times with scan_en free, so its own hold reading can differ from the final stage's (+0.7 against -6.9 ps in one run); SLVT swaps of clock-leaf drivers or of cells on the clock paths moved the partition's port registers past the 44.45 ps skew limit, so both are left out of the swap round; moving far clock loads to nearer leaves after routing changed the leaves' latencies (setup -20.4 ps), so that move is off in the ECO round and now runs in the tree stage, ahead of the leaf padding; the resizer's setup repair on a routed database with placement estimates destroyed the wires of unchanged nets (102 on the partition), which the swap round avoids by swapping along paths itself. The delay-cell swap's via check tests the via centres against the new pin shapes, not the enclosure, so sign-off's DRC and LVS are what judge a swap (both passed on the one swap made). The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
