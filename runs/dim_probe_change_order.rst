@@ -109,3 +109,8 @@ Gate-level workload and idle power on the revision's final netlists (clean clone
 - Idle power: PASS, idle 10.2 mW against 86.95 mW of load (standard cells, TT), **11.7%** (limit 15%); activity from the VCD for 81,361 of 81,361 register pins and 25,316 of 25,316 clock-network pins; OpenSTA annotated 810,345 of 812,132 pins.
 
 Lines: runs/excerpts/power_workload.txt.
+
+Release bars on the revised partition (clean clone of 9022b62, 3 threads)
+--------------------------------------------------------------------------
+
+``signoff run signoff/dim_probe_xor.toml --release -j 3 --out build/signoff/dim_probe_xor_release`` (a77f96b's database), 2026-12-25 05:21 to 06:05: **SIGNOFF FAIL**, 25 passed; failed: routing, lvs, clocks, electrical, the base's four open classes (9 router markers and the short at bank 10's foot, clock-pin slew 71.1 ps at TT, 6 slew pins on net3074). Frozen 5 of 5, equivalence, slack (+0.64 / +2.1 ps), goals (moved cells 0%) pass. Lines: runs/excerpts/signoff_release.txt.

@@ -721,3 +721,25 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - 0
      - 76 cells added, 157 nets rewired, routed to 0 markers in 1 h 31 min (8 threads); SIGNOFF FAIL, 24 passed (electrical on a stale pending row, all its items pass); open: slack (a lockup latch into a partition scan input), clocks (136.9 ps), levels
      - kirtle_bsf_closure.rst
+   * - Release bars, partition of setting G
+     - 9022b62
+     - dim_probe
+     - sign-off
+     - +12.1
+     - 0
+     - +2.3
+     - 9
+     - 0
+     - ``--release``: SIGNOFF FAIL, 24 passed; failed: routing, lvs, clocks, electrical (the OPEN classes)
+     - dim_probe_closure.rst
+   * - Release bars, revised partition
+     - 9022b62
+     - dim_probe_xor
+     - sign-off
+     - +0.6
+     - 0
+     - +2.1
+     - 9
+     - 0
+     - ``--release``: SIGNOFF FAIL, 25 passed; failed: routing, lvs, clocks, electrical (the base's OPEN classes)
+     - dim_probe_change_order.rst

@@ -27,7 +27,7 @@ Open, by class (signoff/pending has every figure and cause):
 - top (committed ECO round): setup -14.8 ps at SS on a lockup latch into a partition scan input, clock-pin slew 136.9 ps at TT, levels; both timing misses are far clock loads that the tree-stage step now handles, on a top not yet rebuilt from that stage.
 - change order: the revised partition carries the base's routing, LVS, clock-slew and slew classes; it meets setup by 0.6 ps, not the 60 ps that the plan set aside for the change; the revised top (same database as the base) carries the base top's misses (setup -12.4 ps on the same lockup path, clock slew 136.9 ps) and has had only frozen, electrical, slack, clocks and levels run on this database (PARTIAL, nothing failed).
 - own checks: flat timing (-33 ps setup at SS through the same lockup into a partition's first scan flop, timed in the functional mode; -6 ps hold at FF at a partition request input) and the clock report (127.8 ps port-register spread among the top's own as it counts them, 104.1 ps flat) miss on the committed ECO top with setting G's partition; the IR sum (2.44% VDD, 2.49% VSS against 3%), the SLVT share (1.0%, 1.8%, 1.0% with the revised partition) and scan shift (4 and 33 chains) pass on that pair; idle power passes on that pair (11.8%) and on the revision's (11.7%), with the gate-level workload at 4.00 rows a cycle on both (runs of 9022b62).
-- release: `signoff run signoff/dim_probe.toml --release` on the partition of the swap round without its hold swaps (7a226e7) reads SIGNOFF FAIL (23 passed; routing, lvs, slack, clocks and electrical fail, since the release bars allow no open item). It was not run on the top or the revision in this state; they would fail on their open items the same way.
+- release: `signoff run --release` on the partition of setting G (e118939's database) and on the revised partition (a77f96b's) reads SIGNOFF FAIL on each (24 and 25 passed; routing, lvs, clocks and electrical fail, since the release bars allow no open item; runs of 9022b62, runs/excerpts/signoff_release.txt). It was not run on the tops, which carry open items of their own and would fail the same way.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
