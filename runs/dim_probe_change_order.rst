@@ -114,3 +114,8 @@ Release bars on the revised partition (clean clone of 9022b62, 3 threads)
 --------------------------------------------------------------------------
 
 ``signoff run signoff/dim_probe_xor.toml --release -j 3 --out build/signoff/dim_probe_xor_release`` (a77f96b's database), 2026-12-25 05:21 to 06:05: **SIGNOFF FAIL**, 25 passed; failed: routing, lvs, clocks, electrical, the base's four open classes (9 router markers and the short at bank 10's foot, clock-pin slew 71.1 ps at TT, 6 slew pins on net3074). Frozen 5 of 5, equivalence, slack (+0.64 / +2.1 ps), goals (moved cells 0%) pass. Lines: runs/excerpts/signoff_release.txt.
+
+Hand-off views of the revision (clean clone of 9022b62, 4 threads)
+-------------------------------------------------------------------
+
+``make handoff REVISION=xor`` with the revised partition (a77f96b's database and views) and the revised top (the committed ECO top of 137ee7a with the revised partition's GDS merged), 2026-12-25 06:05 to 06:22: rc 0. It wrote into build/handoff/xor, for each level, the GDS, the abstract LEF, the netlist, Liberty and SPEF for the slow, fast and typical corners (each Liberty in a session of its own) and the SDC of the func and shift modes: 11 files for ``dim_probe`` (GDS 62.4 MB) and 11 for ``kirtle_bsf`` (GDS 220.0 MB). The partition's LEF and Liberty are the copies the top was built and signed off with. Nothing of it is committed.
