@@ -119,3 +119,15 @@ Hand-off views of the revision (clean clone of 9022b62, 4 threads)
 -------------------------------------------------------------------
 
 ``make handoff REVISION=xor`` with the revised partition (a77f96b's database and views) and the revised top (the committed ECO top of 137ee7a with the revised partition's GDS merged), 2026-12-25 06:05 to 06:22: rc 0. It wrote into build/handoff/xor, for each level, the GDS, the abstract LEF, the netlist, Liberty and SPEF for the slow, fast and typical corners (each Liberty in a session of its own) and the SDC of the func and shift modes: 11 files for ``dim_probe`` (GDS 62.4 MB) and 11 for ``kirtle_bsf`` (GDS 220.0 MB). The partition's LEF and Liberty are the copies the top was built and signed off with. Nothing of it is committed.
+
+Project checks on the revision (clean clone of 9022b62, 2 to 3 threads)
+-----------------------------------------------------------------------
+
+The steps that ``make signoff`` runs on the revision's sign-off folders, run with the revised partition's folder (a77f96b) and the revised top's partial folder (the committed ECO top of 137ee7a, same netlist and parasitics as the base top), 2026-12-25 06:37 to 07:02:
+
+- Scan shift (``make -k scan-sim-dim_probe scan-sim-kirtle_bsf SCAN_OUT=build/scan_sim_xor``): PASS at both levels, the partition's 4 chains of 413 flops in 477 shift cycles, the top's 33 chains in 571.
+- Four-state (``make check-xprop XPROP_DESIGN=designs/kirtle_bsf_xor.json``): PASS, 0 unknown samples on the outputs over 136 core cycles from the end of reset.
+- Flat timing: MISS, as on the base pair: setup -31 ps at SS in function (``scan_lockup_2/Q`` to ``u_dim0`` ``req_keys_pin[61]/SI``, the lockup latch 154 um from its leaf buffer), hold -7 ps at FF in function and in shift (``head_mask[5]`` to ``u_dim5`` ``req_valid_pin``); the revised partition's outputs meet setup into the top's scan outputs by 20 ps at SS.
+- Clock report: MISS, as on the base pair: the top's own port registers spread 127.7 ps at SS (104.5 ps flat), 91.0 ps at FF; the revised partition alone 31.3 ps at SS.
+
+The IR sum and the SLVT share of the revision need the revised top's full sign-off report and were not run here (the SLVT share of the revised partition, 1.0%, is in the base's record). Lines: runs/excerpts/project_checks_xor.txt.
