@@ -51,7 +51,9 @@ $(KIRTLE_BSF_BUILD)/stamps/route: FORCE
 	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/route.tcl,)
 $(KIRTLE_BSF_BUILD)/stamps/eco: FORCE
 	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/eco.tcl $(KIRTLE_BSF_FLOW)/clock_far_loads.tcl flow/common/scan_timing.tcl flow/common/eco_guides.tcl flow/common/vt_swap.tcl,Global route|Repair after routing)
-# The final stage starts from the database that config.mk names in FINAL_FROM: the ECO round's or the detailed route's.
+$(KIRTLE_BSF_BUILD)/stamps/swap: FORCE
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/swap.tcl flow/dim_probe/eco.tcl flow/common/open.tcl flow/common/extract.tcl flow/common/eco_guides.tcl flow/common/clock_spread.tcl flow/common/clock_leaf_split.tcl flow/common/vt_swap.tcl,)
+# The final stage starts from the database that config.mk names in FINAL_FROM: the swap round's, the ECO round's or the detailed route's.
 KIRTLE_BSF_FINAL_FROM := $(shell awk '$$1 == "export" && $$2 == "FINAL_FROM" {print $$4}' $(KIRTLE_BSF_FLOW)/config.mk)
 $(KIRTLE_BSF_BUILD)/stamps/final: FORCE
 	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/final.tcl flow/common/scan_timing.tcl,Final)
@@ -93,6 +95,9 @@ $(KIRTLE_BSF_BUILD)/8_route.odb: $(KIRTLE_BSF_BUILD)/7_grt.odb $(KIRTLE_BSF_BUIL
 # Timing repair on the routed database, with its own incremental route
 $(KIRTLE_BSF_BUILD)/9_eco.odb: $(KIRTLE_BSF_BUILD)/8_route.odb $(KIRTLE_BSF_BUILD)/stamps/eco
 	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/eco.tcl,9_eco)
+# Swaps of the same footprint on the routed database, with no net rewired (swap.tcl)
+$(KIRTLE_BSF_BUILD)/9_swap.odb: $(KIRTLE_BSF_BUILD)/8_route.odb $(KIRTLE_BSF_BUILD)/stamps/swap
+	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/swap.tcl,9_swap)
 $(KIRTLE_BSF_BUILD)/final.odb: $(KIRTLE_BSF_BUILD)/$(KIRTLE_BSF_FINAL_FROM) $(KIRTLE_BSF_BUILD)/stamps/final
 	@test -n "$(KIRTLE_BSF_FINAL_FROM)" || { echo "config.mk names no FINAL_FROM"; exit 1; }
 	$(call kirtle_bsf_stage,$(KIRTLE_BSF_FLOW)/final.tcl,9_final)
@@ -109,7 +114,7 @@ $(KIRTLE_BSF_BUILD)/final.gds: $(KIRTLE_BSF_BUILD)/final.odb $(DIM_PROBE_GDS)
 	cp $(KIRTLE_BSF_BUILD)/6_final.gds $@
 
 .PHONY: kirtle_bsf-synth kirtle_bsf-floorplan kirtle_bsf-pdn kirtle_bsf-scan kirtle_bsf-place kirtle_bsf-cts kirtle_bsf-grt \
-	kirtle_bsf-route kirtle_bsf-eco kirtle_bsf-final kirtle_bsf-gds kirtle_bsf-signoff kirtle_bsf-early FORCE
+	kirtle_bsf-route kirtle_bsf-eco kirtle_bsf-swap kirtle_bsf-final kirtle_bsf-gds kirtle_bsf-signoff kirtle_bsf-early FORCE
 kirtle_bsf-synth: $(KIRTLE_BSF_BUILD)/synth.v
 kirtle_bsf-floorplan: $(KIRTLE_BSF_BUILD)/2_floorplan.odb
 kirtle_bsf-pdn: $(KIRTLE_BSF_BUILD)/3_pdn.odb
@@ -119,6 +124,7 @@ kirtle_bsf-cts: $(KIRTLE_BSF_BUILD)/6_cts.odb
 kirtle_bsf-grt: $(KIRTLE_BSF_BUILD)/7_grt.odb
 kirtle_bsf-route: $(KIRTLE_BSF_BUILD)/8_route.odb
 kirtle_bsf-eco: $(KIRTLE_BSF_BUILD)/9_eco.odb
+kirtle_bsf-swap: $(KIRTLE_BSF_BUILD)/9_swap.odb
 kirtle_bsf-final: $(KIRTLE_BSF_BUILD)/final.odb $(KIRTLE_BSF_BUILD)/final.png
 kirtle_bsf-gds: $(KIRTLE_BSF_BUILD)/final.gds
 kirtle_bsf-signoff: $(KIRTLE_BSF_BUILD)/final.gds

@@ -111,4 +111,6 @@ export ECO_CLOCK_FAR_UM = 50
 export ECO_CLOCK_FAR_SHARE = 0
 
 # Final
-export FINAL_FROM = 9_eco.odb
+## The swap round's database (swap.tcl): the rerouting round (eco.tcl, kirtle_bsf-eco) stopped at 200
+## router markers on the far-load tree stage's route, where the swap round rewires nothing
+export FINAL_FROM = 9_swap.odb
