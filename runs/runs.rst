@@ -743,3 +743,47 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - 0
      - ``--release``: SIGNOFF FAIL, 25 passed; failed: routing, lvs, clocks, electrical (the base's OPEN classes)
      - dim_probe_change_order.rst
+   * - Top from the far-load tree stage: detailed route
+     - 9022b62
+     - kirtle_bsf
+     - detailed route
+     - +8.3
+     - 0
+     - -5.6
+     - 0
+     - 0
+     - 4,668, 451, 284, 3, 0 markers, 1 h 29 min on 8 threads (peak 15.2 GB)
+     - kirtle_bsf_closure.rst
+   * - Same route, rerouting ECO round
+     - 9022b62
+     - kirtle_bsf
+     - ECO round
+     -
+     -
+     - +10.3
+     - 0
+     - 200
+     - 24 cells added, 50 nets; DRT-1231 retry cleared 445 nets; 200 markers from pass 7 to the cap (M1/M2 spacing at the storage-gate clock gates); not taken
+     - kirtle_bsf_closure.rst
+   * - Same route without a round, full sign-off
+     - 9022b62
+     - kirtle_bsf
+     - sign-off
+     - 0 (latch)
+     - 0
+     - -5.5
+     - 0
+     - 0
+     - SIGNOFF FAIL, 26 passed; failed electrical (3 pins, 354 ps at SS); open slack (hold), levels; DRC, LVS, routing, clocks (16 of 16), IR pass
+     - kirtle_bsf_closure.rst
+   * - Same route, swap round (now the flow's), sign-off checks
+     - 9022b62
+     - kirtle_bsf
+     - sign-off (partial)
+     - 0 (latch)
+     - 0
+     - +5.8
+     - 0
+     - not run
+     - 258 slew drivers and 58 setup cells to SLVT, 4 hold cells to RVT, 0 nets rewired; slack items all pass, electrical 13 of 13, clocks 16 of 16; flat: setup passes, hold -4 ps
+     - kirtle_bsf_closure.rst
