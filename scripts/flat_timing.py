@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Flat timing of the top with every partition netlist linked under its instances."""
+"""Flat timing of the top with every partition netlist linked under its instances: setup, hold and the
+cells' slew limits, in each mode at each corner."""
 import argparse
 import os
 import re
@@ -156,8 +157,30 @@ foreach direction {input output} {
 
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::out/max.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $::out/min.rpt
+# Slew against the cells' own limits, flat: a partition's input buffer sees the top's wire to its pin,
+# which neither level's sign-off reads against that buffer's limit.
+report_check_types -max_slew -violators > $::out/slew.rpt
 puts "FLAT done"
 """
+
+SLEW_LINE = re.compile(r"^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)$")
+
+
+def slew_violations(report):
+    """Pins over their slew limit in a report_check_types -max_slew -violators report, as (pin, limit,
+    slew) in the report's time unit (the first Liberty's, ps). Any other line than the header stops."""
+    if not report.is_file():
+        raise CannotRun(f"missing {report}")
+    pins = []
+    for line in report.read_text().splitlines():
+        line = line.strip()
+        if not line or line == "max slew" or line.startswith("Pin ") or set(line) == {"-"}:
+            continue
+        match = SLEW_LINE.match(line)
+        if not match:
+            raise CannotRun(f"unparsed line in {report}: {line}")
+        pins.append((match.group(1), float(match.group(2)), float(match.group(3))))
+    return pins
 
 
 def run_session(arguments, mode, corner):
@@ -186,7 +209,7 @@ def run_session(arguments, mode, corner):
     crossings = re.findall(r"^FLAT crossing (input|output) (max|min) (\S+) (\S+) (\S+)", text, re.M)
     if not crossings:
         raise CannotRun(f"no timed path crosses a partition boundary in {log}")
-    return {name: float(value) for name, value in figures.items()}, crossings
+    return {name: float(value) for name, value in figures.items()}, crossings, slew_violations(folder / "slew.rpt")
 
 
 def main():
@@ -210,7 +233,7 @@ def main():
 
     failed = False
     print(f"{'mode':6} {'corner':6} {'setup WNS ns':>12} {'setup TNS ns':>12} {'hold WNS ns':>12}")
-    for (mode, corner), (figures, crossings) in zip(sessions, results):
+    for (mode, corner), (figures, crossings, slews) in zip(sessions, results):
         print(f"{mode:6} {corner:6} {figures['setup_wns']:12.3f} {figures['setup_tns']:12.3f} {figures['hold_wns']:12.3f}")
         for direction, side, slack, start, end in crossings:
             kind = "setup" if side == "max" else "hold "
@@ -219,9 +242,15 @@ def main():
             if slack < 0:
                 print(f"MISS  flat {kind}/{mode}/{corner}: worst slack {slack:.3f} ns")
                 failed = True
+        if slews:
+            pin, limit, slew = max(slews, key=lambda entry: entry[2] - entry[1])
+            inside = sum(1 for entry in slews if re.match(r"u_dim\d+/", entry[0]))
+            print(f"MISS  flat slew/{mode}/{corner}: {len(slews)} pins over their limit ({inside} inside a partition),"
+                  f" worst {pin} {slew:.1f} ps against {limit:.1f} ps")
+            failed = True
     if failed:
         return 1
-    print("PASS  flat timing: no negative setup or hold slack in any mode at either corner")
+    print("PASS  flat timing: no negative setup or hold slack and no pin over its slew limit in any mode at either corner")
     return 0
 
 

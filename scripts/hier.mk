@@ -38,6 +38,9 @@ hier-checks-bad:
 	@$(call expect_hier_miss,flat_timing,python3 scripts/flat_timing.py $(HIER_LEVELS) $(FLAT_OPTIONS) --mode func --corner SS \
 		--sdc-override $(HIER_CASES)/flat_timing/half_period.sdc --threads 1 --out $(HIER_OUT)/flat_timing_bad,\
 		$(HIER_OUT)/flat_timing_bad.txt,^MISS  flat setup/func/SS)
+	@$(call expect_hier_miss,flat_timing slew,python3 scripts/flat_timing.py $(HIER_LEVELS) $(FLAT_OPTIONS) --mode func --corner FF \
+		--sdc-override $(HIER_CASES)/flat_timing/tight_slew.sdc --threads 1 --out $(HIER_OUT)/flat_slew_bad,\
+		$(HIER_OUT)/flat_slew_bad.txt,^MISS  flat slew/func/FF)
 	@$(call expect_hier_miss,clock_report,python3 scripts/clock_report.py $(HIER_LEVELS) --corner SS \
 		--sdc-override $(HIER_CASES)/clock_report/late_port_register.sdc --threads 2 --out $(HIER_OUT)/clock_report_bad,\
 		$(HIER_OUT)/clock_report_bad.txt,^MISS  port register spread)

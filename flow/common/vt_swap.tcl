@@ -174,9 +174,86 @@ proc rvt_master {inst} {
 # (ps, slow corner). The clock tree's cells and the ports are left alone. On the swap round's partition,
 # the one hold miss (-9.0 ps, a scan stitch) read -0.2 ps with its launching flop alone in RVT, and its
 # setup paths kept 516 ps. Returns the number of cells swapped.
-proc swap_hold_paths_to_rvt {setup_guard} {
-    set candidates {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+# Where block_margin (ps) is above zero, the worst hold path to every input pin of a hardened block
+# below that margin is taken too: hold into a partition read 6 to 9 ps worse in flat timing than at
+# either level (flat timing of the top's swap round: -4.3 ps at u_dim3 ld_valid_pin, which the top
+# alone read above zero). Where slew_limit (ps) is above zero, a swapped cell that leaves a pin of its
+# net within slew_margin of that limit at the slow corner takes its master back.
+proc swap_hold_paths_to_rvt {setup_guard {block_margin 0} {slew_limit 0} {slew_margin 20}} {
+    set candidates [hold_path_cells [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] rvt_master]
+    set block_pins {}
+    if {$block_margin > 0} {
+        set block_pins [block_input_pins]
+    }
+    if {[llength $block_pins] > 0} {
+        set candidates [dict merge $candidates [hold_path_cells [find_timing_paths -path_delay min -to $block_pins \
+            -slack_max $block_margin -group_path_count 5000 -endpoint_path_count 1] rvt_master]]
+    }
+    # Setup through each candidate's output, read before any swap (each search frees the one before). A
+    # register's swap also moves its own setup time, so its data inputs count too: on the top's swap round
+    # with a block margin, the load register ld_data[4] took RVT for a hold path from its output, and
+    # sign-off then read setup -10.2 ps at SS on the path into its D pin from load_data[4].
+    set chosen {}
+    set block [ord::get_db_block]
+    dict for {name pin_name} $candidates {
+        set worst 1e6
+        foreach path_end [find_timing_paths -path_delay max -through [get_pins $pin_name] -group_path_count 1 -endpoint_path_count 1] {
+            set worst [expr {min($worst, [get_property $path_end slack])}]
+        }
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] isSequential]} {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+                set data_pin [get_pins -quiet "$name/[[$iterm getMTerm] getName]"]
+                if {$data_pin eq ""} {
+                    set worst -1e6
+                    continue
+                }
+                set slack [get_property $data_pin slack_max]
+                if {$slack ne "" && $slack < $worst} {
+                    set worst $slack
+                }
+            }
+        }
+        if {$worst > $setup_guard} {
+            lappend chosen $name
+        }
+    }
+    set old_masters {}
+    foreach name $chosen {
+        set inst [$block findInst $name]
+        dict set old_masters $name [[$inst getMaster] getName]
+        $inst swapMaster [rvt_master $inst]
+    }
+    set reverted 0
+    if {$slew_limit > 0} {
+        set reverted [revert_swaps_over_slew $old_masters $slew_limit $slew_margin]
+    }
+    puts "hold swaps: [dict size $candidates] cells on hold paths below zero (block inputs below $block_margin ps), [llength $chosen] to RVT, $reverted back for slew"
+    report_worst_slack -min
+    return [expr {[llength $chosen] - $reverted}]
+}
+
+# Input pins of the hardened blocks (signal nets only).
+proc block_input_pins {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend names [$inst getName]
+        }
+    }
+    if {[llength $names] == 0} {
+        return {}
+    }
+    return [get_pins -of_objects [get_cells $names] -filter "direction == input"]
+}
+
+# Standard cells (not the clock tree's, not blocks) on the given hold paths that have a master from
+# master_proc, as a dictionary of instance name to output pin name. Read at once: each search frees the
+# path ends of the one before.
+proc hold_path_cells {path_ends master_proc} {
+    set cells {}
+    foreach path_end $path_ends {
         foreach pin [[$path_end path] pins] {
             if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
             set iterm [sta::sta_to_db_pin $pin]
@@ -184,29 +261,32 @@ proc swap_hold_paths_to_rvt {setup_guard} {
             set net [$iterm getNet]
             set inst [$iterm getInst]
             if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [[$inst getMaster] isBlock]} continue
-            if {[rvt_master $inst] eq ""} continue
-            dict set candidates [$inst getName] [get_full_name $pin]
+            if {[$master_proc $inst] eq ""} continue
+            dict set cells [$inst getName] [get_full_name $pin]
         }
     }
-    # Setup through each candidate's output, read before any swap (each search frees the one before).
-    set chosen {}
-    dict for {name pin_name} $candidates {
-        set worst 1e6
-        foreach path_end [find_timing_paths -path_delay max -through [get_pins $pin_name] -group_path_count 1 -endpoint_path_count 1] {
-            set worst [expr {min($worst, [get_property $path_end slack])}]
-        }
-        if {$worst > $setup_guard} {
-            lappend chosen $name
-        }
-    }
+    return $cells
+}
+
+# Swapped cells (dictionary of instance name to old master name) that drive a pin within margin (ps) of
+# the slew limit at the slow corner take their old masters back. Returns how many did.
+proc revert_swaps_over_slew {old_masters limit margin} {
     set block [ord::get_db_block]
-    foreach name $chosen {
+    set reverted 0
+    foreach pin [slew_violating_pins $limit $margin] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set name [[$driver getInst] getName]
+        if {![dict exists $old_masters $name]} continue
         set inst [$block findInst $name]
-        $inst swapMaster [rvt_master $inst]
+        if {[[$inst getMaster] getName] eq [dict get $old_masters $name]} continue
+        $inst swapMaster [[ord::get_db] findMaster [dict get $old_masters $name]]
+        puts "slew guard: $name back to [dict get $old_masters $name] ([get_full_name $pin] within $margin ps of $limit ps)"
+        incr reverted
     }
-    puts "hold swaps: [dict size $candidates] cells on hold paths below zero, [llength $chosen] to RVT"
-    report_worst_slack -min
-    return [llength $chosen]
+    return $reverted
 }
 
 # Buffers on hold paths take the delay cell of the same footprint
@@ -314,30 +394,27 @@ proc worst_slack_through {pin_name kind} {
 # delay cells one at a time, from the endpoint back, until it reaches the margin. A buffer whose worst
 # setup path (slow corner) would keep less than setup_guard (ps) after the swap goes back to its master.
 # Returns the number of cells swapped.
-proc swap_hold_paths_to_delay_cells {margin setup_guard} {
+# Endpoints at the input pins of hardened blocks are taken to block_margin (ps) where that is larger
+# (see swap_hold_paths_to_rvt), and slew_limit and slew_margin guard the swaps as there.
+proc swap_hold_paths_to_delay_cells {margin setup_guard {block_margin 0} {slew_limit 0} {slew_margin 20}} {
     set block [ord::get_db_block]
-    set endpoints {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
-        set buffers {}
-        foreach pin [[$path_end path] pins] {
-            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
-            set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm eq "NULL"} continue
-            set net [$iterm getNet]
-            set inst [$iterm getInst]
-            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-            if {[delay_cell_master $inst] eq ""} continue
-            lappend buffers [list [$inst getName] [get_full_name $pin]]
-        }
-        lappend endpoints [list [get_full_name [$path_end pin]] [lreverse $buffers]]
+    set endpoints [hold_path_buffers [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] $margin]
+    set block_pins {}
+    if {$block_margin > $margin} {
+        set block_pins [block_input_pins]
+    }
+    if {[llength $block_pins] > 0} {
+        lappend endpoints {*}[hold_path_buffers [find_timing_paths -path_delay min -to $block_pins \
+            -slack_max $block_margin -group_path_count 5000 -endpoint_path_count 1] $block_margin]
     }
     set swapped 0
     set refused 0
+    set old_masters {}
     foreach entry $endpoints {
-        lassign $entry endpoint buffers
+        lassign $entry endpoint buffers target
         foreach buffer $buffers {
             lassign $buffer name pin_name
-            if {[worst_slack_through $endpoint min] >= $margin} break
+            if {[worst_slack_through $endpoint min] >= $target} break
             set inst [$block findInst $name]
             set master [delay_cell_master $inst]
             if {$master eq ""} continue
@@ -352,11 +429,42 @@ proc swap_hold_paths_to_delay_cells {margin setup_guard} {
                 continue
             }
             dict set ::delay_cell_swaps $name [$old getName]
+            dict set old_masters $name [$old getName]
             puts "hold delay cell: $name [$old getName] to [$master getName] for $endpoint"
             incr swapped
         }
     }
-    puts "hold delay cells: [llength $endpoints] endpoints below $margin ps, $swapped buffers swapped, $refused whose vias do not fit"
+    set reverted 0
+    if {$slew_limit > 0} {
+        set reverted [revert_swaps_over_slew $old_masters $slew_limit $slew_margin]
+        dict for {name old} $old_masters {
+            if {[[[$block findInst $name] getMaster] getName] eq $old} {
+                dict unset ::delay_cell_swaps $name
+            }
+        }
+    }
+    puts "hold delay cells: [llength $endpoints] endpoints below $margin ps (block inputs below $block_margin ps), $swapped buffers swapped, $reverted back for slew, $refused whose vias do not fit"
     report_worst_slack -min
-    return $swapped
+    return [expr {$swapped - $reverted}]
+}
+
+# Each path end's endpoint, the buffers on its path that have a delay cell (from the endpoint back), and
+# the target slack.
+proc hold_path_buffers {path_ends target} {
+    set endpoints {}
+    foreach path_end $path_ends {
+        set buffers {}
+        foreach pin [[$path_end path] pins] {
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} continue
+            set net [$iterm getNet]
+            set inst [$iterm getInst]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            if {[delay_cell_master $inst] eq ""} continue
+            lappend buffers [list [$inst getName] [get_full_name $pin]]
+        }
+        lappend endpoints [list [get_full_name [$path_end pin]] [lreverse $buffers] $target]
+    }
+    return $endpoints
 }

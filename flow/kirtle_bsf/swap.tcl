@@ -6,6 +6,14 @@
 # stopped at 200 router markers on the clean-checkout route of the far-load tree stage (a pin without an
 # access point, DRT-1231, and the 445 nets cleared around it; runs/kirtle_bsf_closure.rst), so the final
 # stage starts from this round (FINAL_FROM in config.mk).
+# Hold at the partitions' input pins is taken to 25 ps at the top: flat timing of this round's first
+# database read -4.3 ps at u_dim3 ld_valid_pin (from u_arbiter.word_dim[2] through one AND3x1), where
+# sign-off of the top alone read +14.5 ps, and -1.0 ps at u_dim2 req_keys_pin[58] (top +6.3 ps). The
+# partition's views leave out two things that flat timing counts: the on-chip variation derates
+# (write_timing_model applies none: a view written without them is the same) and the clock pin's
+# transition (a view written with 35 ps on core_clk reads 7.2 ps more hold at FF than one with an ideal
+# edge; runs/kirtle_bsf_closure.rst). A hold swap that leaves a pin within 20 ps of the 320 ps slew
+# limit takes its master back.
 # The round places plain filler cells itself, so the final stage finds no room for more.
 foreach {name value} {
     ECO_FROM 8_route
@@ -15,6 +23,8 @@ foreach {name value} {
     ECO_HOLD_SWAP_SETUP_GUARD 50
     ECO_HOLD_DELAY_SWAP 1
     ECO_HOLD_DELAY_MARGIN 5
+    ECO_HOLD_BLOCK_MARGIN 25
+    ECO_HOLD_SLEW_GUARD 320
     ECO_VT_SLEW 1
     ECO_VT_CLOCK 0
     SLEW_LIMIT 320
