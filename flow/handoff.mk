@@ -91,7 +91,8 @@ $(patsubst %,$(HANDOFF_TOP)/kirtle_bsf_%.spef,$(HANDOFF_CORNERS)): $(HANDOFF_TOP
 
 # One corner a session: with several loaded, the fast model gets the slow corner's delays.
 $(patsubst %,$(HANDOFF_TOP)/kirtle_bsf_%.lib,$(HANDOFF_CORNERS)): $(HANDOFF_TOP)/kirtle_bsf_%.lib: \
-		$(HANDOFF_TOP)/kirtle_bsf_%.spef $(HANDOFF_PARTITION_VIEWS)/dim_probe_%.lib constraints/kirtle_bsf.sdc flow/common/handoff_timing_model.tcl
+		$(HANDOFF_TOP)/kirtle_bsf_%.spef $(HANDOFF_PARTITION_VIEWS)/dim_probe_%.lib constraints/kirtle_bsf.sdc flow/common/handoff_timing_model.tcl \
+		flow/common/liberty_input_limit.tcl
 	$(call kirtle_bsf_stage,flow/common/handoff_timing_model.tcl,kirtle_bsf_timing_model_$*) $(handoff_top_session) CORNERS=$*
 
 $(patsubst %,$(HANDOFF_TOP)/kirtle_bsf_%.sdc,$(HANDOFF_MODES)): $(HANDOFF_TOP)/kirtle_bsf_%.sdc: \
