@@ -787,3 +787,25 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - not run
      - 258 slew drivers and 58 setup cells to SLVT, 4 hold cells to RVT, 0 nets rewired; slack items all pass, electrical 13 of 13, clocks 16 of 16; flat: setup passes, hold -4 ps
      - kirtle_bsf_closure.rst
+   * - Same swap round's database, full sign-off
+     - 233f0d8
+     - kirtle_bsf
+     - sign-off
+     - 0 (latch)
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 204,995 um2 die
+     - SIGNOFF OPEN, 28 passed, open levels only; DRC 3 of 3, LVS, routing, IR, clocks pass; IR sum 2.44 / 2.49%; partition inputs up to 695 ps (not judged); kirtle_bsf_closure.rst
+   * - Flat slew reading on that pair
+     - 0a516d1
+     - both
+     - flat timing
+     - 0
+     - 0
+     - -4.3
+     - -
+     - -
+     - -
+     - 271 partition input buffers over 320 ps at SS (worst 695 ps), 140 at FF; kirtle_bsf_closure.rst
