@@ -173,18 +173,28 @@ foreach pin $hold_pins {
 puts "eco: [llength $hold_pins] hold endpoints left below zero, $hold_buffers buffered"
 report_worst_slack -min
 
-# Port cells back to their masters
+# Port cells back to their size
+# A cell on a port net that repair resized takes its old master back. One that kept its footprint (a Vt
+# swap, or a buffer's delay cell of the same outline) keeps the new master, since its pins and the port
+# net's wires stay as they were: on the top rebuilt on the views with input limits, taking 9 such swaps
+# back left load_data[27] to ld_data[27] at -0.24 ps of hold at SS in sign-off; with them kept, that
+# endpoint passes.
 unset_dont_touch [get_nets [dict keys $port_nets]]
 set restored 0
+set kept 0
 foreach name $port_cells {
     set inst [$block findInst $name]
     set master [dict get $masters_before $name]
-    if {[[$inst getMaster] getName] ne $master} {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        incr restored
+    if {[[$inst getMaster] getName] eq $master} continue
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} footprint_before
+    if {[cell_footprint $inst] eq $footprint_before} {
+        incr kept
+        continue
     }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
 }
-puts "eco: $restored cells on port nets restored to their size"
+puts "eco: $restored cells on port nets restored to their size, $kept swaps of the same footprint kept"
 
 # Only new and resized cells move
 # A Vt swap keeps the footprint and the pins, and a delay cell swap its outline and every routed via, so
