@@ -46,7 +46,7 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - high
      - The pin registers sit on an ungated branch of the tree, and the root gate is enabled from their registered valid one cycle ahead of the pick.
      - sign-off timing (gating check at SS on the routed partition), flat-timing script, idle-power script
-     - open: the partition's sign-off after its swap round with hold swaps (e118939, on by default, on the clean-checkout route of 0053caf) passes slack in both modes at every corner, the gating checks at the root gate included (setup +12.1 ps at SS, the worst endpoint a bank gate's enable; hold +2.3 ps at FF); idle power is 11.6% of load (b604fcb and 1b40c66); flat timing on the top rebuilt from the far-load tree stage with its swap round (clean clones of 9022b62) with that partition passes setup and misses hold by -4 ps at FF (a partition's load-valid input), not on the wake-up path (-33 / -6 ps on the committed ECO top of 137ee7a)
+     - open: the partition's sign-off after its swap round with hold swaps (e118939, on by default, on the clean-checkout route of 0053caf) passes slack in both modes at every corner, the gating checks at the root gate included (setup +12.1 ps at SS, the worst endpoint a bank gate's enable; hold +2.3 ps at FF); idle power is 11.6% of load (b604fcb and 1b40c66); flat timing on the top rebuilt on the views with input limits (swap round keeping port-net swaps, flow of f31c9bd) with that partition passes setup and misses hold by -12 ps at FF (a partition's key input, where the top alone reads -0.46 ps; the views carry no derates and an ideal clock edge), not on the wake-up path; on the top built on the old views, -4 ps
    * - R6
      - The SRAM Liberty charges 1.345 pJ on each clock edge, so an ungated macro draws 3.0 mW rather than the 1.0 mW planned, and sign-off adds the specified 1.0 mW on top. The 16 macros of a partition alone would then draw 16 x 4.0 = 64 mW, over 5 W/mm^2 across the bank rows, and the drop would pass the 3% limit.
      - high
@@ -76,7 +76,7 @@ Testbench runs are named by their ``+test`` argument. The Murphi models are the 
      - medium
      - Port registers are never behind a leaf gate, and their enables go through the data input.
      - sign-off clocks at both levels, port-skew script
-     - open: sign-off port skew passes at both levels (partition e118939; top on the swap round's database of 9022b62's clean clones, clocks 16 of 16), but the clock-report script reads 141.0 ps (SS) and 102.8 ps (FF) among the top's own port registers on that top, 96.8 and 70.4 ps flat (runs/excerpts/flat_timing_clock_report.txt)
+     - open: sign-off port skew passes at both levels (partition e118939; top on the swap round's database of 9022b62's clean clones, clocks 16 of 16), but the clock-report script reads 124.0 ps (SS) and 92.6 ps (FF) among the top's own port registers on the top rebuilt on the views with input limits, 105.5 and 74.0 ps flat (runs/excerpts/top_rebuilt_input_limits.txt; 141.0 and 102.8 ps on the top before)
    * - S1
      - A reset synchronizer asserts asynchronously, so its output reaches synchronous-reset registers at any point in the cycle. An output register can then capture a half-cleared beat with ``out_valid`` high.
      - high

@@ -93,6 +93,8 @@ What the integrator must confirm
 
 - The sign-off state of the revision taken: README's table and signoff/pending list every check that is not passed, with its figure and cause. Do not take a view whose level is listed there without accepting that miss.
 - Port budgets: replace the budgets of the table above with the chip's own once its floorplan is known, and time the block's Liberty view against them at both corners; the block's views are written from an SDC without the port driving cell.
+- Input slew: every input pin of the block's Liberty views carries ``max_transition : 320`` (ps), the cells' own limit, since write_timing_model writes none; drive each input within it. The same limit on the partition's views is what the top is built against.
+- Hold margin: the block's Liberty views are written without on-chip-variation derates (write_timing_model applies none) and with an ideal edge at the clock pins, so hold at the block's inputs reads optimistic by some picoseconds against flat timing (up to 19 ps at FF between the top and its partitions, runs/kirtle_bsf_closure.rst). Leave hold margin at the block's inputs, or time the chip flat with the block's netlist and SPEF.
 - Power: the top's IR share of 2.5% assumes the bump model above. Run the top's static IR check again with the chip's real bump or ring map.
 - Clocks: bring ``core_clk`` and ``reg_clk`` to their south-edge pins; the insertion delay is in the Liberty view, and the chip balances to it.
 - Scan: connect the 33 chains to the test controller; both controls are static within a mode.

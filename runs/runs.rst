@@ -809,3 +809,36 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - -
      - -
      - 271 partition input buffers over 320 ps at SS (worst 695 ps), 140 at FF; kirtle_bsf_closure.rst
+   * - Top rebuilt on the views with input limits
+     - 0a516d1
+     - kirtle_bsf
+     - detailed route
+     - +0.25 (grt)
+     - 0
+     - +15.1 (grt)
+     - 0
+     - 0 markers
+     - 204,995 um2 die
+     - placement repair 3,077 buffers in 1,077 nets; route to 0 markers on its own in 1 h 21 min (8 threads); no partition input over 300 ps; kirtle_bsf_closure.rst
+   * - Same, swap round, sign-off slack and electrical
+     - 0a516d1
+     - kirtle_bsf
+     - sign-off (partial)
+     - 0 (latch)
+     - 0
+     - -0.46
+     - -
+     - -
+     - -
+     - hold -0.24 ps (SS) and -0.46 ps (FF), 2 slew pins (328.6 ps); flat: slew only the partition's own 48 pins and those 2, hold -12 ps; idle 11.7%, 4.00 rows a cycle; kirtle_bsf_closure.rst
+   * - Same route, swap round keeping port-net swaps
+     - f31c9bd
+     - kirtle_bsf
+     - sign-off (partial)
+     - 0 (latch)
+     - 0
+     - -0.46
+     - -
+     - -
+     - -
+     - SS hold miss gone; FF hold -0.46 ps at u_dim2/req_keys[58] and the 2 slew pins left; kirtle_bsf_closure.rst
