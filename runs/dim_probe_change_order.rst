@@ -131,3 +131,8 @@ The steps that ``make signoff`` runs on the revision's sign-off folders, run wit
 - Clock report: MISS, as on the base pair: the top's own port registers spread 127.7 ps at SS (104.5 ps flat), 91.0 ps at FF; the revised partition alone 31.3 ps at SS.
 
 The IR sum and the SLVT share of the revision need the revised top's full sign-off report and were not run here (the SLVT share of the revised partition, 1.0%, is in the base's record). Lines: runs/excerpts/project_checks_xor.txt.
+
+Revised views with input limits and the revised top on the rebuilt base top (2026-12-25)
+-----------------------------------------------------------------------------------------
+
+The revised partition's views were written again through views.tcl with the 320 ps input limit (``make dim_probe-views DIM_PROBE_BUILD=build/dim_probe_xor DIM_PROBE_VIEWS_DB=final.odb`` on a copy of a77f96b's revised partition): they differ from the old views in the max_transition lines only. On the base top rebuilt on the base views with that limit (runs/kirtle_bsf_closure.rst), the revised top (that database with the revised partition's GDS merged) read: frozen PASS 5 of 5, LVS PASS 7 of 7, macros PASS 7 of 7, clocks PASS 16 of 16; slack and electrical fail on the base top's own misses (hold -0.46 ps at FF on ``u_dim2/req_keys[58]``, 2 slew pins at 328.6 and 327.7 ps at SS), listed in signoff/pending for both revisions; levels OPEN on the revised partition's run. DRC, the function checks and the project scripts were not run on it.

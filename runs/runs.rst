@@ -842,3 +842,25 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - -
      - -
      - SS hold miss gone; FF hold -0.46 ps at u_dim2/req_keys[58] and the 2 slew pins left; kirtle_bsf_closure.rst
+   * - Rebuilt top, full sign-off
+     - f31c9bd
+     - kirtle_bsf
+     - sign-off
+     - 0 (latch)
+     - 0
+     - -0.46
+     - 0
+     - 4 (M1.W.1)
+     - 204,995 um2 die
+     - SIGNOFF FAIL, 23 passed: slack (hold -0.46 ps), electrical (2 pins), DRC (4 markers) and routing (2) at two delay-cell swaps; LVS, clocks, IR, power, grid, equivalence, gatesim pass; IR sum 2.44 / 2.49%; kirtle_bsf_closure.rst
+   * - Revised top on the rebuilt base top, checks without DRC
+     - f31c9bd
+     - kirtle_bsf_xor
+     - sign-off (partial)
+     - 0 (latch)
+     - 0
+     - -0.46
+     - -
+     - not run
+     - -
+     - frozen, LVS, macros, clocks pass; slack and electrical as the base top; levels OPEN; dim_probe_change_order.rst

@@ -48,19 +48,19 @@ kirtle_bsf,bench_latency_cycles,8
 kirtle_bsf,bench_load_end_ns,2134
 kirtle_bsf,bench_load_start_ns,799
 kirtle_bsf,bench_rows_per_cycle,4
-kirtle_bsf,cell_area_um2,2754.13
+kirtle_bsf,cell_area_um2,2780.58
 kirtle_bsf,core_area_um2,195819
 kirtle_bsf,die_area_um2,204995
 kirtle_bsf,excepted_endpoints,444
 kirtle_bsf,exceptions,11
-kirtle_bsf,hold_slack_ns,0.00971
+kirtle_bsf,hold_slack_ns,-0.00046
 kirtle_bsf,max_delays_ns,42.778
 kirtle_bsf,period_ns,0.889
-kirtle_bsf,power_mw,238.491
-kirtle_bsf,setup_slack_ns,-0.014756
+kirtle_bsf,power_mw,238.614
+kirtle_bsf,setup_slack_ns,0
 kirtle_bsf,synth_cells,12808
 kirtle_bsf,timed_endpoints,15150
-kirtle_bsf,wire_length_um,476261
+kirtle_bsf,wire_length_um,475950
 kirtle_bsf_xor,bench_cycles,3318
 kirtle_bsf_xor,bench_hot_latency_cycles,41
 kirtle_bsf_xor,bench_idle_end_ns,2708

@@ -10,42 +10,42 @@ The specification is in doc/: the design (doc/plan.rst), the ports and registers
 
 ## Status
 
-The design is **not signed off**. Figures below come from the records in runs/ at this commit; the builds behind them ran in clean clones of this repository on this machine, in the flow's order (partition route, its views, the top on them). The latest figures are from the runs of e118939 (partition, swap round with hold swaps), a77f96b (revised partition) and the clean clones of 9022b62 (the top routed from the far-load tree stage, with its swap round), named in each line.
+The design is **not signed off**. Figures below come from the records in runs/ at this commit; the builds behind them ran in clean clones of this repository on this machine, in the flow's order (partition route, its views, the top on them). The latest figures are from the runs of e118939 (partition, swap round with hold swaps), a77f96b (revised partition) and, for the top, the clean clones of 233f0d8 with the flow of 0a516d1 to f31c9bd (the top rebuilt on partition views with input slew limits), named in each line.
 
 Latest runs:
 
 - Partition (`dim_probe`), ECO round by cell swaps on the clean-checkout route of 0053caf (8dea475 to e118939, on by default): SLVT masters for 13 drivers near the slew limit and 79 cells on the failing setup paths, RVT for the launching flop of the last hold miss, and the delay cell of the same outline (HB2xp67 for BUFx2) for one hold buffer on it, its vias on the new pins; no net changed and nothing routed again. Sign-off (e118939, clean clone): **SIGNOFF OPEN**, 23 passed; slack passes at every mode and corner (setup +12.1 ps at SS, hold +2.3 ps at FF; -21.8 and -9.0 ps before the round); slew pins at SS 21 to 6 (all on one net); port skew passes; clock-pin slew, the 9 router markers and the LVS short at bank 10's foot as before. Record: runs/dim_probe_closure.rst.
-- Top (`kirtle_bsf`) routed from the far-load tree stage (flow of 137ee7a, clean clones of 9022b62, setting G's partition views): detailed route to 0 markers on its own in 1 h 29 min (8 threads). The rerouting ECO round stopped at 200 router markers after a DRT-1231 retry, so the final stage now starts from a swap round (flow/kirtle_bsf/swap.tcl: 258 SLVT slew drivers, 58 SLVT cells on setup paths, 4 RVT cells on the hold paths; no net rewired). On the swap round's database: slack passes at every mode and corner (hold +5.8 ps at FF; the lockup setup miss is gone), electrical PASS 13 of 13, clocks PASS 16 of 16 (clock-pin slew and port skew), levels OPEN on the partition; LVS PASS 7 of 7, equivalence, gate-level simulation 24 of 24, design, size, structure, crossings, placement, grid and macros PASS in a run of those checks on it (routing, IR, power and the SDC checks of that run had not ended at this record). The same route without the swap round had its full sign-off with DRC: SIGNOFF FAIL, 26 passed, DRC, LVS, routing, IR, clocks, equivalence and gate-level simulation PASS, failed on 3 slew pins (354 ps at SS) and open on hold -5.5 ps, which the swap round cures. No full sign-off of the swap round's database has run. Record: runs/kirtle_bsf_closure.rst; lines: runs/excerpts/signoff_kirtle_bsf_swap.txt.
-- Before it, the committed ECO round on the clean-checkout route of the old tree stage (137ee7a): SIGNOFF FAIL, 24 passed (a stale row); open: setup -14.8 ps on a lockup latch, clock-pin slew 136.9 ps at TT on one far register, levels.
-- Top tree stage: the far register clock pins that the old top's two misses sat on came from the tree builder; the stage now moves a pin over 50 um from its leaf buffer to a nearer leaf, or gives a group of such pins a copy of the leaf driver, before the leaf padding (137ee7a). The top above is the first routed from it.
-- Change order on setting G: 225 cells added, 0 moved, the base's swap round run again on the changed database (the change's LVT cells had left setup -12.65 ps). Revised partition sign-off (a77f96b): **SIGNOFF OPEN**, 24 passed; setup +0.64 ps, hold +2.1 ps, frozen, equivalence and goals pass; open classes are the base's. The revised top's frozen table now starts from the base top's detailed route (its final database and the revision's copy are byte-identical): PASS, and the 'tool:' row is gone. The revised top was not signed off in full on this database. Record: runs/dim_probe_change_order.rst.
+- Partition views: write_timing_model gives a view's pins no slew limit, so the top had driven partition inputs at up to 695 ps at SS (223 inputs over 320 ps, read with sign-off's parasitics), which neither level's sign-off judged; flat timing, which now reads every pin's slew limit, missed on 271 partition input buffers. Each view's input pins now carry the cells' 320 ps limit (flow/common/liberty_input_limit.tcl, 0a516d1), and so does the top's hand-off Liberty. The same views also leave out on-chip-variation derates and assume an ideal clock edge, which is why hold into a partition reads worse flat than at the top (up to 19 ps; a view with a 35 ps clock edge reads 7.2 ps more hold at FF). Record: runs/kirtle_bsf_closure.rst.
+- Top (`kirtle_bsf`) rebuilt from synthesis on those views (setting G's partition): placement repair buffered 1,077 nets; detailed route to 0 markers on its own in 1 h 21 min (8 threads); swap round (SLVT, RVT and delay-cell swaps, no net rewired; hold at partition inputs to 25 ps at the top; same-footprint swaps on port-net cells now kept, f31c9bd). No partition input is over 300 ps. Full sign-off (clean clone, `-j 14`): **SIGNOFF FAIL**, 23 passed; slack fails only on hold -0.46 ps at FF on one partition input, electrical only on 2 slew pins (328.6 and 327.7 ps at SS), and DRC on 4 M1.W.1 markers at two of the swap round's three delay-cell swaps; LVS, clocks 16 of 16 (port skew), grid, equivalence, gate-level simulation 24 of 24, bench, coverage, mutants, crossings and the SDC checks pass; the routing check fails on 2 M1 markers at the same two swaps; 23 passed, levels open. IR (2.27% VDD, 2.28% VSS, the partitions' power counted) and power pass, and the IR sum reads 2.44% / 2.49% (limit 3%). Record: runs/kirtle_bsf_closure.rst; lines: runs/excerpts/signoff_kirtle_bsf_rebuilt.txt and runs/excerpts/top_rebuilt_input_limits.txt.
+- The top built on the old views (far-load tree stage and swap round, 9022b62's clean clones) had a full sign-off in a clean clone of 233f0d8: **SIGNOFF OPEN, 28 passed, levels the only open item** (DRC, LVS, routing, IR, clocks, slack, electrical pass; IR sum 2.44% / 2.49%, SLVT 1.9%, scan shift pass), with its partition inputs over the limit unjudged (runs/excerpts/signoff_kirtle_bsf_swap_full.txt).
+- Change order on setting G: 225 cells added, 0 moved, the base's swap round run again on the changed database (the change's LVT cells had left setup -12.65 ps). Revised partition sign-off (a77f96b): **SIGNOFF OPEN**, 24 passed; setup +0.64 ps, hold +2.1 ps, frozen, equivalence and goals pass; open classes are the base's. The revised top's frozen table now starts from the base top's detailed route (its final database and the revision's copy are byte-identical): PASS, and the 'tool:' row is gone. The revised top has had no full sign-off; its checks on the rebuilt base top are under Open below. Record: runs/dim_probe_change_order.rst.
 
-Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; the one change since, a kept copy of the core reset for the storage gate's enable at 4d10586, answers a sign-off report), the testbench at both levels and for the change-order revision, the constraints, the partition's setup, hold, DRC, gate-level simulation, equivalence, power, IR and port skew, the top's hold, electrical, DRC, LVS, routing, grid, IR, port skew and macro views on the routed partition's views, idle power (11.8% of load for the base and 11.7% for the revision, on the final netlists of 137ee7a with e118939 and a77f96b), and the hand-off target (`make handoff`). Release 1.0 is not made, since neither level is signed off.
+Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; the one change since, a kept copy of the core reset for the storage gate's enable at 4d10586, answers a sign-off report), the testbench at both levels and for the change-order revision, the constraints, the partition's setup, hold, DRC, gate-level simulation, equivalence, power, IR and port skew, the top's DRC, LVS, routing, grid, IR, port skew and macro views on the routed partition's views (LVS, grid, IR, power and port skew on the rebuilt top; DRC and routing on the top built on the old views, where no delay-cell swap was made), partition inputs within the cells' slew limit, idle power (11.7% of load on the rebuilt top's final netlists with setting G's partition; 11.8% and 11.7% for the base and the revision on 137ee7a's), and the hand-off target (`make handoff`). Release 1.0 is not made, since neither level is signed off.
 
 Open, by class (signoff/pending has every figure and cause):
 
 - partition (swap round on 0053caf's route): 9 router markers and 1 LVS short at the foot of bank 10 after four attempts at their cause; clock-pin slew 70.3 ps at TT on 8 pins, as before the round; 6 slew pins at SS.
-- top (far-load tree stage and swap round, 9022b62's clean clones): levels only, on the partition's OPEN run, in the checks run on the swap round's database (slack, clocks, electrical, LVS, equivalence, gate-level simulation and the structure checks); DRC and the function checks on RTL (bench, mutants, coverage) were not run on that database (DRC passed on the same wires without the swaps), and no full sign-off of it has run.
-- change order: the revised partition carries the base's routing, LVS, clock-slew and slew classes; it meets setup by 0.6 ps, not the 60 ps that the plan set aside for the change. The revised top on the swap round's database (same database, the revised partition's views): frozen PASS, electrical PASS 13 of 13, slack and clocks with every item passing (their stale rows are removed), hold +5.8 ps at FF, levels OPEN; DRC, LVS and the rest not run on it.
-- own checks: flat timing on the swap round's top with setting G's partition: setup passes, hold -4 ps at FF in both modes into a partition's load-valid input (-33 / -6 ps on the old top); the clock report misses on the port registers as it counts them (141.0 ps among the top's own at SS, 96.8 ps flat; sign-off's port-skew check passes); idle power passes on the old top's pair (11.8%) and on the revision's (11.7%), with the gate-level workload at 4.00 rows a cycle on both; the IR sum, SLVT share and scan shift passed on the old top's pair and were not run on the new top (its full sign-off report, which the IR sum reads, does not exist).
+- top (rebuilt on the views with input limits, flow of f31c9bd): hold -0.46 ps at FF on one partition input (u_dim2/req_keys[58]) and 2 slew pins at 328.6 and 327.7 ps at SS (the load register inputs ld_data[8] and ld_data[6]): both need a buffer, which the swap round cannot add and the rerouting round could not route on this top (190 markers after its first pass); levels, on the partition's OPEN run. DRC and routing: 4 markers of M1.W.1 and 2 M1 routing markers at two delay-cell swaps of the swap round, whose via check tests a via's centre against the new pin and not its M1 enclosure (fix not yet run).
+- change order: the revised partition carries the base's routing, LVS, clock-slew and slew classes; it meets setup by 0.6 ps, not the 60 ps that the plan set aside for the change. The revised top on the rebuilt base top (the same database with the revised partition's views, written again with the input limit, and its GDS): frozen PASS 5 of 5, LVS PASS 7 of 7, macros PASS 7 of 7, slack and electrical with the base top's misses (hold -0.46 ps, 2 slew pins), clocks PASS 16 of 16, levels OPEN; DRC and the rest not run on it.
+- own checks on the rebuilt top with setting G's partition: flat timing passes setup in both modes at both corners, misses hold by -12 ps at FF (the same partition input; the views carry no derates and an ideal clock edge) and slew on 50 pins (the partition's own 48, dim_probe:electrical, and the top's 2); the clock report misses on the port registers as it counts them (124.0 ps among the top's own at SS, 105.5 ps flat; sign-off's port-skew check passes (clocks 16 of 16)); idle power 11.7% and the gate-level workload 4.00 rows a cycle, scan shift (33 chains) and SLVT share (0.8%) pass; the IR sum passes (2.44% and 2.49% against 3%).
 - release: `signoff run --release` on the partition of setting G (e118939's database) and on the revised partition (a77f96b's) reads SIGNOFF FAIL on each (24 and 25 passed; routing, lvs, clocks and electrical fail, since the release bars allow no open item; runs of 9022b62, runs/excerpts/signoff_release.txt). It was not run on the tops, which carry open items of their own and would fail the same way.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 889 ps at SS and FF after routing | dim_probe sign-off after the swap round: setup +12.1 ps (SS), hold +2.3 ps (FF), both pass (e118939 on the route of 0053caf); dim_probe_xor +0.6 / +2.1 ps, both pass (a77f96b); kirtle_bsf on the swap round's database (9022b62's clean clones): every slack item passes, hold +5.8 ps (FF); flat: setup passes, hold -4 ps (FF); the old top (137ee7a) -14.8 / +9.7 ps | runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst |
-| Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL of both revisions; on the final netlists 4.00 for the base (top of 137ee7a, partition of e118939) and 4.00 for the revision (same top, revised partition of a77f96b), runs of 9022b62 | sign-off bench, `make power-workload` (runs/excerpts/power_workload.txt) |
+| Core clock 889 ps at SS and FF after routing | dim_probe sign-off after the swap round: setup +12.1 ps (SS), hold +2.3 ps (FF), both pass (e118939 on the route of 0053caf); dim_probe_xor +0.6 / +2.1 ps, both pass (a77f96b); kirtle_bsf rebuilt on the views with input limits (f31c9bd's flow): setup passes (0 ps at SS, latch borrowing), hold -0.46 ps (FF, one endpoint); flat: setup passes, hold -12 ps (FF); the top on the old views (9022b62's clean clones): every slack item passes, hold +5.8 ps, flat hold -4 ps | runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst |
+| Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL of both revisions; on the final netlists 4.00 for the base (the rebuilt top, clean clones of 233f0d8 with 0a516d1's flow, and the partition of e118939; 4.00 on 137ee7a's top) and 4.00 for the revision (137ee7a's top, revised partition of a77f96b), runs of 9022b62 | sign-off bench, `make power-workload` (runs/excerpts/power_workload.txt) |
 | Latency at most 11 cycles without conflicts | 8 cycles; 41 with one hot bank | sign-off bench (d19aa08) |
 | About 22,000 cells per partition (limit 44,000) | 19,596 logic cells, 22,417 from synthesis | partition sign-off (d19aa08) |
 | About 12,000 cells at the top (limit 24,000) | 12,808 cells from synthesis, 11,796 logic cells, 20,027 placed | top sign-off (adc716f) |
 | Partition outline, at most 17,500 um2 | die 150.39 x 116.10 um (17,460 um2) | partition sign-off (d19aa08) |
 | Top outline, at most 205,000 um2 | die 640.71 x 319.95 um (204,995 um2) | top sign-off (adc716f) |
-| SLVT at most 28% of cells at each level | 1.0% (partition, e118939), 1.8% (top, 137ee7a), 1.0% (revised partition, a77f96b) | scripts/check_vt_share.py |
-| Static IR drop, partition 0.5%, top 2.5% | partition 0.212% (0053caf); top 2.28% with the partitions' power counted (137ee7a; 2.44% and 2.49% summed with the partition's) | sign-off ir |
-| Port registers within 44 ps of the mean arrival | partition 31.9 ps (SS, d19aa08; passes after the swap round); top: sign-off port skew passes on the swap round's database (clocks 16 of 16); the project's clock report counts the top's port registers wider and misses (141.0 ps, 96.8 ps flat) | sign-off clocks, `make clock-report` |
-| Idle standard-cell power at most 15% of full load | base 11.8% (load 86.5 mW, idle 10.17 mW), revision 11.7% (86.95 / 10.2 mW), all 81,361 register and 25,316 clock-network pins from the VCD | `make power-workload check-idle-power` on the final netlists of 137ee7a (top) with e118939 and a77f96b (partitions), runs of 9022b62 |
+| SLVT at most 28% of cells at each level | 1.0% (partition, e118939), 0.8% (rebuilt top; 1.9% on the old views' top), 1.0% (revised partition, a77f96b) | scripts/check_vt_share.py |
+| Static IR drop, partition 0.5%, top 2.5% | partition 0.212% (0053caf); top 2.27% (VDD) and 2.28% (VSS) with the partitions' power counted (rebuilt top); 2.27% on the old views' top (2.44% and 2.49% summed with the partition's) | sign-off ir |
+| Port registers within 44 ps of the mean arrival | partition 31.9 ps (SS, d19aa08; passes after the swap round); top: sign-off port skew passes (clocks 16 of 16) on the rebuilt top; the project's clock report counts the top's port registers wider and misses (124.0 ps, 105.5 ps flat; 141.0 and 96.8 ps on the old views' top) | sign-off clocks, `make clock-report` |
+| Idle standard-cell power at most 15% of full load | base 11.7% on the rebuilt top (load 86.71 mW, idle 10.19 mW; 11.8% on 137ee7a's top), revision 11.7% (86.95 / 10.2 mW, 137ee7a's top), all register and clock-network pins from the VCD | `make power-workload check-idle-power` on the final netlists of the rebuilt top (clean clones of 233f0d8) and of 137ee7a with e118939 and a77f96b (partitions) |
 | Function checks | bench 15 of 15 and 16 of 16; coverage 100%/100% (partition); mutants pass at both levels and for the revision; gatesim 24 of 24 at both levels | sign-off (d19aa08) |
 
-Known weaknesses: the top's swap round (flow/kirtle_bsf/swap.tcl) places its own plain filler cells (1,730,252 on the far-load top, where the top's final stage places 186,019 fill and decap cells), so the top's final database has no decap cells and its GDS is about twice the size; the top's rerouting ECO round (`make kirtle_bsf-eco`) stopped at 200 router markers at the storage-gate clock gates after clearing 445 nets around a pin without an access point, and is off the path to the final stage; hold into a partition's input reads 6 to 9 ps worse in flat timing than at either level, and the top's swap round repairs hold to the top's own view only (flat -4 ps). the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition, and met setup only after the committed ECO round's estimates for new nets (-14.3 ps before); a clock leaf split in the partition's global-route stage stops it with EST-0104 (seen on a changed placement; the clean-checkout build splits none); config.mk comments inside a section must start with ## or the settings under them leave the stage stamps; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms; the partition's ECO round times with scan_en free, so its own hold reading can differ from the final stage's (+0.7 against -6.9 ps in one run); SLVT swaps of clock-leaf drivers or of cells on the clock paths moved the partition's port registers past the 44.45 ps skew limit, so both are left out of the swap round; moving far clock loads to nearer leaves after routing changed the leaves' latencies (setup -20.4 ps), so that move is off in the ECO round and now runs in the tree stage, ahead of the leaf padding; the resizer's setup repair on a routed database with placement estimates destroyed the wires of unchanged nets (102 on the partition), which the swap round avoids by swapping along paths itself. The delay-cell swap's via check tests the via centres against the new pin shapes, not the enclosure, so sign-off's DRC and LVS are what judge a swap (both passed on the one swap made). The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
+Known weaknesses: the top's swap round (flow/kirtle_bsf/swap.tcl) places its own plain filler cells (1,730,252 on the far-load top, where the top's final stage places 186,019 fill and decap cells), so the top's final database has no decap cells and its GDS is about twice the size; the top's rerouting ECO round (`make kirtle_bsf-eco`) stopped at 200 router markers at the storage-gate clock gates after clearing 445 nets around a pin without an access point, and is off the path to the final stage; hold into a partition's input reads up to 19 ps worse in flat timing than at the top, since the partition's views are written without derates (write_timing_model applies none) and with an ideal clock edge; the top's swap round takes partition inputs to 25 ps at the top, but cannot add a buffer, so one input reads -12 ps flat; the top's swap round cannot mend a hold or slew miss whose path has no cell with a slower or faster master of its footprint, and the rerouting round that could buffer them read 190 to 200 router markers on the top; the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition, and met setup only after the committed ECO round's estimates for new nets (-14.3 ps before); a clock leaf split in the partition's global-route stage stops it with EST-0104 (seen on a changed placement; the clean-checkout build splits none); config.mk comments inside a section must start with ## or the settings under them leave the stage stamps; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms; the partition's ECO round times with scan_en free, so its own hold reading can differ from the final stage's (+0.7 against -6.9 ps in one run); SLVT swaps of clock-leaf drivers or of cells on the clock paths moved the partition's port registers past the 44.45 ps skew limit, so both are left out of the swap round; moving far clock loads to nearer leaves after routing changed the leaves' latencies (setup -20.4 ps), so that move is off in the ECO round and now runs in the tree stage, ahead of the leaf padding; the resizer's setup repair on a routed database with placement estimates destroyed the wires of unchanged nets (102 on the partition), which the swap round avoids by swapping along paths itself. The delay-cell swap's via check tests the via centres against the new pin shapes, not the enclosure, so sign-off's DRC and LVS are what judge a swap: the partition's one swap passed both, and on the rebuilt top two of three swaps left M1 width notches (4 DRC markers). The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
 
 ## Building
 
@@ -53,7 +53,7 @@ One command rebuilds every result from a clean checkout:
 
     make signoff        # both levels to GDS, the sign-off command on each, then the project's own checks
 
-It takes more than one eight-hour session on 8 threads, and no run of it from a clean checkout has finished in one piece: on this machine the partition's detailed route alone took 4 h 35 min (runs/dim_probe_closure.rst), and the top's stages to global route take about 35 minutes with the bulk hold padding of da8e02c, its detailed route about an hour more (58 minutes to 0 markers in the run of adc716f; runs/kirtle_bsf_closure.rst); the partition's final stage, views and sign-off take about 35 minutes. The partition signed off in this state (d19aa08) was routed with `DROUTE_END_ITER=40` on the command line (8 threads, 2 h 14 min on a shared machine); the setting stays at 64. The top of d19aa08 was built from the tree of b604fcb with its later stages run straight from ORFS on the ac40627 partition's views (runs/kirtle_bsf_closure.rst). Keep other routers off the machine while the partition routes: it peaks at 14 GB. The partition's ECO round (cell swaps only, no routing) is on (DIM_PROBE_ECO=1; `DIM_PROBE_ECO=0` skips it), and the top's final stage starts from its swap round (`make kirtle_bsf-swap`, flow/kirtle_bsf/swap.tcl: the partition's swap-only round on the routed top, about 8 minutes, no routing; FINAL_FROM in flow/kirtle_bsf/config.mk). The top's rerouting ECO round (`make kirtle_bsf-eco`) stays available; on the far-load tree stage's route it stopped at 200 router markers. The top's detailed route from the far-load tree stage took 1 h 29 min on 8 threads to 0 markers (runs/kirtle_bsf_closure.rst). CI runs `make ci` (through `.ci/run`): the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the reference-model tests, the project's own checks on their bad inputs, the partition flow through global placement with its floorplan check and early constraint check, and the top's synthesis with its early check.
+It takes more than one eight-hour session on 8 threads, and no run of it from a clean checkout has finished in one piece: on this machine the partition's detailed route alone took 4 h 35 min (runs/dim_probe_closure.rst), and the top's stages to global route take about 35 minutes with the bulk hold padding of da8e02c, its detailed route about an hour more (58 minutes to 0 markers in the run of adc716f; runs/kirtle_bsf_closure.rst); the partition's final stage, views and sign-off take about 35 minutes. The partition signed off in this state (d19aa08) was routed with `DROUTE_END_ITER=40` on the command line (8 threads, 2 h 14 min on a shared machine); the setting stays at 64. The top of d19aa08 was built from the tree of b604fcb with its later stages run straight from ORFS on the ac40627 partition's views (runs/kirtle_bsf_closure.rst). Keep other routers off the machine while the partition routes: it peaks at 14 GB. The partition's ECO round (cell swaps only, no routing) is on (DIM_PROBE_ECO=1; `DIM_PROBE_ECO=0` skips it), and the top's final stage starts from its swap round (`make kirtle_bsf-swap`, flow/kirtle_bsf/swap.tcl: the partition's swap-only round on the routed top, about 8 minutes, no routing; FINAL_FROM in flow/kirtle_bsf/config.mk). The top's rerouting ECO round (`make kirtle_bsf-eco`) stays available; on the far-load tree stage's route it stopped at 200 router markers. The top's detailed route from the far-load tree stage took 1 h 29 min on 8 threads to 0 markers, and 1 h 21 min on the views with input limits (runs/kirtle_bsf_closure.rst). CI runs `make ci` (through `.ci/run`): the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the reference-model tests, the project's own checks on their bad inputs, the partition flow through global placement with its floorplan check and early constraint check, and the top's synthesis with its early check.
 
 Other targets: `make handoff`, `make bench`, `make mutants`, `make model` (the Murphi models, needs rumur, outside CI), `make model-test`, `make dim_probe-place`, `make kirtle_bsf-place`, `make check-scripts`, `make scan-sim-dim_probe`, `make flat-timing`.
 
