@@ -87,11 +87,12 @@ if {$mode eq "func"} {
 }
 
 # Asynchronous resets
-# Each reset reaches the asynchronous pins of its own synchronizer, which resolves a release close to the
-# clock edge, so those paths keep a bound of one core period beyond the reset's input delay, and no removal
-# check. In shift, test_mode also takes both resets around their synchronizers to every register, and
-# those paths are timed as ordinary inputs above.
-set reset_synchronizers [get_cells {u_core_reset.u_first u_core_reset.u_second u_reg_reset.u_first u_reg_reset.u_second}]
+# Each reset reaches the asynchronous pins of its own synchronizer, and core_rst_n also those of the
+# register port's core-reset watch on reg_clk (u_reg_port.u_core_watch). Each synchronizer resolves a
+# release close to the clock edge, so those paths keep a bound of one core period beyond the reset's input
+# delay, and no removal check. In shift, test_mode also takes both resets around their synchronizers to
+# every register, and those paths are timed as ordinary inputs above.
+set reset_synchronizers [get_cells {u_core_reset.u_first u_core_reset.u_second u_reg_reset.u_first u_reg_reset.u_second u_reg_port.u_core_watch.u_first u_reg_port.u_core_watch.u_second}]
 set reset_bound [expr {$core_period + ($mode eq "shift" ? 0.3 * $core_period : 0)}]
 set_max_delay -ignore_clock_latency $reset_bound -from $resets -to $reset_synchronizers
 set_false_path -hold -from $resets -to $reset_synchronizers

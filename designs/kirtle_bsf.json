@@ -12,6 +12,7 @@
     "rtl/dim_probe.sv",
     "rtl/bit_sync.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_watch.sv",
     "rtl/bsf_key_skid.sv",
     "rtl/bsf_arbiter.sv",
     "rtl/bsf_tracker.sv",

@@ -12,6 +12,7 @@
     "build/rev_xor/rtl/dim_probe.sv",
     "build/rev_xor/rtl/bit_sync.sv",
     "build/rev_xor/rtl/reset_sync.sv",
+    "build/rev_xor/rtl/reset_watch.sv",
     "build/rev_xor/rtl/bsf_key_skid.sv",
     "build/rev_xor/rtl/bsf_arbiter.sv",
     "build/rev_xor/rtl/bsf_tracker.sv",

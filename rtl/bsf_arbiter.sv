@@ -62,13 +62,12 @@ module bsf_arbiter (
   always_comb begin
     state_next = state;
     case (state)
+      // WAKE always ends in KEYS, so a group offered with a load after a
+      // reset is taken first: KEYS moves on to DRAIN at once if a load is
+      // seen, with key_ready high for that one cycle.
       WAKE: begin
-        if (count == 3'(WAKE_CYCLES - 1)) begin
-          if (load_seen)
-            state_next = DRAIN;
-          else
-            state_next = KEYS;
-        end
+        if (count == 3'(WAKE_CYCLES - 1))
+          state_next = KEYS;
       end
       KEYS: begin
         if (load_seen)

@@ -86,8 +86,11 @@ module bsf_registers (
     endcase
   end
 
+  // port_rdata has no reset. It is written only by an access out of reset, on
+  // the edge that raises port_ack, so it stays as it is while the core is in
+  // reset and while its acknowledge crosses to reg_clk.
   always_ff @(posedge clk) begin
-    if (access)
+    if (access && rst_n)
       port_rdata <= reg_write ? '0 : read_value;
   end
 

@@ -235,6 +235,8 @@ module kirtle_bsf (
   bsf_reg_port u_reg_port (
     .clk        (reg_clk),
     .rst_n      (reg_rst_sync_n),
+    .core_rst_n (core_rst_n),
+    .test_mode  (test_mode),
     .reg_req    (reg_req),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),

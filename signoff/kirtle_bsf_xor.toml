@@ -54,7 +54,7 @@ reason = "scan chains are stitched after placement, so the RTL has the scan port
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted at once and released through a two-stage synchronizer of its own clock (u_core_reset, u_reg_reset)"
+reason = "each reset enters a two-stage synchronizer of its own clock (u_core_reset, u_reg_reset) that asserts at once and releases on the second edge after the reset rises; two retiming flip-flops behind it take both to the logic on clock edges, so the logic is reset from the third edge after the fall and runs again from the fifth edge after the rise; core_rst_n also enters reg_clk through u_reg_port.u_core_watch, a two-stage synchronizer without retiming that asserts at once and releases on the second reg_clk edge after the rise, and holds the register port's acknowledge while the core is in reset"
 
 [[crossing]]
 scheme = "other"
@@ -82,7 +82,7 @@ reason = "held by the host from the rise of reg_req until reg_ack; the core read
 [[crossing]]
 scheme = "qualified"
 from = ["port_rdata"]
-reason = "held by the core while its acknowledge is high; reg_clk captures it on the edge that sees the synchronized acknowledge"
+reason = "written by the core only at an access out of reset, on the edge that raises its acknowledge, and held until the next access, which waits for the request to fall and rise again; reg_clk captures it on the edge that takes the synchronized acknowledge, and u_reg_port takes none from the fall of core_rst_n until the second reg_clk edge after its rise (u_core_watch), so that after a core reset the acknowledge it takes, and the data with it, are those of the access performed after the reset"
 
 # Lockup latches
 [[allow]]

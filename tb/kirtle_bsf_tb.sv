@@ -20,7 +20,11 @@ module kirtle_bsf_tb;
   localparam int MAX_ERRORS = 20;
   localparam real REG_HALF_PERIOD = 5.0;
   localparam real REG_DRIVE = 1.0;
-  localparam real WATCHDOG_NS = 30000.0;
+  localparam real WATCHDOG_NS = 120000.0;
+  // Core reset offsets over a register access, from the rise of reg_req, in 0.5 ns steps
+  localparam int RESET_OFFSET_STEPS = 161;
+  localparam real RESET_OFFSET_STEP_NS = 0.5;
+  localparam int ACCESS_RESET_CYCLES = 10;
 
   localparam logic [7:0] ADDR_DIM_ENABLE = 8'h00;
   localparam logic [7:0] ADDR_ROW_BASE = 8'h04;
@@ -156,9 +160,19 @@ module kirtle_bsf_tb;
     end
   end
 
-  always @(posedge core_clk) cycle = cycle + 1;
+  real last_core_edge_ns = 0.0;
 
-  always @(posedge reg_clk) last_reg_edge_ns = $realtime;
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    last_core_edge_ns = $realtime;
+  end
+
+  logic core_low_at_reg_edge = 1'b0;
+
+  always @(posedge reg_clk) begin
+    last_reg_edge_ns = $realtime;
+    core_low_at_reg_edge = !core_rst_n;
+  end
 
   // Messages
   int error_count = 0;
@@ -718,6 +732,7 @@ module kirtle_bsf_tb;
   logic previous_out_valid = 1'b0;
   logic previous_out_ready = 1'b0;
   beat_t previous_beat = '0;
+  bit keys_opened = 1'b0;
 
   always @(negedge core_clk) begin : core_monitor
     longint edge_number;
@@ -750,7 +765,8 @@ module kirtle_bsf_tb;
 
     // Arbiter rules, with load_valid registered at the port
     if (normal && previous_normal && earlier_normal) begin
-      if (earlier_load_valid && key_ready) fail("key_ready is high on the second edge after load_valid");
+      // After a reset, key_ready opens for one cycle even with a load waiting, so that a group offered with the load goes first.
+      if (earlier_load_valid && key_ready && keys_opened) fail("key_ready is high on the second edge after load_valid");
       if (load_ready && !earlier_load_valid) fail("load_ready is high with no load seen");
       if (earlier_load_ready && !earlier_load_valid && load_ready) fail("load_ready stayed high after load_valid fell");
     end
@@ -788,6 +804,8 @@ module kirtle_bsf_tb;
     previous_out_valid = out_valid;
     previous_out_ready = out_ready;
     previous_beat = beat;
+    if (in_reset) keys_opened = 1'b0;
+    else if (key_ready) keys_opened = 1'b1;
   end
 
   // Drivers
@@ -907,6 +925,7 @@ module kirtle_bsf_tb;
   bit host_abort = 1'b0;
   int host_phase = 0;
   int abandoned_write = -1;
+  real last_ack_ns = 0.0;
   int unsigned groups_at_request = 0;
   int unsigned groups_at_ack = 0;
   int unsigned rows_out_at_request = 0;
@@ -968,6 +987,7 @@ module kirtle_bsf_tb;
     end
     if (!host_abort) begin
       command_result = reg_rdata;
+      last_ack_ns = last_reg_edge_ns;
       if (index >= 0) begin
         writes[index].closed = 1'b1;
         writes[index].close_ns = last_reg_edge_ns;
@@ -1107,7 +1127,7 @@ module kirtle_bsf_tb;
     if (reg_judged && reg_protocol && reg_rst_n) begin
       if (reg_ack && !previous_reg_ack && !previous_reg_req) fail("reg_ack rose with no request");
       if (!reg_ack && previous_reg_ack && previous_reg_req) fail("reg_ack fell while reg_req was high");
-      if (reg_ack && !previous_reg_ack && !core_rst_n && last_reg_edge_ns - fall_ns > 25.0) fail("reg_ack rose while the core is in reset");
+      if (reg_ack && !previous_reg_ack && core_low_at_reg_edge && last_reg_edge_ns > fall_ns) fail("reg_ack rose while the core is in reset");
     end
     previous_reg_ack = reg_ack;
     previous_reg_req = reg_req;
@@ -1127,6 +1147,25 @@ module kirtle_bsf_tb;
   task automatic core_reset_release();
     @(posedge core_clk);
     #(2.0 * drive_delay);
+    core_rst_n = 1'b1;
+    rise_cycle = cycle;
+    traffic_flush = 1'b0;
+  endtask
+
+  // A fall at any time off the core clock edges: one within 10 ps of an edge is moved 20 ps
+  // later, since the bench could not tell which edge first sees it.
+  task automatic core_reset_fall_now();
+    real since;
+    since = $realtime - last_core_edge_ns;
+    if (since < 0.01 || core_period - since < 0.01) #(0.02);
+    core_rst_n = 1'b0;
+    fall_cycle = cycle;
+    fall_ns = $realtime;
+    traffic_flush = 1'b1;
+    lose_recent_loads();
+  endtask
+
+  task automatic core_reset_rise_now();
     core_rst_n = 1'b1;
     rise_cycle = cycle;
     traffic_flush = 1'b0;
@@ -1598,6 +1637,106 @@ module kirtle_bsf_tb;
     drain(32);
     reg_expect(ADDR_DIM_ENABLE, 32'h3c);
     expect_counters();
+
+    reset_group_and_load();
+    reset_across_accesses();
+    write_enable(8'hff);
+    expect_idle_registers();
+  endtask
+
+  // One DIM_ENABLE access with core_rst_n falling offset_ns after reg_req rises, low for ten
+  // core cycles. Returns whether reg_ack rose before the fall (on an edge no later than it).
+  task automatic access_across_reset(bit write, logic [7:0] value, real offset_ns, output bit ack_before);
+    background_access(write, ADDR_DIM_ENABLE, {24'h0, value});
+    wait (host_phase == 1);
+    #(offset_ns);
+    core_reset_fall_now();
+    #(ACCESS_RESET_CYCLES * core_period);
+    core_reset_rise_now();
+    wait_background();
+    ack_before = last_ack_ns <= fall_ns;
+  endtask
+
+  // A register access in progress at a core reset is completed after the reset, on the reset
+  // values; one acknowledged before the fall took effect before it and is cleared by it. The
+  // fall is placed at every offset over the handshake of a write and of a read, each access is
+  // followed by a read of DIM_ENABLE, and the register monitor rejects an acknowledge that
+  // rises while core_rst_n is low.
+  task automatic reset_across_accesses();
+    logic [7:0] value;
+    logic [31:0] data;
+    bit ack_before;
+    string side;
+    int completed_after [2];
+    completed_after = '{0, 0};
+    key_kind = KEYS_OFF;
+    drain(16);
+    value = 8'h00;
+    for (int step = 0; step < RESET_OFFSET_STEPS; step++) begin
+      // Write: 0 if acknowledged before the fall, else the written value
+      value = value + 8'h5b;
+      if (value == 8'h00) value = 8'h6e;
+      access_across_reset(1'b1, value, step * RESET_OFFSET_STEP_NS, ack_before);
+      side = ack_before ? "before" : "after";
+      cycles(20);
+      reg_read(ADDR_DIM_ENABLE, data);
+      if (data !== (ack_before ? 32'h0 : {24'h0, value}))
+        fail($sformatf("DIM_ENABLE reads %h after a write of %h with core_rst_n falling %0.1f ns after reg_req (acknowledged %s the fall)", data, value, step * RESET_OFFSET_STEP_NS, side));
+      if (!ack_before) completed_after[0]++;
+
+      // Read: the value before the reset if acknowledged before the fall, else the value after it
+      if (data !== {24'h0, value}) write_enable(value);
+      access_across_reset(1'b0, 8'h00, step * RESET_OFFSET_STEP_NS, ack_before);
+      side = ack_before ? "before" : "after";
+      if (command_result !== (ack_before ? {24'h0, value} : 32'h0))
+        fail($sformatf("a read of DIM_ENABLE (%h) returned %h with core_rst_n falling %0.1f ns after reg_req (acknowledged %s the fall)", value, command_result, step * RESET_OFFSET_STEP_NS, side));
+      if (!ack_before) completed_after[1]++;
+      cycles(20);
+      reg_expect(ADDR_DIM_ENABLE, 32'h0);
+    end
+    // Both kinds must have met falls on both sides of the acknowledge.
+    if (completed_after[0] == 0 || completed_after[0] == RESET_OFFSET_STEPS) fail($sformatf("the write sweep completed %0d of %0d accesses after the reset", completed_after[0], RESET_OFFSET_STEPS));
+    if (completed_after[1] == 0 || completed_after[1] == RESET_OFFSET_STEPS) fail($sformatf("the read sweep completed %0d of %0d accesses after the reset", completed_after[1], RESET_OFFSET_STEPS));
+    $display("FIGURE reset_writes_completed_after %0d", completed_after[0]);
+    $display("FIGURE reset_reads_completed_after %0d", completed_after[1]);
+  endtask
+
+  // A group and a load offered together after a core reset of a few cycles: the group is taken
+  // within FIRST_TRANSFER_CYCLES of the release and before the load. Offered in the first cycle
+  // after the release, held through the reset, and with the load a few cycles after the group.
+  task automatic reset_group_and_load();
+    int dim;
+    int word;
+    int low_cycles [4];
+    low_cycles = '{3, 4, 6, 10};
+    for (int form = 0; form < 3; form++) begin
+      foreach (low_cycles[i]) begin
+        dim = model::random_below(DIMS);
+        word = model::region[dim][model::random_below(REGION_WORDS)];
+        core_reset_assert();
+        if (form == 1) begin
+          cycles(low_cycles[i] - 1);
+          traffic_flush = 1'b0;
+          queue_group(model::passing_group(), 1'b0);
+          queue_load(dim, word, model::dense_word());
+          cycles(1);
+          core_reset_release();
+        end else begin
+          cycles(low_cycles[i]);
+          core_reset_release();
+          queue_group(model::passing_group(), 1'b0);
+          if (form == 2) cycles(3);
+          queue_load(dim, word, model::dense_word());
+        end
+        wait_loads();
+        wait_groups_sent();
+        if (last_key_edge - rise_cycle > FIRST_TRANSFER_CYCLES)
+          fail($sformatf("group offered with a load after a reset of %0d cycles (form %0d) taken %0d cycles after the release", low_cycles[i], form, last_key_edge - rise_cycle));
+        if (last_key_edge >= last_load_edge)
+          fail($sformatf("group offered with a load after a reset of %0d cycles (form %0d) taken in cycle %0d, after the load in cycle %0d", low_cycles[i], form, last_key_edge, last_load_edge));
+        drain(16);
+      end
+    end
   endtask
 
   task automatic test_reg_reset();
