@@ -29,14 +29,14 @@ Clocks
 Resets
 ------
 
-``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted and released at any time. The block synchronizes each in its own domain, so the chip needs no reset synchronizer. The registers inside are reset synchronously, so the clocks must run while a reset is low.
+``core_rst_n`` and ``reg_rst_n`` are active low. Each must stay low for at least three cycles of its own clock (2.67 ns for ``core_rst_n``, 30 ns for ``reg_rst_n``); the times of assertion and release are otherwise free. The block synchronizes each in its own domain, so the chip needs no reset synchronizer. The registers inside are reset synchronously, so the clocks must run while a reset is low.
 
 After ``core_rst_n`` rises, a group, a load or a register access may be offered in the next cycle, and it is accepted within 16 core cycles. A core reset alone drops the groups in flight and clears the registers and counters, and it keeps the bitmaps except for words accepted in the 8 core cycles before ``core_rst_n`` falls. A register-port reset alone leaves the core filtering. The rules are given in full in doc/interface.rst.
 
 Register port
 -------------
 
-The register port is a four-phase handshake on ``reg_clk`` (``reg_req``, ``reg_ack``). The host holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable from the rise of ``reg_req`` to the rise of ``reg_ack``, and the block holds ``reg_rdata`` while ``reg_ack`` is high. Every access is acknowledged, unmapped ones included, but none while the core is in reset. The design specification expects ``reg_ack`` about four ``reg_clk`` cycles after ``reg_req``; the chip must not depend on a fixed count, since the handshake crosses into the core clock and back. The register map is in doc/interface.rst. After a core reset every dimension is disabled, so the host must write ``DIM_ENABLE`` before a filtered result means anything.
+The register port is a four-phase handshake on ``reg_clk`` (``reg_req``, ``reg_ack``). The host holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable from the rise of ``reg_req`` to the rise of ``reg_ack``, and the block holds ``reg_rdata`` while ``reg_ack`` is high. Every access is acknowledged, unmapped ones included, but none while the core is in reset. While the core is out of reset, ``reg_ack`` rises within 8 ``reg_clk`` cycles of ``reg_req``; the chip must not depend on a fixed count within that bound, since the handshake crosses into the core clock and back. The register map is in doc/interface.rst. After a core reset every dimension is disabled, so the host must write ``DIM_ENABLE`` before a filtered result means anything.
 
 Bitmap loader
 -------------

@@ -86,9 +86,9 @@ In a beat, the survivors of the group fill the low lanes in row order: the first
 
 For example, with dimensions 0 and 3 enabled, a group accepted with ``row_next = 100`` whose rows 1 and 3 have both keys set in their bitmaps gives one beat with ``out_mask = 0011``, lane 0 = 101 and lane 1 = 103, and lanes 2 and 3 = 0. With no dimension enabled, every row survives and the beat carries all four rows.
 
-Latency is counted from the cycle in which ``key_valid`` and ``key_ready`` are both high to the first cycle in which the group's beat is on the output with ``out_ready`` high. With no bank conflict and ``out_ready`` held high it is 8 core cycles, and it is never more than 11 cycles without conflicts (see the pipeline in the plan).
+Latency is counted from the cycle in which ``key_valid`` and ``key_ready`` are both high to the first cycle in which the group's beat is on the output with ``out_ready`` high. With no bank conflict and ``out_ready`` held high it is 8 core cycles, and it is never more than 11 cycles without conflicts (see the pipeline in the plan). A group accepted with ``DIM_ENABLE`` = 0 is sent to no partition, and its beat is on the output 3 cycles after acceptance, behind the beats of earlier groups.
 
-Bank conflicts add latency, but a lookup that waits in the replay pool is served ahead of every later lookup to its bank. So with ``out_ready`` held high the latency stays bounded whatever the keys: every group's beat is on the output within 64 core cycles of its acceptance. For example, with all keys of a dimension in one bank the partition serves one lookup a cycle, takes a group every four cycles, and the latency settles at 34 to 37 cycles (reference model, ``POOL_DEPTH`` 16).
+Bank conflicts add latency, but a lookup that waits in the replay pool is served ahead of every later lookup to its bank. So the latency stays bounded whatever the keys: a group's beat is on the output within 64 core cycles of its acceptance whenever ``out_ready`` stays high from its acceptance until its beat. For example, with all keys of a dimension in one bank the partition serves one lookup a cycle, takes a group every four cycles, and the latency then repeats 34, 37 and 40 cycles (reference model, ``POOL_DEPTH`` 16).
 
 Bitmap load
 -----------
@@ -105,8 +105,8 @@ Load and lookup exclusion
 1. While no load is waiting, ``key_ready`` is high when there is room for a group.
 2. ``load_valid`` is registered at the port, so ``key_ready`` falls on the second rising edge after ``load_valid`` rises. A group may still be accepted in the cycle in which ``load_valid`` first rises and in the one after it.
 3. Every accepted group then drains: its beat is taken at the output, or it is found to have no survivor.
-4. ``load_ready`` rises. Every cycle with ``load_valid`` and ``load_ready`` high is a transfer, so a burst of loads is taken back to back.
-5. When ``load_valid`` is low in a cycle in which ``load_ready`` is high, ``load_ready`` falls on the second rising edge after it. A load offered in between is still taken. ``key_ready`` rises again only after the last accepted word has been written to its SRAM, so a group accepted after a load sees the load.
+4. ``load_ready`` rises, within 8 cycles after ``load_valid`` rises when nothing is in flight. Every cycle with ``load_valid`` and ``load_ready`` high is a transfer, so a burst of loads is taken back to back.
+5. When ``load_valid`` is low in a cycle in which ``load_ready`` is high, ``load_ready`` falls on the second rising edge after it. A load offered in between is still taken. ``key_ready`` rises again only after the last accepted word has been written to its SRAM, so a group accepted after a load sees the load, and within 8 cycles after ``load_ready`` falls unless another load is waiting.
 
 A waiting load is therefore accepted after the groups already accepted have drained, however busy the key input is. If ``key_valid`` and ``load_valid`` rise in the same cycle while idle, the group is accepted first and sees the old bitmap, and the load follows. Loads to the same address take effect in order, so the last one wins.
 
@@ -120,9 +120,11 @@ The register port is a four-phase handshake on ``reg_clk``:
 3. The host lowers ``reg_req``.
 4. The design lowers ``reg_ack``. The host may start the next access once it sees ``reg_ack`` low.
 
+While the core is out of reset, ``reg_ack`` rises within 8 ``reg_clk`` cycles of the rise of ``reg_req``. ``reg_clk`` may be stopped while ``reg_req`` and ``reg_ack`` are low and ``reg_rst_n`` is high; the core keeps filtering.
+
 ``reg_rdata`` is 0 whenever ``reg_ack`` is low, and 0 during the acknowledge of a write. The host must hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable from the rise of ``reg_req`` to the rise of ``reg_ack``.
 
-A write takes effect on one core clock edge between the rise of ``reg_req`` at the port and the rise of ``reg_ack``. A group accepted before ``reg_req`` rises uses the old value, and a group accepted after ``reg_ack`` rises uses the new value. A group accepted in between uses either the old or the new value of each register, never a mix of bits. If a ``ROW_BASE`` write takes effect while a group is being accepted, that group takes its row IDs from the old ``row_next`` and the next group starts at the written value.
+A write takes effect on one core clock edge between the rise of ``reg_req`` at the port and the rise of ``reg_ack``, and a read returns the values of one core cycle in that time. A group accepted before ``reg_req`` rises uses the old value, and a group accepted after ``reg_ack`` rises uses the new value. A group accepted in between uses either the old or the new value of each register, never a mix of bits. If a ``ROW_BASE`` write takes effect while a group is being accepted, that group takes its row IDs from the old ``row_next`` and the next group starts at the written value.
 
 Register map
 ~~~~~~~~~~~~
@@ -151,7 +153,7 @@ Register map
      - ``STATUS``
      - RO
      - 0
-     - Bit 0: a group is in flight (accepted and not yet retired). Bit 1: a load is waiting or in progress (from the cycle after ``load_valid`` rises until ``key_ready`` may rise again). Bits 31:2 read 0.
+     - Bit 0: a group is in flight, from the cycle after its acceptance until its beat is taken or the output stage finds that it has no survivor. Bit 1: a load is waiting or in progress, from the second cycle after ``load_valid`` rises until ``key_ready`` rises again. Bits 31:2 read 0.
    * - 0x10
      - ``ROWS_IN``
      - RO
@@ -180,6 +182,8 @@ A lookup enters the replay pool when, in the cycle in which its group enters the
 Resets
 ------
 
+Each reset must stay low for at least three cycles of its own clock: 2.67 ns for ``core_rst_n`` and 30 ns for ``reg_rst_n``. The times of assertion and release are otherwise free.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -189,14 +193,14 @@ The falling edge of ``core_rst_n`` reaches the logic on the third rising edge of
 
 The bitmaps are kept through a core reset, except that a load word accepted in the 8 core cycles before ``core_rst_n`` falls may be lost and must be loaded again. Words accepted earlier are in their SRAMs.
 
-A register access that is in progress when the core is reset is completed after the core leaves reset, and its write then takes effect on the reset values. This holds even if the core had already performed the write before the reset, because the reset clears it. The register port acknowledges no access while the core is in reset.
+A register access is in progress from the rise of ``reg_req`` until ``reg_ack`` rises. One that is in progress when the core is reset is completed after the core leaves reset: its write then takes effect on the reset values, even if the core had already performed it before the reset, since the reset clears it, and a read returns the values after the reset. A write acknowledged before ``core_rst_n`` falls is cleared by the reset like any other register. The register port acknowledges no access while the core is in reset.
 
-After ``core_rst_n`` rises, the first group or load may be offered in the very next cycle. It is accepted once the core is out of reset, no later than 16 core cycles after ``core_rst_n`` rises. If a group and a load are offered together, the group is taken within that time and the load follows the arbitration rules above. A register access offered in the first cycle is acknowledged once the core is out of reset.
+After ``core_rst_n`` rises, the first group or load may be offered in the very next cycle. It is accepted once the core is out of reset, no later than 16 core cycles after ``core_rst_n`` rises. If a group and a load are offered together, the group is taken within that time (``key_ready`` is then high for one cycle) and the load follows the arbitration rules above. A register access offered in the first cycle is acknowledged once the core is out of reset.
 
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``reg_rst_n`` clears only the register port's side of the handshake: ``reg_ack`` and ``reg_rdata`` are 0 from the third rising edge of ``reg_clk`` after ``reg_rst_n`` falls until a new access is acknowledged. The core keeps filtering, and its registers and counters are unchanged. An access that was in progress is abandoned: a write that had not yet taken effect is not performed, and one that had is never performed a second time. The host may start a new access in the first ``reg_clk`` cycle after ``reg_rst_n`` rises. It is acknowledged once the previous access has been closed in the core domain.
+``reg_rst_n`` clears only the register port's side of the handshake: ``reg_ack`` and ``reg_rdata`` are 0 from the third rising edge of ``reg_clk`` after ``reg_rst_n`` falls until a new access is acknowledged. The core keeps filtering, and its registers and counters are unchanged. An access in progress when ``reg_rst_n`` falls is abandoned, and its write takes effect once or not at all, also when a core reset overlaps. The host may start a new access in the first ``reg_clk`` cycle after ``reg_rst_n`` rises. It is acknowledged once the previous access has been closed in the core domain.
 
 Scan
 ----

@@ -76,11 +76,12 @@ Because a group enters with four slots free and every bank with a pool entry
 grants one, the pool never holds more than ``POOL_DEPTH - 1`` entries after a
 cycle (15 at the planned depth), and ``stat_replay`` is at most 4.
 
-A load is accepted at the top only while no group is in flight (accepted and
-not yet taken by the output stage), and no group is sent in the cycle of the
-load or the cycle after it. The load's pin register drives the SRAM write in the
-cycle after acceptance, so a group accepted after the load reads the new word,
-and no grant meets the load on a bank.
+A load is accepted at the top only while no group is in flight: each accepted
+group's beat has been taken at the output, or the group has been found to have
+no survivor, so a beat waiting at the port holds the load. No group is sent in
+the cycle of the load or the cycle after it. The load's pin register drives the
+SRAM write in the cycle after acceptance, so a group accepted after the load
+reads the new word, and no grant meets the load on a bank.
 
 The models
 ----------
