@@ -20,11 +20,12 @@ module kirtle_bsf_tb;
   localparam int MAX_ERRORS = 20;
   localparam real REG_HALF_PERIOD = 5.0;
   localparam real REG_DRIVE = 1.0;
-  localparam real WATCHDOG_NS = 120000.0;
+  localparam real WATCHDOG_NS = 250000.0;
   // Core reset offsets over a register access, from the rise of reg_req, in 0.5 ns steps
   localparam int RESET_OFFSET_STEPS = 161;
   localparam real RESET_OFFSET_STEP_NS = 0.5;
-  localparam int ACCESS_RESET_CYCLES = 10;
+  // Core reset lengths over a register access: ten cycles, and the shortest allowed
+  localparam int ACCESS_RESET_CYCLES [2] = '{10, 3};
 
   localparam logic [7:0] ADDR_DIM_ENABLE = 8'h00;
   localparam logic [7:0] ADDR_ROW_BASE = 8'h04;
@@ -1644,14 +1645,14 @@ module kirtle_bsf_tb;
     expect_idle_registers();
   endtask
 
-  // One DIM_ENABLE access with core_rst_n falling offset_ns after reg_req rises, low for ten
-  // core cycles. Returns whether reg_ack rose before the fall (on an edge no later than it).
-  task automatic access_across_reset(bit write, logic [7:0] value, real offset_ns, output bit ack_before);
+  // One DIM_ENABLE access with core_rst_n falling offset_ns after reg_req rises, low for
+  // low_cycles core cycles. Returns whether reg_ack rose before the fall (on an edge no later than it).
+  task automatic access_across_reset(bit write, logic [7:0] value, real offset_ns, int low_cycles, output bit ack_before);
     background_access(write, ADDR_DIM_ENABLE, {24'h0, value});
     wait (host_phase == 1);
     #(offset_ns);
     core_reset_fall_now();
-    #(ACCESS_RESET_CYCLES * core_period);
+    #(low_cycles * core_period);
     core_reset_rise_now();
     wait_background();
     ack_before = last_ack_ns <= fall_ns;
@@ -1659,44 +1660,48 @@ module kirtle_bsf_tb;
 
   // A register access in progress at a core reset is completed after the reset, on the reset
   // values; one acknowledged before the fall took effect before it and is cleared by it. The
-  // fall is placed at every offset over the handshake of a write and of a read, each access is
-  // followed by a read of DIM_ENABLE, and the register monitor rejects an acknowledge that
-  // rises while core_rst_n is low.
+  // fall is placed at every offset over the handshake of a write and of a read, with resets of
+  // ten cycles and of the shortest length allowed, each access is followed by a read of
+  // DIM_ENABLE, and the register monitor rejects an acknowledge that rises while core_rst_n is low.
   task automatic reset_across_accesses();
     logic [7:0] value;
     logic [31:0] data;
     bit ack_before;
     string side;
+    real offset;
     int completed_after [2];
     completed_after = '{0, 0};
     key_kind = KEYS_OFF;
     drain(16);
     value = 8'h00;
     for (int step = 0; step < RESET_OFFSET_STEPS; step++) begin
-      // Write: 0 if acknowledged before the fall, else the written value
-      value = value + 8'h5b;
-      if (value == 8'h00) value = 8'h6e;
-      access_across_reset(1'b1, value, step * RESET_OFFSET_STEP_NS, ack_before);
-      side = ack_before ? "before" : "after";
-      cycles(20);
-      reg_read(ADDR_DIM_ENABLE, data);
-      if (data !== (ack_before ? 32'h0 : {24'h0, value}))
-        fail($sformatf("DIM_ENABLE reads %h after a write of %h with core_rst_n falling %0.1f ns after reg_req (acknowledged %s the fall)", data, value, step * RESET_OFFSET_STEP_NS, side));
-      if (!ack_before) completed_after[0]++;
+      offset = step * RESET_OFFSET_STEP_NS;
+      foreach (ACCESS_RESET_CYCLES[length]) begin
+        // Write: 0 if acknowledged before the fall, else the written value
+        value = value + 8'h5b;
+        if (value == 8'h00) value = 8'h6e;
+        access_across_reset(1'b1, value, offset, ACCESS_RESET_CYCLES[length], ack_before);
+        side = ack_before ? "before" : "after";
+        cycles(20);
+        reg_read(ADDR_DIM_ENABLE, data);
+        if (data !== (ack_before ? 32'h0 : {24'h0, value}))
+          fail($sformatf("DIM_ENABLE reads %h after a write of %h with core_rst_n falling %0.1f ns after reg_req for %0d cycles (acknowledged %s the fall)", data, value, offset, ACCESS_RESET_CYCLES[length], side));
+        if (!ack_before) completed_after[0]++;
 
-      // Read: the value before the reset if acknowledged before the fall, else the value after it
-      if (data !== {24'h0, value}) write_enable(value);
-      access_across_reset(1'b0, 8'h00, step * RESET_OFFSET_STEP_NS, ack_before);
-      side = ack_before ? "before" : "after";
-      if (command_result !== (ack_before ? {24'h0, value} : 32'h0))
-        fail($sformatf("a read of DIM_ENABLE (%h) returned %h with core_rst_n falling %0.1f ns after reg_req (acknowledged %s the fall)", value, command_result, step * RESET_OFFSET_STEP_NS, side));
-      if (!ack_before) completed_after[1]++;
-      cycles(20);
-      reg_expect(ADDR_DIM_ENABLE, 32'h0);
+        // Read: the value before the reset if acknowledged before the fall, else the value after it
+        if (data !== {24'h0, value}) write_enable(value);
+        access_across_reset(1'b0, 8'h00, offset, ACCESS_RESET_CYCLES[length], ack_before);
+        side = ack_before ? "before" : "after";
+        if (command_result !== (ack_before ? {24'h0, value} : 32'h0))
+          fail($sformatf("a read of DIM_ENABLE (%h) returned %h with core_rst_n falling %0.1f ns after reg_req for %0d cycles (acknowledged %s the fall)", value, command_result, offset, ACCESS_RESET_CYCLES[length], side));
+        if (!ack_before) completed_after[1]++;
+        cycles(20);
+        reg_expect(ADDR_DIM_ENABLE, 32'h0);
+      end
     end
     // Both kinds must have met falls on both sides of the acknowledge.
-    if (completed_after[0] == 0 || completed_after[0] == RESET_OFFSET_STEPS) fail($sformatf("the write sweep completed %0d of %0d accesses after the reset", completed_after[0], RESET_OFFSET_STEPS));
-    if (completed_after[1] == 0 || completed_after[1] == RESET_OFFSET_STEPS) fail($sformatf("the read sweep completed %0d of %0d accesses after the reset", completed_after[1], RESET_OFFSET_STEPS));
+    if (completed_after[0] == 0 || completed_after[0] == 2 * RESET_OFFSET_STEPS) fail($sformatf("the write sweep completed %0d of %0d accesses after the reset", completed_after[0], 2 * RESET_OFFSET_STEPS));
+    if (completed_after[1] == 0 || completed_after[1] == 2 * RESET_OFFSET_STEPS) fail($sformatf("the read sweep completed %0d of %0d accesses after the reset", completed_after[1], 2 * RESET_OFFSET_STEPS));
     $display("FIGURE reset_writes_completed_after %0d", completed_after[0]);
     $display("FIGURE reset_reads_completed_after %0d", completed_after[1]);
   endtask
