@@ -239,6 +239,13 @@ def test_latency_without_conflicts():
     assert set(result.latency) == {8}
 
 
+def test_hot_bank_latency_repeats():
+    # The interface specification's figure: with every key of a dimension in one bank, the latency
+    # repeats 34, 37 and 40 cycles once the ramp is over.
+    result = model.CycleModel(pool_depth=16, workload="hot", seed=1).run(2000, warmup=1000)
+    assert set(result.latency) == {34, 37, 40}
+
+
 @pytest.mark.parametrize("mapping", ["base", "xor"])
 def test_uniform_throughput_at_pool_depth_8(mapping):
     result = model.CycleModel(pool_depth=8, mapping=mapping, seed=5).run(3000, warmup=200)
@@ -249,10 +256,3 @@ def test_hot_bank_throughput():
     result = model.CycleModel(pool_depth=16, workload="hot", seed=5).run(3000, warmup=200)
     assert result.rows_per_cycle == pytest.approx(1.0, abs=0.01)
     assert max(result.occupancy) <= 16
-
-
-def test_hot_bank_latency_repeats():
-    # The interface specification's figure: with every key of a dimension in one bank, the latency
-    # repeats 34, 37 and 40 cycles once the ramp is over.
-    result = model.CycleModel(pool_depth=16, workload="hot", seed=1).run(2000, warmup=1000)
-    assert set(result.latency) == {34, 37, 40}
