@@ -42,7 +42,7 @@ $(KIRTLE_BSF_BUILD)/stamps/scan: FORCE
 $(KIRTLE_BSF_BUILD)/stamps/place: FORCE
 	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/place.tcl flow/common/scan_stitch.tcl flow/common/scan_timing.tcl,Placement)
 $(KIRTLE_BSF_BUILD)/stamps/cts: FORCE
-	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/cts.tcl $(KIRTLE_BSF_FLOW)/hold_pad.tcl $(KIRTLE_BSF_FLOW)/clock_balance.tcl $(KIRTLE_BSF_FLOW)/clock_far_loads.tcl flow/common/clock_spread.tcl flow/common/clock_pad.tcl flow/common/scan_timing.tcl,Clock tree)
+	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/cts.tcl $(KIRTLE_BSF_FLOW)/hold_pad.tcl $(KIRTLE_BSF_FLOW)/clock_balance.tcl $(KIRTLE_BSF_FLOW)/clock_far_loads.tcl flow/common/clock_spread.tcl flow/common/clock_pad.tcl flow/common/scan_timing.tcl flow/common/vt_swap.tcl,Clock tree)
 $(KIRTLE_BSF_BUILD)/stamps/clock: FORCE
 	@$(call kirtle_bsf_stamp,$(KIRTLE_BSF_FLOW)/clock_routed.tcl $(KIRTLE_BSF_FLOW)/clock_balance.tcl flow/common/clock_pad.tcl flow/common/clock_spread.tcl $(KIRTLE_BSF_FLOW)/port_paths.tcl flow/common/scan_timing.tcl,Clock tree|Global route)
 $(KIRTLE_BSF_BUILD)/stamps/grt: FORCE

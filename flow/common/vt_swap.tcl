@@ -294,8 +294,8 @@ proc revert_swaps_over_slew {old_masters limit margin} {
 # a scan stitch between two port registers 68 ps apart on the tree) ran through three BUFx2 hold buffers,
 # all RVT already. HB2xp67 has BUFx2's outline, and its pins share the bars where the router lands: with
 # the middle buffer swapped, that path read +9.7 ps at FF in the flow's timing of the routed partition.
-# A buffer whose routed vias onto its pins do not all lie on the delay cell's pin shapes keeps its master,
-# so that no wire needs routing again.
+# A buffer keeps its master unless the delay cell's shapes around every via and wire end on its pins are
+# the buffer's own (vias_fit_master), so that no wire needs routing again.
 # The delay cell of the same outline and threshold voltage, or "".
 proc delay_cell_master {inst} {
     set old [$inst getMaster]
@@ -326,9 +326,49 @@ proc master_point {inst x y} {
     return ""
 }
 
-# True when every via of the instance's signal nets that lands on a pin's own layer inside that pin lies
-# on a shape of the same pin and layer in the new master.
+# A box of the die in the master's own coordinates: {x0 y0 x1 y1}.
+proc master_box {inst x0 y0 x1 y1} {
+    lassign [master_point $inst $x0 $y0] ax ay
+    lassign [master_point $inst $x1 $y1] bx by
+    return [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+}
+
+# Every shape of a master on one layer (pins by name, obstructions as OBS) that overlaps a window, clipped
+# to it and sorted, so that two masters can be compared around a point.
+proc master_shapes_in_window {master layer window} {
+    lassign $window wx0 wy0 wx1 wy1
+    set shapes {}
+    set sources {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend sources [$mterm getName] $box
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        lappend sources OBS $box
+    }
+    foreach {name box} $sources {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
+        set x0 [expr {max([$box xMin], $wx0)}]
+        set y0 [expr {max([$box yMin], $wy0)}]
+        set x1 [expr {min([$box xMax], $wx1)}]
+        set y1 [expr {min([$box yMax], $wy1)}]
+        if {$x0 > $x1 || $y0 > $y1} continue
+        lappend shapes [list $name $x0 $y0 $x1 $y1]
+    }
+    return [lsort $shapes]
+}
+
+# True when, around every via and wire point of the instance's signal nets that lands on a pin's own layer
+# inside that pin, the new master's shapes on that layer are the old master's. The window is the via's
+# landing (or the wire's end) grown by 50 nm, more than the layer's spacing, so the merged metal that the
+# router checked stays as it was: a via that lies on the new pin but reaches past its edge, where the old
+# pin was wider, left a 14 nm notch of M1 at two delay cells on the top (M1.W.1 at sign-off).
 proc vias_fit_master {inst master} {
+    set old_master [$inst getMaster]
+    set grow [expr {round(0.05 * [[ord::get_db_block] getDbUnitsPerMicron])}]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -341,40 +381,64 @@ proc vias_fit_master {inst master} {
         if {$new_mterm eq "NULL"} {
             return 0
         }
+        set pin_layers [lsort -unique [lmap box [concat {*}[lmap mpin [[$iterm getMTerm] getMPins] {$mpin getGeometry}]] {
+            [$box getTechLayer] getName
+        }]]
         set decoder [odb::dbWireDecoder]
         $decoder begin $wire
         set layer ""
+        set width 0
         while {1} {
             set op [$decoder next]
             if {$op == $odb::dbWireDecoder_END_DECODE} break
             if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
                 set layer [[$decoder getLayer] getName]
+                set width [[$decoder getLayer] getWidth]
                 continue
             }
-            if {$op != $odb::dbWireDecoder_TECH_VIA && $op != $odb::dbWireDecoder_VIA} continue
-            lassign [$decoder getPoint] x y
-            if {$x < [$pin_box xMin] || $x > [$pin_box xMax] || $y < [$pin_box yMin] || $y > [$pin_box yMax]} continue
-            if {$op == $odb::dbWireDecoder_TECH_VIA} {
-                set bottom [[[$decoder getTechVia] getBottomLayer] getName]
-            } else {
-                set bottom [[[$decoder getVia] getBottomLayer] getName]
-            }
-            set pin_layers [lsort -unique [lmap box [concat {*}[lmap mpin [[$iterm getMTerm] getMPins] {$mpin getGeometry}]] {
-                [$box getTechLayer] getName
-            }]]
-            if {$bottom ni $pin_layers} continue
-            lassign [master_point $inst $x $y] mx my
-            set fits 0
-            foreach mpin [$new_mterm getMPins] {
-                foreach box [$mpin getGeometry] {
-                    if {[[$box getTechLayer] getName] eq $bottom && $mx >= [$box xMin] && $mx <= [$box xMax]
-                            && $my >= [$box yMin] && $my <= [$box yMax]} {
-                        set fits 1
+            set boxes {}
+            if {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+                lassign [$decoder getPoint] x y
+                if {$op == $odb::dbWireDecoder_TECH_VIA} {
+                    set via [$decoder getTechVia]
+                } else {
+                    set via [$decoder getVia]
+                }
+                set check_layer [[$via getBottomLayer] getName]
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $check_layer} {
+                        lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
                     }
                 }
+                # The path goes on from the via's other layer.
+                set bottom_layer [$via getBottomLayer]
+                set top_layer [$via getTopLayer]
+                if {$layer eq [$bottom_layer getName]} {
+                    set layer [$top_layer getName]
+                    set width [$top_layer getWidth]
+                } elseif {$layer eq [$top_layer getName]} {
+                    set layer [$bottom_layer getName]
+                    set width [$bottom_layer getWidth]
+                }
+            } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+                set point [$decoder getPoint]
+                set x [lindex $point 0]
+                set y [lindex $point 1]
+                set check_layer $layer
+                set half [expr {$width / 2}]
+                lappend boxes [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+            } else {
+                continue
             }
-            if {!$fits} {
-                return 0
+            if {$x < [$pin_box xMin] || $x > [$pin_box xMax] || $y < [$pin_box yMin] || $y > [$pin_box yMax]} continue
+            if {$check_layer ni $pin_layers} continue
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                set window [master_box $inst [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+                if {[master_shapes_in_window $old_master $check_layer $window] ne [master_shapes_in_window $master $check_layer $window]} {
+                    return 0
+                }
             }
         }
     }

@@ -81,6 +81,8 @@ export REG_CLOCK_GROUP_SPAN = 40
 export HOLD_PAD_BUF = BUFx2_ASAP7_75t_R
 export HOLD_PAD_STEP = 8
 export HOLD_PAD_SETUP_RESERVE = 25
+## Hold margin at the partitions' input pins in the same padding (cts.tcl)
+export BLOCK_INPUT_HOLD_MARGIN = 35
 
 # Global route
 export CLOCK_ROUTING_LAYERS = M4-M7

@@ -290,6 +290,13 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
     -max_iterations $::env(REPAIR_ITERATIONS)
 source [file join [file dirname [info script]] hold_pad.tcl]
 pad_hold_endpoints $::env(HOLD_SLACK_MARGIN) $::env(HOLD_PAD_BUF) $::env(HOLD_PAD_STEP) $::env(HOLD_PAD_SETUP_RESERVE)
+# Partition inputs keep a wider margin: the partition's views carry no derates and an ideal clock edge,
+# so hold into a partition read up to 19 ps worse in flat timing than at the top (-12 ps flat at
+# u_dim2/req_keys[58] on the top that read -0.46 ps at sign-off), and the swap round after routing
+# cannot add a buffer.
+source [file join [file dirname [info script]] ../common/vt_swap.tcl]
+pad_hold_endpoints $::env(BLOCK_INPUT_HOLD_MARGIN) $::env(HOLD_PAD_BUF) $::env(HOLD_PAD_STEP) \
+    $::env(HOLD_PAD_SETUP_RESERVE) [block_input_pins] hold_block
 detailed_placement -max_displacement {500 300}
 check_placement -verbose
 estimate_parasitics -placement

@@ -4,11 +4,17 @@
 # miss, and each endpoint gets delay buffers in front of it, one for every step ps missing, as long as its
 # setup slack keeps setup_reserve ps per buffer. The cells are made in odb (insert_buffer crashed at the
 # top, see port_paths.tcl), so no repair runs after this in the same session; the caller legalizes them.
-proc pad_hold_endpoints {margin buffer_cell step setup_reserve} {
+# With to_pins, only the endpoints among those pins are padded; prefix names the new cells and nets, and
+# must differ between calls in one session.
+proc pad_hold_endpoints {margin buffer_cell step setup_reserve {to_pins {}} {prefix hold_pad}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_cell]
     set ends {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set search [list -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+    if {[llength $to_pins] > 0} {
+        lappend search -to $to_pins
+    }
+    foreach path_end [find_timing_paths {*}$search] {
         lappend ends [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
     }
     # A pin's setup slack is read only once every path end has been read: the first such query let go
@@ -36,7 +42,7 @@ proc pad_hold_endpoints {margin buffer_cell step setup_reserve} {
         if {$count == 0} continue
         lassign [$iterm getAvgXY] -> x y
         for {set i 0} {$i < $count} {incr i} {
-            set name hold_pad_$buffers
+            set name ${prefix}_$buffers
             set buffer [odb::dbInst_create $block $master $name]
             set net [odb::dbNet_create $block ${name}_net]
             set from [$iterm getNet]
@@ -50,6 +56,6 @@ proc pad_hold_endpoints {margin buffer_cell step setup_reserve} {
         }
         incr padded
     }
-    puts "hold padding: [llength $ends] endpoints under $margin ps, $padded padded with $buffers buffers, $short short of setup room"
+    puts "hold padding ($prefix): [llength $ends] endpoints under $margin ps, $padded padded with $buffers buffers, $short short of setup room"
     return $buffers
 }

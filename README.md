@@ -34,7 +34,7 @@ Open, by class (signoff/pending has every figure and cause):
 |---|---|---|
 | Core clock 889 ps at SS and FF after routing | dim_probe sign-off after the swap round: setup +12.1 ps (SS), hold +2.3 ps (FF), both pass (e118939 on the route of 0053caf); dim_probe_xor +0.6 / +2.1 ps, both pass (a77f96b); kirtle_bsf rebuilt on the views with input limits (f31c9bd's flow): setup passes (0 ps at SS, latch borrowing), hold -0.46 ps (FF, one endpoint); flat: setup passes, hold -12 ps (FF); the top on the old views (9022b62's clean clones): every slack item passes, hold +5.8 ps, flat hold -4 ps | runs/dim_probe_closure.rst, runs/kirtle_bsf_closure.rst |
 | Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL of both revisions; on the final netlists 4.00 for the base (the rebuilt top, clean clones of 233f0d8 with 0a516d1's flow, and the partition of e118939; 4.00 on 137ee7a's top) and 4.00 for the revision (137ee7a's top, revised partition of a77f96b), runs of 9022b62 | sign-off bench, `make power-workload` (runs/excerpts/power_workload.txt) |
-| Latency at most 11 cycles without conflicts | 8 cycles; 41 with one hot bank | sign-off bench (d19aa08) |
+| Latency at most 11 cycles without conflicts | 8 cycles; with one hot bank it repeats 34, 37 and 40 cycles (41 in the ramp before) | sign-off bench (d19aa08); reference model, `make model-test` (test_hot_bank_latency_repeats, 8db1f82) |
 | About 22,000 cells per partition (limit 44,000) | 19,596 logic cells, 22,417 from synthesis | partition sign-off (d19aa08) |
 | About 12,000 cells at the top (limit 24,000) | 12,808 cells from synthesis, 11,796 logic cells, 20,027 placed | top sign-off (adc716f) |
 | Partition outline, at most 17,500 um2 | die 150.39 x 116.10 um (17,460 um2) | partition sign-off (d19aa08) |
@@ -45,7 +45,7 @@ Open, by class (signoff/pending has every figure and cause):
 | Idle standard-cell power at most 15% of full load | base 11.7% on the rebuilt top (load 86.71 mW, idle 10.19 mW; 11.8% on 137ee7a's top), revision 11.7% (86.95 / 10.2 mW, 137ee7a's top), all register and clock-network pins from the VCD | `make power-workload check-idle-power` on the final netlists of the rebuilt top (clean clones of 233f0d8) and of 137ee7a with e118939 and a77f96b (partitions) |
 | Function checks | bench 15 of 15 and 16 of 16; coverage 100%/100% (partition); mutants pass at both levels and for the revision; gatesim 24 of 24 at both levels | sign-off (d19aa08) |
 
-Known weaknesses: the top's swap round (flow/kirtle_bsf/swap.tcl) places its own plain filler cells (1,730,252 on the far-load top, where the top's final stage places 186,019 fill and decap cells), so the top's final database has no decap cells and its GDS is about twice the size; the top's rerouting ECO round (`make kirtle_bsf-eco`) stopped at 200 router markers at the storage-gate clock gates after clearing 445 nets around a pin without an access point, and is off the path to the final stage; hold into a partition's input reads up to 19 ps worse in flat timing than at the top, since the partition's views are written without derates (write_timing_model applies none) and with an ideal clock edge; the top's swap round takes partition inputs to 25 ps at the top, but cannot add a buffer, so one input reads -12 ps flat; the top's swap round cannot mend a hold or slew miss whose path has no cell with a slower or faster master of its footprint, and the rerouting round that could buffer them read 190 to 200 router markers on the top; the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition, and met setup only after the committed ECO round's estimates for new nets (-14.3 ps before); a clock leaf split in the partition's global-route stage stops it with EST-0104 (seen on a changed placement; the clean-checkout build splits none); config.mk comments inside a section must start with ## or the settings under them leave the stage stamps; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms; the partition's ECO round times with scan_en free, so its own hold reading can differ from the final stage's (+0.7 against -6.9 ps in one run); SLVT swaps of clock-leaf drivers or of cells on the clock paths moved the partition's port registers past the 44.45 ps skew limit, so both are left out of the swap round; moving far clock loads to nearer leaves after routing changed the leaves' latencies (setup -20.4 ps), so that move is off in the ECO round and now runs in the tree stage, ahead of the leaf padding; the resizer's setup repair on a routed database with placement estimates destroyed the wires of unchanged nets (102 on the partition), which the swap round avoids by swapping along paths itself. The delay-cell swap's via check tests the via centres against the new pin shapes, not the enclosure, so sign-off's DRC and LVS are what judge a swap: the partition's one swap passed both, and on the rebuilt top two of three swaps left M1 width notches (4 DRC markers). The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
+Known weaknesses: the top's swap round (flow/kirtle_bsf/swap.tcl) places its own plain filler cells (1,730,252 on the far-load top, where the top's final stage places 186,019 fill and decap cells), so the top's final database has no decap cells and its GDS is about twice the size; the top's rerouting ECO round (`make kirtle_bsf-eco`) stopped at 200 router markers at the storage-gate clock gates after clearing 445 nets around a pin without an access point, and is off the path to the final stage; hold into a partition's input reads up to 19 ps worse in flat timing than at the top, since the partition's views are written without derates (write_timing_model applies none) and with an ideal clock edge; the top's swap round takes partition inputs to 25 ps at the top, but cannot add a buffer, so one input reads -12 ps flat; the top's swap round cannot mend a hold or slew miss whose path has no cell with a slower or faster master of its footprint, and the rerouting round that could buffer them read 190 to 200 router markers on the top; the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition, and met setup only after the committed ECO round's estimates for new nets (-14.3 ps before); a clock leaf split in the partition's global-route stage stops it with EST-0104 (seen on a changed placement; the clean-checkout build splits none); config.mk comments inside a section must start with ## or the settings under them leave the stage stamps; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms, and in the clock of the core-reset watch's first stage (u_reg_port.u_core_watch.u_first), which no test at the ports reaches: inverted, it releases the watch half a reg_clk cycle early, but the core is out of reset about 3.5 ns after core_rst_n rises and repeats the access while the request is still high, so the port sees the same acknowledge level and stable data (runs/kirtle_bsf_core_reset.rst); the partition's ECO round times with scan_en free, so its own hold reading can differ from the final stage's (+0.7 against -6.9 ps in one run); SLVT swaps of clock-leaf drivers or of cells on the clock paths moved the partition's port registers past the 44.45 ps skew limit, so both are left out of the swap round; moving far clock loads to nearer leaves after routing changed the leaves' latencies (setup -20.4 ps), so that move is off in the ECO round and now runs in the tree stage, ahead of the leaf padding; the resizer's setup repair on a routed database with placement estimates destroyed the wires of unchanged nets (102 on the partition), which the swap round avoids by swapping along paths itself. The delay-cell swap's via check tests the via centres against the new pin shapes, not the enclosure, so sign-off's DRC and LVS are what judge a swap: the partition's one swap passed both, and on the rebuilt top two of three swaps left M1 width notches (4 DRC markers). The register port samples the core-reset watch on the reg_clk edge that would take an acknowledge, in its request, reg_ack and reg_rdata flip-flops at once: a fall of core_rst_n inside their setup and hold window at that very edge can leave them disagreeing (an acknowledge with the request still up, or read data not captured), which no RTL simulation shows; only a fall in the reg_clk cycle in which an acknowledge arrives can meet that window of some tens of ps. The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
 
 ## Building
 
