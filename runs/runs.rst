@@ -864,3 +864,36 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - not run
      - -
      - frozen, LVS, macros, clocks pass; slack and electrical as the base top; levels OPEN; dim_probe_change_order.rst
+   * - Core-reset mends, bench on the RTL before and after
+     - c95cf1d, 9b6a3d8
+     - kirtle_bsf
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - before: group after the load (21 cycles), 22 and 10 of 161 writes lost; after: BENCH PASS, 156 of 322 writes and reads completed after the reset; mutants pass (both revisions); kirtle_bsf_core_reset.rst
+   * - Partition rebuilt on the new machine, 12 threads
+     - f47113e
+     - dim_probe
+     - global route, detailed route
+     - 25.0
+     - 0
+     - 22.0
+     - 0
+     - 9 (pass 43, stopped)
+     - 51%
+     - 26 min to global route; 2 h 1 min to pass 40, pass 43 alone 24 min; stopped in pass 44, no database; kirtle_bsf_core_reset.rst
+   * - Top on the mended RTL, provisional partition views (tree stage), 3 threads
+     - 1f878f1
+     - kirtle_bsf
+     - global route
+     - 2.96
+     - 0
+     - 15.18
+     - 0
+     - -
+     - 73%
+     - partition inputs padded to 35 ps (36 endpoints, 52 buffers), worst input +21.8 ps at global route; crossings 8 of 8, gatesim 24 of 24 on its netlist; kirtle_bsf_core_reset.rst

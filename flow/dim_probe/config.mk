@@ -122,4 +122,7 @@ export SLEW_LIMIT = 320
 export ECO_VT_SLEW_MARGIN = 20
 
 # Detailed route
-export DROUTE_END_ITER = 64
+## The router reaches its last markers by pass 40 and cannot clear them (9 at the foot of bank 10 after
+## 40 passes in d19aa08 and in the clean-checkout route of 0053caf; 9 from pass 39 to pass 43 in the
+## rebuild of f47113e at 12 threads, 2 h 1 min to pass 40, and pass 43 alone took 24 minutes)
+export DROUTE_END_ITER = 40

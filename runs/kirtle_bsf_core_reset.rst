@@ -1,0 +1,154 @@
+Core-reset mends at the top (c95cf1d)
+=====================================
+
+Two faults of the top's RTL around the core reset, found against the interface specification's
+core-reset rules, and what was run on the mended RTL. The design and bench changes are in the
+commits named; this record keeps the runs.
+
+The faults
+----------
+
+- A register access in progress at a core reset could be acknowledged while ``core_rst_n`` was low,
+  and its write lost: the core had performed it and raised its acknowledge, the reset cleared both,
+  and the acknowledge already in the register port's synchronizer still completed the access. A read
+  could also take data that the core rewrote under that acknowledge after the reset.
+- A group and a load offered together after a core reset: the arbiter's wake state went straight to
+  the load episode, so the load was taken first and the group 21 cycles after the release.
+
+The mends (c95cf1d): ``core_rst_n`` enters ``reg_clk`` through ``u_reg_port.u_core_watch``
+(rtl/reset_watch.sv), which asserts at once and releases on the second ``reg_clk`` edge after the
+rise; while it is low the port takes no acknowledge and keeps its request, so the core performs the
+access again after the reset, and the acknowledge synchronizer then holds only samples taken after
+``core_rst_n`` rose. The core writes ``port_rdata`` only at an access out of reset. The arbiter's
+wake state always ends in the lookup state, which moves on to the load at once with ``key_ready``
+high for that one cycle.
+
+Bench
+-----
+
+The top's bench gained, inside the ``core_reset`` run (the bench is at the sign-off command's limit
+of twelve runs): ``core_rst_n`` falling at each offset from 0 to 80 ns after ``reg_req`` rises, in
+0.5 ns steps, for 10 and for 3 core cycles (the shortest reset allowed), over a ``DIM_ENABLE`` write
+and over a read, each followed by a read of ``DIM_ENABLE``; and a group and a load offered together
+after resets of 3, 4, 6 and 10 cycles, in the first cycle, held through the reset, and with the load
+three cycles after the group. The register monitor judges an acknowledge from the first ``reg_clk``
+edge after the fall (it had allowed 25 ns).
+
+Runs with the sign-off bench's Verilator build, seed 1 (runs/excerpts/core_reset_bench.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result of ``+test=core_reset``
+   * - f47113e (before the mends)
+     - BENCH FAIL: on every reset length and form the group is taken 21 cycles after the release,
+       after the load
+   * - f47113e with c95cf1d's arbiter only
+     - BENCH FAIL: from 28.0 ns on, writes acknowledged after the fall read back 0; with the error cap
+       lifted in a copy of the bench, 22 (10-cycle resets) and 10 (3-cycle resets) of 161 writes lost,
+       6 and 6 reads acknowledged after the fall with the value from before the reset, and 44
+       acknowledges rising while ``core_rst_n`` was low
+   * - c95cf1d and later
+     - BENCH PASS; 156 of the 322 writes and 156 of the 322 reads are acknowledged after the fall and
+       complete after the reset; the run ends at 139 us of simulated time (1.7 s). Seeds 2 and 3 pass.
+
+All twelve runs pass on c95cf1d (Verilator, seed 1).
+
+Transfer times after a core reset, from a copy of the bench that prints them (``core_reset`` run,
+seed 1): a load offered alone in the first cycle is taken 15 cycles after the release (14 before the
+mend, which leaves the lookup state open for one cycle first), a group alone 13; a group and a load
+offered together, in any of the three forms and after any of the four reset lengths, are taken 13 and
+18 cycles after the release, the group first. The specification's bound is 16 for the first transfer.
+
+Sign-off function checks
+------------------------
+
+- ``signoff run signoff/kirtle_bsf.toml --only lock,design,bench,mutants`` on c95cf1d: lock, design,
+  bench (16 of 16) and mutants (2 of 2) pass, 9 min. One new survivor: the clock of
+  ``u_reg_port.u_core_watch.u_first`` inverted. Inverted, the watch releases half a ``reg_clk`` cycle
+  early, so the port can take an acknowledge sampled before ``core_rst_n`` rose. The 3-cycle resets of
+  the sweep were added for it (9b6a3d8), and a copy of the RTL with that clock inverted still passes:
+  the core leaves reset about 3.5 ns after ``core_rst_n`` rises and performs the access again while
+  the request is still high, so the early acknowledge and the new one are one level at the port, the
+  write is done again, and the read data are stable at least 10 ns before they are captured. No test
+  at the ports tells the two apart; the survivor is listed in the README.
+- The revision (``signoff run signoff/kirtle_bsf_xor.toml --only lock,design,bench,mutants`` on the
+  patched copy of 8db1f82, whose bench carries the same sweep): lock, design, bench (16 of 16) and
+  mutants (2 of 2) pass, 11.5 min, with the same three survivors as the base.
+- The change-order patch of the reference-model tests stopped applying when the hot-bank latency test
+  was appended at the end of the file (3ac4bfa; ``make rev_xor``: hunk 1 failed); the test moved up
+  (8db1f82), and the revision's 34 model tests pass.
+
+Top synthesis and early constraint check
+----------------------------------------
+
+``make kirtle_bsf-early`` on 3ac4bfa (clean clone): 12,772 cells from synthesis (six
+``DFFASRHQNx1`` of the reset synchronizers, two of them the new watch); the early run passes
+``constrained`` (12 of 12), ``exceptions`` (3 of 3) and ``sdc`` (21 of 21), SIGNOFF PARTIAL, with the
+partition's Liberty not yet built on this machine, so paths into the partitions were not judged.
+
+Trial of the top's stages on provisional views
+----------------------------------------------
+
+To try the mended RTL and the tree stage's new padding of partition inputs (1f878f1) before the
+partition's route ends, a clean clone of 1f878f1 wrote provisional partition views from the
+partition's tree-stage database (6_cts.odb of the rebuild below; ``make dim_probe-views`` takes the
+newest of final, tree and placement databases) and ran the top to global route on them at 3
+threads (``make kirtle_bsf-grt``). These views are not the routed partition's, so the figures judge
+the flow's code and the RTL, not the top's closure:
+
+- tree stage: bulk hold padding 1,439 endpoints under 15 ps, 1,411 padded with 2,840 buffers, 34
+  short of setup room; partition inputs: 36 endpoints under 35 ps, 36 padded with 52 buffers, none
+  short of setup room;
+- global route: no overflow on any layer (6.2% of the resources used), 514,487 um of wire; after the
+  stage's repairs setup +2.96 ps and hold +15.18 ps in the flow's timer, 73% utilization;
+- the partitions' 1,232 input pins, read on that database with global-route parasitics: 3 under 35 ps
+  of hold at FF, the worst +21.8 ps, none under 20 ps;
+- ``signoff run`` of the top's configuration with the database pointed at that global-route netlist
+  (a copy of signoff/kirtle_bsf.toml, not committed), ``--only crossings``: PASS, 8 of 8; the watch
+  (``u_reg_port.u_core_watch.u_first`` and ``u_second``) is found under the reset entry of
+  ``core_rst_n``, and ``port_rdata`` into ``reg_rdata`` under its qualified entry;
+- the same copy, ``--only gatesim``: PASS, 24 of 24 (the twelve bench runs on the synthesized netlist
+  and on that global-route netlist, the core-reset sweep among them), 155 s. The SDC checks asked in
+  the same run stopped with 'extraction found no routed net', as a database before detailed routing
+  has no wires; they passed on the synthesized netlist in the early run above.
+
+Layout
+------
+
+The top of both revisions has not been laid out on the mended RTL. The machine that held the
+earlier builds was replaced, and its build folders went with it; the top's layout needs the
+partition's routed database and views first. The sign-off of every layout figure in the README is of
+the RTL before c95cf1d.
+
+Partition rebuilt on this machine (clean clone of f47113e, ``make dim_probe-route NUM_CORES=12``;
+the partition's RTL and its flow up to detailed route are the same at every later commit up to
+1f878f1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures (flow's timer; setup at SS, hold at FF)
+   * - synthesis to placement
+     - 6 min
+     - 50% utilization, setup +35.3 ps, hold -7.4 ps before the tree
+   * - tree
+     - 3 min
+     - 51%, setup +0.02 ps, hold +14.9 ps
+   * - global route and repair
+     - 16 min
+     - no overflow (31.9% of M2 to M5), 316,493 um; setup +25.0 ps, hold +22.0 ps
+   * - detailed route
+     - stopped after 2 h 31 min
+     - markers by pass: 16,964, 7,407, 7,070, 1,893 (pass 4), 496 (10), 89 (19), 22 (25),
+       10 (30 to 38), 9 (39 to 43); 2 h 1 min to pass 40, then 24 min for pass 43 alone, peak 16.3 GB
+
+The route ran to the committed DROUTE_END_ITER of 64 and was stopped during pass 44: at that pace
+its last twenty passes could not end inside the session, and the earlier routes of this partition
+also held 9 markers after pass 40 (d19aa08; the clean-checkout route of 0053caf,
+runs/dim_probe_closure.rst). The setting is now 40 (flow/dim_probe/config.mk). No routed database
+was written, so the partition's swap round, final stage, views and sign-off, and the top's stages
+on them, have not run on this machine.
