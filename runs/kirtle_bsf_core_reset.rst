@@ -114,6 +114,24 @@ the flow's code and the RTL, not the top's closure:
   the same run stopped with 'extraction found no routed net', as a database before detailed routing
   has no wires; they passed on the synthesized netlist in the early run above.
 
+The same trial went on through detailed route, the swap round and the final stage at 8 threads
+(``make kirtle_bsf-final``; runs/kirtle_bsf_trial_provisional.png):
+
+- detailed route: 4,753, 527, 224, 6 and 0 markers in five passes, 47 minutes, peak 14.7 GB;
+- swap round: extracted before it, setup -71.2 ps and hold -31.4 ps; 3 slew drivers and 88 cells on
+  setup paths to SLVT (setup 0 ps, latches borrowing), 158 cells on hold paths to RVT (hold
+  -29.3 ps); the delay-cell step found 29 endpoints below its margins and swapped none, refusing all
+  71 candidate buffers under the via check of 1f878f1; final stage: setup +15.3 ps, hold -6.0 ps in
+  the flow's timer. The hold misses are those of provisional views: their clock latency is the
+  partition's tree-stage estimate, not its routed tree's, which the top's tree balanced against;
+- the via check on that routed database, over the 7,447 buffers that have a delay cell of their
+  outline: the check before 1f878f1 (via centres on the new pin) accepts 4,399, the new one (the metal
+  around each landing unchanged) 467, all of them among the 4,399. The new check gives up most
+  swaps; those it keeps leave the metal around every via as the router left it.
+- ``signoff run`` of the copy with the database pointed at this final database, ``--only equiv,rtl``:
+  PASS, 6 of 6 each (equiv with the synthesized netlist, rtl with the mended RTL), compared with
+  scan_en, test_mode and the partitions' scan inputs at 0 and the scan outputs left out, 1 min.
+
 Layout
 ------
 

@@ -897,3 +897,14 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - -
      - 73%
      - partition inputs padded to 35 ps (36 endpoints, 52 buffers), worst input +21.8 ps at global route; crossings 8 of 8, gatesim 24 of 24 on its netlist; kirtle_bsf_core_reset.rst
+   * - The same trial, detailed route, swap round and final stage, 8 threads
+     - 1f878f1
+     - kirtle_bsf
+     - detailed route, final
+     - 15.3
+     - 0
+     - -6.0
+     - -
+     - 0 markers (5 passes, 47 min)
+     - 73%
+     - provisional views, so hold does not judge the top; delay-cell step refused all 71 candidates under the new via check (467 of 7,447 buffers pass it, 4,399 passed the old); equiv and rtl 6 of 6 each; kirtle_bsf_trial_provisional.png, kirtle_bsf_core_reset.rst

@@ -12,7 +12,7 @@ The specification is in doc/: the design (doc/plan.rst), the ports and registers
 
 The design is **not signed off**. The top's RTL changed at c95cf1d: two faults around the core reset are mended (a register access in progress at a core reset could be acknowledged while `core_rst_n` was low and its write lost, and a group offered with a load after a reset was taken after the load, 21 cycles after the release), with bench tests that fail on the RTL before the mend (runs/kirtle_bsf_core_reset.rst). **The top of neither revision has been laid out on the mended RTL**, so every layout and sign-off figure of the top below is of the RTL before c95cf1d (f47113e and earlier). The partition's RTL did not change.
 
-The machine was replaced before the runs of c95cf1d, and the build folders of every earlier layout went with it. The partition was rebuilt from a clean checkout on the new machine to global route (26 minutes on 12 threads, no overflow, setup +25.0 ps and hold +22.0 ps in the flow); its detailed route held 9 markers from pass 39 and was stopped in pass 44, as its passes had grown to 24 minutes, so no routed partition exists on this machine and the top's layout still waits for it (runs/kirtle_bsf_core_reset.rst). On the mended RTL the top's function checks (lock, design, bench 16 of 16, mutants) pass for both revisions, and its synthesis and early constraint checks pass (12,772 cells); a trial of the top's stages to global route on provisional partition views (written from the partition's tree stage) routed globally without overflow, with setup +2.96 ps and hold +15.18 ps in the flow and every partition input at least 21.8 ps from a hold miss, and sign-off's crossings (8 of 8) and gate-level simulation (24 of 24) pass on its netlist (runs/kirtle_bsf_core_reset.rst). Figures below come from the records in runs/; the earlier builds ran in clean clones of this repository on the earlier machine, in the flow's order (partition route, its views, the top on them). The latest layout figures are from the runs of e118939 (partition, swap round with hold swaps), a77f96b (revised partition) and, for the top, the clean clones of 233f0d8 with the flow of 0a516d1 to f31c9bd (the top rebuilt on partition views with input slew limits), named in each line.
+The machine was replaced before the runs of c95cf1d, and the build folders of every earlier layout went with it. The partition was rebuilt from a clean checkout on the new machine to global route (26 minutes on 12 threads, no overflow, setup +25.0 ps and hold +22.0 ps in the flow); its detailed route held 9 markers from pass 39 and was stopped in pass 44, as its passes had grown to 24 minutes, so no routed partition exists on this machine and the top's layout still waits for it (runs/kirtle_bsf_core_reset.rst). On the mended RTL the top's function checks (lock, design, bench 16 of 16, mutants) pass for both revisions, and its synthesis and early constraint checks pass (12,772 cells); a trial of the top's stages to global route on provisional partition views (written from the partition's tree stage) routed globally without overflow, with setup +2.96 ps and hold +15.18 ps in the flow and every partition input at least 21.8 ps from a hold miss, and sign-off's crossings (8 of 8) and gate-level simulation (24 of 24) pass on its netlist; the same trial routed to 0 markers in 47 minutes (8 threads; runs/kirtle_bsf_trial_provisional.png), and sign-off's equivalence and RTL comparison (6 of 6 each) pass on its final netlist against the mended RTL. Its timing does not judge the top, since the provisional views carry the partition's estimated clock latency (runs/kirtle_bsf_core_reset.rst). Figures below come from the records in runs/; the earlier builds ran in clean clones of this repository on the earlier machine, in the flow's order (partition route, its views, the top on them). The latest layout figures are from the runs of e118939 (partition, swap round with hold swaps), a77f96b (revised partition) and, for the top, the clean clones of 233f0d8 with the flow of 0a516d1 to f31c9bd (the top rebuilt on partition views with input slew limits), named in each line.
 
 Latest runs:
 
