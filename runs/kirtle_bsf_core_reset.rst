@@ -130,7 +130,13 @@ The same trial went on through detailed route, the swap round and the final stag
   swaps; those it keeps leave the metal around every via as the router left it.
 - ``signoff run`` of the copy with the database pointed at this final database, ``--only equiv,rtl``:
   PASS, 6 of 6 each (equiv with the synthesized netlist, rtl with the mended RTL), compared with
-  scan_en, test_mode and the partitions' scan inputs at 0 and the scan outputs left out, 1 min.
+  scan_en, test_mode and the partitions' scan inputs at 0 and the scan outputs left out, 1 min;
+- the same copy on the same database, ``--only crossings,sdc,constrained,exceptions,structure,size,
+  routing,antenna,grid,placement`` at ``-j 10``: size (2 of 2), structure (7 of 7), crossings (8 of 8),
+  placement (4 of 4), constrained (19 of 19), exceptions (3 of 3) and sdc (21 of 21) pass, antenna
+  N/A (the kit has no antenna rules), grid (7 of 7) and routing (5 of 5) pass, 50 min in all; SIGNOFF
+  PARTIAL with 9 passed (runs/excerpts/top_trial_provisional.txt). DRC, LVS and the macro check need
+  the routed partition's GDS, and slack, clocks, electrical and IR its views, so none was run.
 
 Layout
 ------

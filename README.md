@@ -14,7 +14,7 @@ The design is **not signed off**. The top's RTL changed at c95cf1d: two faults a
 
 The machine was replaced before the runs of c95cf1d, and the build folders of every earlier layout went with it. The partition was rebuilt from a clean checkout on the new machine to global route (26 minutes on 12 threads, no overflow, setup +25.0 ps and hold +22.0 ps in the flow); its detailed route held 9 markers from pass 39 and was stopped in pass 44, as its passes had grown to 24 minutes, so no routed partition exists on this machine and the top's layout still waits for it (runs/kirtle_bsf_core_reset.rst). On the mended RTL the top's function checks (lock, design, bench 16 of 16, mutants) pass for both revisions, and its synthesis and early constraint checks pass (12,772 cells); a trial of the top's stages to global route on provisional partition views (written from the partition's tree stage) routed globally without overflow, with setup +2.96 ps and hold +15.18 ps in the flow and every partition input at least 21.8 ps from a hold miss, and sign-off's crossings (8 of 8) and gate-level simulation (24 of 24) pass on its netlist; the same trial routed to 0 markers in 47 minutes (8 threads; runs/kirtle_bsf_trial_provisional.png), and sign-off's equivalence and RTL comparison (6 of 6 each) pass on its final netlist against the mended RTL. Its timing does not judge the top, since the provisional views carry the partition's estimated clock latency (runs/kirtle_bsf_core_reset.rst). Figures below come from the records in runs/; the earlier builds ran in clean clones of this repository on the earlier machine, in the flow's order (partition route, its views, the top on them). The latest layout figures are from the runs of e118939 (partition, swap round with hold swaps), a77f96b (revised partition) and, for the top, the clean clones of 233f0d8 with the flow of 0a516d1 to f31c9bd (the top rebuilt on partition views with input slew limits), named in each line.
 
-Latest runs:
+Latest layout runs (on the earlier machine, with the RTL before c95cf1d):
 
 - Partition (`dim_probe`), ECO round by cell swaps on the clean-checkout route of 0053caf (8dea475 to e118939, on by default): SLVT masters for 13 drivers near the slew limit and 79 cells on the failing setup paths, RVT for the launching flop of the last hold miss, and the delay cell of the same outline (HB2xp67 for BUFx2) for one hold buffer on it, its vias on the new pins; no net changed and nothing routed again. Sign-off (e118939, clean clone): **SIGNOFF OPEN**, 23 passed; slack passes at every mode and corner (setup +12.1 ps at SS, hold +2.3 ps at FF; -21.8 and -9.0 ps before the round); slew pins at SS 21 to 6 (all on one net); port skew passes; clock-pin slew, the 9 router markers and the LVS short at bank 10's foot as before. Record: runs/dim_probe_closure.rst.
 - Partition views: write_timing_model gives a view's pins no slew limit, so the top had driven partition inputs at up to 695 ps at SS (223 inputs over 320 ps, read with sign-off's parasitics), which neither level's sign-off judged; flat timing, which now reads every pin's slew limit, missed on 271 partition input buffers. Each view's input pins now carry the cells' 320 ps limit (flow/common/liberty_input_limit.tcl, 0a516d1), and so does the top's hand-off Liberty. The same views also leave out on-chip-variation derates and assume an ideal clock edge, which is why hold into a partition reads worse flat than at the top (up to 19 ps; a view with a 35 ps clock edge reads 7.2 ps more hold at FF). Record: runs/kirtle_bsf_closure.rst.
@@ -26,7 +26,7 @@ Closed: the specification, the protocol models, the reference model, the RTL of 
 
 Open, by class (signoff/pending has every figure and cause):
 
-- core-reset mends (c95cf1d): the top's layout of both revisions on the mended RTL, and their sign-off (equivalence, gate-level simulation, crossings with the new reasons, SDC and timing checks on a final netlist of it); the figures of the top below are of the earlier RTL.
+- core-reset mends (c95cf1d): the top's layout of both revisions on the mended RTL, on the routed partition's views, and their sign-off; so far only a trial on provisional views has run, on whose netlists crossings, gate-level simulation, equivalence, the RTL comparison, the SDC checks, structure, size, placement, grid and routing pass (runs/excerpts/top_trial_provisional.txt); DRC, LVS, slack, clocks, electrical and IR need the routed partition. The figures of the top below are of the earlier RTL.
 - partition (swap round on 0053caf's route): 9 router markers and 1 LVS short at the foot of bank 10 after four attempts at their cause; clock-pin slew 70.3 ps at TT on 8 pins, as before the round; 6 slew pins at SS.
 - top (rebuilt on the views with input limits, flow of f31c9bd): hold -0.46 ps at FF on one partition input (u_dim2/req_keys[58]) and 2 slew pins at 328.6 and 327.7 ps at SS (the load register inputs ld_data[8] and ld_data[6]): both need a buffer, which the swap round cannot add and the rerouting round could not route on this top (190 markers after its first pass); levels, on the partition's OPEN run. DRC and routing: 4 markers of M1.W.1 and 2 M1 routing markers at two delay-cell swaps of the swap round, whose via check tested a via's centre against the new pin and not its M1 enclosure (changed at 1f878f1, not yet run on a top).
 - change order: the revised partition carries the base's routing, LVS, clock-slew and slew classes; it meets setup by 0.6 ps, not the 60 ps that the plan set aside for the change. The revised top on the rebuilt base top (the same database with the revised partition's views, written again with the input limit, and its GDS): frozen PASS 5 of 5, LVS PASS 7 of 7, macros PASS 7 of 7, slack and electrical with the base top's misses (hold -0.46 ps, 2 slew pins), clocks PASS 16 of 16, levels OPEN; DRC and the rest not run on it.
