@@ -294,8 +294,8 @@ proc revert_swaps_over_slew {old_masters limit margin} {
 # a scan stitch between two port registers 68 ps apart on the tree) ran through three BUFx2 hold buffers,
 # all RVT already. HB2xp67 has BUFx2's outline, and its pins share the bars where the router lands: with
 # the middle buffer swapped, that path read +9.7 ps at FF in the flow's timing of the routed partition.
-# A buffer keeps its master unless the delay cell's shapes around every via and wire end on its pins are
-# the buffer's own (vias_fit_master), so that no wire needs routing again.
+# A buffer keeps its master unless every via and wire end on its pins fits the delay cell
+# (vias_fit_master), so that no wire needs routing again.
 # The delay cell of the same outline and threshold voltage, or "".
 proc delay_cell_master {inst} {
     set old [$inst getMaster]
@@ -361,11 +361,44 @@ proc master_shapes_in_window {master layer window} {
     return [lsort $shapes]
 }
 
-# True when, around every via and wire point of the instance's signal nets that lands on a pin's own layer
-# inside that pin, the new master's shapes on that layer are the old master's. The window is the via's
-# landing (or the wire's end) grown by 50 nm, more than the layer's spacing, so the merged metal that the
-# router checked stays as it was: a via that lies on the new pin but reaches past its edge, where the old
-# pin was wider, left a 14 nm notch of M1 at two delay cells on the top (M1.W.1 at sign-off).
+# True when one landing (a via's bottom shape or a wire's end, in the master's own coordinates) on a pin's
+# layer keeps the metal that the router checked: either the new master's shapes in the window are the old
+# master's, or the landing lies wholly inside one shape of its own pin in the new master and no shape of
+# another pin or obstruction in the window is new. In the second case the landing merges into the new
+# pin without a notch, and nothing of another net comes nearer to it than before; only the pin's own
+# metal differs around it (on the partition, a hold buffer's delay cell whose input arm is 13 nm longer).
+proc landing_fits {old_master master terminal layer landing window} {
+    set old_shapes [master_shapes_in_window $old_master $layer $window]
+    set new_shapes [master_shapes_in_window $master $layer $window]
+    if {$old_shapes eq $new_shapes} {
+        return 1
+    }
+    foreach shape $new_shapes {
+        if {[lindex $shape 0] ne $terminal && $shape ni $old_shapes} {
+            return 0
+        }
+    }
+    lassign $landing lx0 ly0 lx1 ly1
+    set mterm [$master findMTerm $terminal]
+    if {$mterm eq "NULL"} {
+        return 0
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
+            if {[$box xMin] <= $lx0 && [$box yMin] <= $ly0 && [$box xMax] >= $lx1 && [$box yMax] >= $ly1} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# True when every via and wire point of the instance's signal nets that lands on a pin's own layer inside
+# that pin fits the new master (landing_fits). The window is the landing grown by 50 nm, more than the
+# layer's spacing: a via that lies on the new pin but reaches past its edge, where the old pin was wider,
+# left a 14 nm notch of M1 at two delay cells on the top (M1.W.1 at sign-off), and the delay cell's output
+# pin of HB2xp67 starts 57 nm further in than BUFx2's, where the buffer's via would touch an obstruction.
 proc vias_fit_master {inst master} {
     set old_master [$inst getMaster]
     set grow [expr {round(0.05 * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -377,7 +410,8 @@ proc vias_fit_master {inst master} {
             return 0
         }
         set pin_box [$iterm getBBox]
-        set new_mterm [$master findMTerm [[$iterm getMTerm] getName]]
+        set terminal [[$iterm getMTerm] getName]
+        set new_mterm [$master findMTerm $terminal]
         if {$new_mterm eq "NULL"} {
             return 0
         }
@@ -436,7 +470,7 @@ proc vias_fit_master {inst master} {
             foreach box $boxes {
                 lassign $box x0 y0 x1 y1
                 set window [master_box $inst [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
-                if {[master_shapes_in_window $old_master $check_layer $window] ne [master_shapes_in_window $master $check_layer $window]} {
+                if {![landing_fits $old_master $master $terminal $check_layer [master_box $inst $x0 $y0 $x1 $y1] $window]} {
                     return 0
                 }
             }
