@@ -141,38 +141,105 @@ The same trial went on through detailed route, the swap round and the final stag
 Layout
 ------
 
-The top of both revisions has not been laid out on the mended RTL. The machine that held the
-earlier builds was replaced, and its build folders went with it; the top's layout needs the
-partition's routed database and views first. The sign-off of every layout figure in the README is of
-the RTL before c95cf1d.
+The machine that held the earlier builds was replaced, and its build folders went with it. The
+partition was routed again from a clean checkout, and the top of the mended RTL was laid out on the
+routed partition's views, in clean clones of this repository.
 
-Partition rebuilt on this machine (clean clone of f47113e, ``make dim_probe-route NUM_CORES=12``;
-the partition's RTL and its flow up to detailed route are the same at every later commit up to
-1f878f1):
+Partition, first attempt (clean clone of f47113e, ``make dim_probe-route NUM_CORES=12``, with
+DROUTE_END_ITER at 64): synthesis to placement 6 min (50% utilization, setup +35.3 ps, hold -7.4 ps
+before the tree), tree 3 min (setup +0.02 ps, hold +14.9 ps), global route and repair 16 min (no
+overflow, 31.9% of M2 to M5, 316,493 um; setup +25.0 ps, hold +22.0 ps). Its detailed route held 9
+markers from pass 39 and was stopped during pass 44, after 2 h 31 min, when pass 43 alone had taken 24
+minutes; no database was written. The setting is now 40 (flow/dim_probe/config.mk).
+
+Partition, second attempt (the same clone pulled to f73db4f, whose only change to the partition's
+stages up to detailed route is that cap, so the stages before it were not run again;
+``make dim_probe-route NUM_CORES=12``): detailed route to the cap in 2 h 27 min, peak 16.8 GB, nothing
+else on the machine. Markers by pass: 16,964, 7,407, 7,070, 1,893, 1,376, 915, 668, 612, 561, 496
+(pass 10), 265, 200, 148, 140, 131, 115, 119, 233, 89, 59 (20), 58, 58, 24, 24, 22, 22, 22, 15, 15, 10
+(30), 10 from pass 30 to 38, and 9 in passes 39 and 40. The 9 markers lie at the foot of bank 10, where
+every route of this partition since d19aa08 left them (runs/dim_probe_closure.rst).
+
+Swap round, final stage and views (``make dim_probe-final dim_probe-views``):
+
+- with the via check of 1f878f1 (12 threads, 5.5 min in all): before the round setup -21.85 ps and
+  hold -9.01 ps; 13 drivers near the slew limit and 79 cells on the failing setup paths to SLVT
+  (setup +12.06 ps), 1 cell on a hold path to RVT; the delay-cell step found the one endpoint below
+  5 ps (ld_valid_pin to source_row[142]/SI, a scan stitch through three BUFx2 hold buffers) and swapped
+  none, refusing all three buffers under the via check, so hold ended at -0.19 ps. Sign-off of that
+  partition (``-j 2``, stopped after its timing checks, once the cause was found) read slack FAIL on
+  that endpoint alone, -0.188 ps at FF in both modes, and routing, lvs, clocks and electrical as
+  below.
+- The three refusals, read shape by shape: on two of the buffers HB2xp67's output pin starts 57 nm
+  further in than BUFx2's, so the routed via would lie off the new pin and touch an obstruction; these
+  are true refusals. On the middle buffer (hold4579) both vias lie wholly inside a bar of their own pin
+  that is the same in both masters, and the only change in the window is the input pin's arm, 13 nm
+  longer. The check now also accepts a landing that lies wholly inside one shape of its own pin in
+  the new master, with no shape of another pin or obstruction new in the window (9f5b255). On the
+  partition it accepts 1,178 of the 4,643 buffers that have a delay cell of their outline, and on the
+  trial top's routed database (provisional views, below) 1,610 of 7,447 (the check of 1f878f1 took
+  467, the one before it 4,399). It still refuses the two buffers above.
+- with the via check of 9f5b255 (clean clone of 9f5b255 with a copy of the routed partition, 4
+  threads, 5 min): the same round, and the delay-cell step swapped hold4579 to HB2xp67; hold +6.42 ps,
+  setup +12.06 ps in the flow's timer, 9 markers standing, no net routed again. The views' LEF and
+  all three Liberty files are equal byte for byte to those written before the swap, which is inside
+  the partition; only the views' netlist differs.
+
+Partition sign-off (``signoff run signoff/dim_probe.toml -j 3 --record`` in that clone, 25 min):
+**SIGNOFF OPEN**, 24 passed; open routing (the 9 markers), lvs (the short net3050 to net3372 to
+net4346 at the same corner), clocks (clock-pin slew 70.3 ps at TT on 8 of 1,652 pins) and electrical
+(6 pins up to 328.6 ps at SS on one net). Slack passes in both modes at every corner: setup +12.1 ps
+(SS), +138.6 ps (TT), +183.8 ps (FF); hold +21.4 ps (SS), +19.2 ps (TT), +2.3 ps (FF). Port skew 31.9
+ps, IR 0.212%, power 28.6 mW, DRC passes on 39 windows, gate-level simulation 24 of 24, mutants and
+coverage pass. Every figure that the command records equals the one recorded for e118939's
+partition on the earlier machine; the two new figures are the bench's reset counts (156 and 156),
+which the first run without ``--record`` failed on as figures missing from runs/signoff.csv.
+
+Change-order partition (the same clone, ``make rev_xor-synth dim_probe-xor-eco dim_probe-xor-views
+NUM_CORES=3``, 49 min): the change order on a copy of the partition's swap-round database, its router
+passes, the base's swap round again and the final stage; 0 cells moved (limit 2%); setup +0.64 ps and
+hold +6.37 ps in the flow's timer. Sign-off (``signoff run signoff/dim_probe_xor.toml -j 3``, 25 min):
+25 passed, routing, lvs, clocks and electrical open as the base's, frozen 5 of 5, setup +0.6 ps and
+hold +2.1 ps, port skew 31.3 ps, IR 0.218%, as a77f96b's; it failed only ``record`` on the bench's two
+new reset counts, so it was run again with ``--record``.
+
+Top of the mended RTL on those views (clean clone of f73db4f, pulled to 9f5b255 while the top
+routed; ``make kirtle_bsf-final kirtle_bsf-gds NUM_CORES=10``). The views read by the top are the ones
+written before the partition's delay cell, which are equal to those after it. The top's tree stage ran
+with the vt_swap.tcl of f73db4f; it calls only block_input_pins from that file, which 9f5b255 did not
+change, and the swap round ran with 9f5b255's via check. Stages and figures (flow's timer, setup at
+SS, hold at FF):
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Time
-     - Figures (flow's timer; setup at SS, hold at FF)
-   * - synthesis to placement
-     - 6 min
-     - 50% utilization, setup +35.3 ps, hold -7.4 ps before the tree
+     - Figures
+   * - floorplan to placement
+     - 7 min
+     - 20,597 cells placed by the end of global route
    * - tree
      - 3 min
-     - 51%, setup +0.02 ps, hold +14.9 ps
+     - bulk hold padding: 1,444 endpoints under 15 ps, 1,418 padded with 2,861 buffers, 34 short of
+       setup room; partition inputs: 20 endpoints under 35 ps, 20 padded with 20 buffers, none short
+       of setup room
+   * - tree on routed clock wires
+     - 8 min
+     - setup -5.24 ps, hold +2.76 ps
    * - global route and repair
-     - 16 min
-     - no overflow (31.9% of M2 to M5), 316,493 um; setup +25.0 ps, hold +22.0 ps
+     - 7 min
+     - no overflow (6.26% of M1 to M7 used; 24.9% of M2), 518,072 um; setup +1.98 ps, hold +15.34 ps,
+       73% utilization
    * - detailed route
-     - stopped after 2 h 31 min
-     - markers by pass: 16,964, 7,407, 7,070, 1,893 (pass 4), 496 (10), 89 (19), 22 (25),
-       10 (30 to 38), 9 (39 to 43); 2 h 1 min to pass 40, then 24 min for pass 43 alone, peak 16.3 GB
-
-The route ran to the committed DROUTE_END_ITER of 64 and was stopped during pass 44: at that pace
-its last twenty passes could not end inside the session, and the earlier routes of this partition
-also held 9 markers after pass 40 (d19aa08; the clean-checkout route of 0053caf,
-runs/dim_probe_closure.rst). The setting is now 40 (flow/dim_probe/config.mk). No routed database
-was written, so the partition's swap round, final stage, views and sign-off, and the top's stages
-on them, have not run on this machine.
+     - 38 min, peak 14.0 GB
+     - 5,475, 648, 307, 1, 1 and 0 markers in six passes; 481,589 um
+   * - swap round
+     - 2 min
+     - extracted before it: setup -156.90 ps, hold +11.65 ps; slew at the load registers' data pins up
+       to 320.2 ps (ld_data[12]) against the flow's 300 ps; 5 slew drivers and 93 cells on setup paths
+       to SLVT (setup 0.00 ps, the latches borrowing), 59 cells on the hold paths of partition inputs under 25 ps to RVT, the delay-cell
+       step found 1 endpoint below 5 ps and needed no swap; no net routed again
+   * - final stage
+     - 2 min
+     - setup +8.04 ps, hold +2.70 ps; runs/kirtle_bsf_final.png

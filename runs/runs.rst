@@ -908,3 +908,36 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - 0 markers (5 passes, 47 min)
      - 73%
      - provisional views, so hold does not judge the top; delay-cell step refused all 71 candidates under the new via check (467 of 7,447 buffers pass it, 4,399 passed the old); equiv and rtl 6 of 6 each; kirtle_bsf_trial_provisional.png, kirtle_bsf_core_reset.rst
+   * - Partition rebuilt from a clean checkout, detailed route to the cap, 12 threads
+     - 3ac4bfa to f73db4f (flow up to route the same as f47113e's)
+     - dim_probe
+     - detailed route
+     - -
+     - -
+     - -
+     - -
+     - 9 (pass 40)
+     - 51%
+     - 16,964, 7,407, 7,070, 1,893 markers in the first four passes, 22 at pass 23, 10 from pass 30, 9 from pass 39; 2 h 27 min, peak 16.8 GB; the same markers as 0053caf's route; kirtle_bsf_core_reset.rst
+   * - The same partition, swap round, final stage and views, 4 threads
+     - 9f5b255
+     - dim_probe
+     - swap round, final
+     - 12.06
+     - 0
+     - 6.42
+     - -
+     - 9
+     - 51%
+     - before the round setup -21.85 ps, hold -9.01 ps; 13 slew drivers and 79 setup cells to SLVT, 1 hold cell to RVT, hold4579 to HB2xp67 under the via check of 9f5b255 (the check of 1f878f1 refused all three buffers of that path and left hold at -0.19 ps, which sign-off read as -0.188 ps); views equal byte for byte to those written before the delay cell; kirtle_bsf_core_reset.rst
+   * - Sign-off of that partition, -j 3, with --record
+     - 9f5b255
+     - dim_probe
+     - sign-off
+     - 12.1 (SS)
+     - 0
+     - 2.3 (FF)
+     - -
+     - DRC pass (39 windows)
+     - 17,460 um2 die
+     - SIGNOFF OPEN, 24 passed; open routing, lvs, clocks, electrical, as on e118939; every recorded figure equals e118939's; 25 min; kirtle_bsf_core_reset.rst
