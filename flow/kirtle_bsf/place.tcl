@@ -160,6 +160,34 @@ for {set chain 0} {$chain < 32} {incr chain} {
     dict lappend scan_chains core_clk [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
 source [file join [file dirname [info script]] ../common/scan_stitch.tcl]
+
+# Scan output buffers
+# buffer_ports passes over a port that a tie drives, and scan_out[32] is tied low in the RTL, so its chain's
+# last flop met the port with no buffer between (sign-off's port_buffers, on the top of the mended RTL; on
+# the trial before it, a long-wire repair buffer happened to sit there). A scan output whose driver is not
+# a buffer gets one at its pin.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![string match scan_out* [$bterm getName]]} continue
+    set driver [net_driver [$bterm getNet]]
+    if {$driver eq "NULL" || [string match *dbBTerm* $driver]} continue
+    if {[string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _ stem
+    set stem [string trimright $stem _]
+    set port_net [odb::dbNet_create $block "${stem}_port"]
+    set tail [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $port_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${stem}_buffer"]
+    lassign [port_location $bterm] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tail
+    [$buffer findITerm Y] connect $port_net
+    incr port_buffers
+    puts "scan output [$bterm getName]: driven by [[$driver getInst] getName], [$buffer getName] added"
+}
+puts "scan output buffers added: $port_buffers"
 estimate_parasitics -placement
 free_scan_setup
 
