@@ -243,3 +243,50 @@ SS, hold at FF):
    * - final stage
      - 2 min
      - setup +8.04 ps, hold +2.70 ps; runs/kirtle_bsf_final.png
+
+Sign-off of that top, in parts with their own output folders (``signoff run signoff/kirtle_bsf.toml
+--only ...``; the partition's run and folder are those above, copied into the top's clone with the
+partition's database and GDS, which are the same files):
+
+- ``--only equiv,rtl,structure,crossings,size,sdc,constrained,exceptions,gatesim -j 3`` (27 min):
+  size (2 of 2), structure (7 of 7), equiv (6 of 6), rtl (6 of 6), gatesim (24 of 24: the twelve bench
+  runs, the core-reset sweep among them, on the synthesized and the final netlist), crossings (8 of 8),
+  constrained (19 of 19), exceptions (3 of 3) and sdc (21 of 21) pass.
+- ``--only slack,clocks,electrical,parasitics,corners,routing,macros,lvs,grid,placement,ir,power,levels
+  -j 8`` (52 min): grid (7 of 7), placement (4 of 4), macros (7 of 7), lvs (7 of 7), parasitics,
+  corners, power and ir pass; clocks pass 16 of 16 (port skew 32.4 ps against 44 ps, clock-pin slew
+  36.3 ps); IR 2.28% with the partitions' power counted (limit 2.5%), power 238.5 mW of which 228.8 mW
+  in the partitions' views. Routing passes every rule (0 markers) and failed only because the pending
+  list still carried the earlier top's routing row, now removed. Open:
+
+  - slack: setup passes in both modes at every corner (sign-off's setup figure is 0 ps, the latches
+    borrowing; the first path of the function mode's reports reads +42.4 ps at SS, +256.2 ps at TT and
+    +371.8 ps at FF);
+    hold +7.3 ps at TT and +10.5 ps at FF, and -3.84 ps at SS on one endpoint, load_data[39] to
+    ld_data[39]/D. The flow's final stage read that path at +2.70 ps with the same required time
+    (641.3 ps) and an arrival 6.5 ps later, on the 18.4 fF wire from place10902 (BUFx3) to the
+    register; the swap round before it, which times with scan_en free, read +11.65 ps as its worst hold,
+    so it left the path's two LVT buffers alone, though both have RVT masters of the same footprint. A
+    10 ps margin for the round's RVT swaps, tried on a copy of this top's route (3 threads, 2 min),
+    swapped the same 59 cells, since the round never saw that path under 10 ps; it was not kept.
+  - electrical: every slew, capacitance and fanout item passes (the two load-register slew pins of the
+    earlier top are gone: the round took 5 drivers to SLVT), and port_buffers fails on scan_out[32],
+    which the reg_clk chain's last flop (reg_rdata[11]) drives with no buffer. The RTL ties that
+    output low until the chain is stitched, buffer_ports passes over a port that a tie drives, and on
+    the trial top a long-wire repair buffer happened to sit on that net. The top's placement now adds
+    a buffer in front of any scan output that a flop drives (669ca83); tried on this top's scan
+    database, the place stage adds scan_out_32_buffer at the port and ends at setup +3.17 ps and hold
+    +14.47 ps (3 threads, 3.4 min). It has not run to a routed top.
+  - levels: the partition's own run is OPEN.
+
+- ``make flat-timing`` (scripts/flat_timing.py on those two sign-off folders, 7 min): setup passes in
+  both modes at both corners; hold -4 ps at SS in the function mode (the same load-register input);
+  every hold into a partition at least +4 ps at FF (the partition-input padding of the tree stage;
+  -12 ps flat on the earlier top); 48 slew pins, all inside the partitions (the partition's 6 in each
+  of the 8 instances, dim_probe:electrical).
+- SLVT share (scripts/check_vt_share.py on the final databases): partition 1.0%, top 1.1%, revised
+  partition 1.0%, each against 28%.
+
+The revised top's GDS (eco/eco.mk's recipe for ``kirtle_bsf-xor-gds``, run by hand in the top's clone so
+that make would not weigh the top's stage stamps, which 9f5b255 changed for the tree stage): the base
+top's final database with the revised partition's GDS merged, 2 min. No sign-off has run on it.

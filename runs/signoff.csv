@@ -28,6 +28,8 @@ dim_probe_xor,bench_idle_start_ns,2174
 dim_probe_xor,bench_latency_cycles,8
 dim_probe_xor,bench_load_end_ns,2134
 dim_probe_xor,bench_load_start_ns,799
+dim_probe_xor,bench_reset_reads_completed_after,156
+dim_probe_xor,bench_reset_writes_completed_after,156
 dim_probe_xor,bench_rows_per_cycle,4
 dim_probe_xor,cell_area_um2,2974.44
 dim_probe_xor,core_area_um2,16889.3
