@@ -290,3 +290,16 @@ partition's database and GDS, which are the same files):
 The revised top's GDS (eco/eco.mk's recipe for ``kirtle_bsf-xor-gds``, run by hand in the top's clone so
 that make would not weigh the top's stage stamps, which 9f5b255 changed for the tree stage): the base
 top's final database with the revised partition's GDS merged, 2 min. No sign-off has run on it.
+
+The project's own checks on those sign-off folders (clean clone of the top):
+
+- ``scripts/check_ir_sum.py``: VDD 0.164% + 2.274% = 2.438%, VSS 0.212% + 2.276% = 2.489%, limit 3%:
+  PASS.
+- ``make scan-sim-kirtle_bsf`` on the top's and the partition's final netlists (2 threads, 4 min): 33
+  chains traced, 571 shift cycles, PASS (chain 32: 36 flops).
+- ``scripts/clock_report.py`` (3 min): the port registers as it counts them spread 122.2 ps (SS) and
+  91.1 ps (FF) among the top's own, 95.9 and 65.9 ps flat, against 44 ps: MISS, as on the earlier tops
+  (124.0 and 105.5 ps at SS), where sign-off's port-skew check passes (32.4 ps).
+- ``make power-workload check-idle-power`` on the final netlists of the partition and the top (2
+  threads, 17 min): the gate-level workload passes at 4.00 rows a cycle; standard-cell power 86.44 mW
+  under load and 10.11 mW idle, 11.7% (limit 15%): PASS.
