@@ -291,6 +291,8 @@ The revised top's GDS (eco/eco.mk's recipe for ``kirtle_bsf-xor-gds``, run by ha
 that make would not weigh the top's stage stamps, which 9f5b255 changed for the tree stage): the base
 top's final database with the revised partition's GDS merged, 2 min. No sign-off has run on it.
 
+Verdict and fail lines of these runs: runs/excerpts/top_mended_signoff.txt.
+
 The project's own checks on those sign-off folders (clean clone of the top):
 
 - ``scripts/check_ir_sum.py``: VDD 0.164% + 2.274% = 2.438%, VSS 0.212% + 2.276% = 2.489%, limit 3%:

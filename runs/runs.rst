@@ -941,3 +941,36 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - DRC pass (39 windows)
      - 17,460 um2 die
      - SIGNOFF OPEN, 24 passed; open routing, lvs, clocks, electrical, as on e118939; every recorded figure equals e118939's; 25 min; kirtle_bsf_core_reset.rst
+   * - Top of the mended RTL on the routed partition's views, 10 threads
+     - f73db4f, pulled to 9f5b255 while routing
+     - kirtle_bsf
+     - global route
+     - 1.98
+     - 0
+     - 15.34
+     - 0
+     - -
+     - 73%
+     - tree stage padded 20 partition inputs under 35 ps with 20 buffers; 518,072 um; kirtle_bsf_core_reset.rst
+   * - The same top, detailed route, swap round and final stage
+     - 9f5b255
+     - kirtle_bsf
+     - detailed route, final
+     - 8.04
+     - 0
+     - 2.70
+     - -
+     - 0 markers (6 passes, 38 min)
+     - 73%
+     - before the round setup -156.9 ps; 5 slew drivers and 93 setup cells to SLVT, 59 hold cells to RVT, no delay cell needed; runs/kirtle_bsf_final.png
+   * - Sign-off of that top in parts, -j 3 and -j 8
+     - 9f5b255
+     - kirtle_bsf
+     - sign-off
+     - 0 (SS, latches borrowing)
+     - 0
+     - -3.84 (SS); +10.5 (FF)
+     - -
+     - routing 0 markers
+     - 204,995 um2 die
+     - 19 checks pass, LVS 7 of 7, clocks 16 of 16 (port skew 32.4 ps), IR 2.28%; open slack (one load input at SS), electrical (no buffer at scan_out[32]), levels; flat hold -4 ps, scan, IR sum and idle power (11.7%) pass; excerpts/top_mended_signoff.txt
