@@ -279,6 +279,12 @@ partition's database and GDS, which are the same files):
     +14.47 ps (3 threads, 3.4 min). It has not run to a routed top.
   - levels: the partition's own run is OPEN.
 
+- ``--only drc -j 12`` (34 min; a first run at ``-j 3`` was stopped after 186 of its windows to give
+  it more cores): every rule of the deck passes on the 416 windows drawn of 2,080 (the 19 rules that
+  stock blocks break too are not judged); the run failed only because the pending list still carried
+  the earlier top's M1.W.1 row, now removed with the revised top's copy of it. The delay-cell swaps
+  that left those markers are gone: this top's round needed none.
+
 - ``make flat-timing`` (scripts/flat_timing.py on those two sign-off folders, 7 min): setup passes in
   both modes at both corners; hold -4 ps at SS in the function mode (the same load-register input);
   every hold into a partition at least +4 ps at FF (the partition-input padding of the tree stage;

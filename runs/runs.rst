@@ -971,6 +971,6 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - 0
      - -3.84 (SS); +10.5 (FF)
      - -
-     - routing 0 markers
+     - 0 (routing and DRC)
      - 204,995 um2 die
-     - 19 checks pass, LVS 7 of 7, clocks 16 of 16 (port skew 32.4 ps), IR 2.28%; open slack (one load input at SS), electrical (no buffer at scan_out[32]), levels; flat hold -4 ps, scan, IR sum and idle power (11.7%) pass; excerpts/top_mended_signoff.txt
+     - 20 checks pass, DRC on 416 windows, LVS 7 of 7, clocks 16 of 16 (port skew 32.4 ps), IR 2.28%; open slack (one load input at SS), electrical (no buffer at scan_out[32]), levels; flat hold -4 ps, scan, IR sum and idle power (11.7%) pass; excerpts/top_mended_signoff.txt

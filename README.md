@@ -12,22 +12,22 @@ The specification is in doc/: the design (doc/plan.rst), the ports and registers
 
 The design is **not signed off**. Figures below are from the runs of this session's clean clones (partition: the flow of 9f5b255; top: f73db4f pulled to 9f5b255 while it routed), recorded in runs/kirtle_bsf_core_reset.rst, unless a line names another commit.
 
-The top's RTL changed at c95cf1d: two faults around the core reset are mended (a register access in progress at a core reset could be acknowledged while `core_rst_n` was low and its write lost, and a group offered with a load after a reset was taken after the load, 21 cycles after the release), with bench tests that fail on the RTL before the mend. The base top has now been laid out on the mended RTL, on the views of the partition routed on this machine, and signed off in parts: 19 of the checks run pass (routing among them once the earlier top's pending row is gone), and slack (hold -3.84 ps at SS on one load-register input), electrical (no buffer at `scan_out[32]`) and levels are open; DRC is in the last part below. The revised top (change order) has its GDS, made from the base top's database with the revised partition, and no sign-off run yet. The partition's RTL did not change.
+The top's RTL changed at c95cf1d: two faults around the core reset are mended (a register access in progress at a core reset could be acknowledged while `core_rst_n` was low and its write lost, and a group offered with a load after a reset was taken after the load, 21 cycles after the release), with bench tests that fail on the RTL before the mend. The base top has now been laid out on the mended RTL, on the views of the partition routed on this machine, and signed off in parts: 20 of the checks run pass (routing and DRC among them once the earlier top's pending rows are gone), and slack (hold -3.84 ps at SS on one load-register input), electrical (no buffer at `scan_out[32]`) and levels are open. The revised top (change order) has its GDS, made from the base top's database with the revised partition, and no sign-off run yet. The partition's RTL did not change.
 
 Latest layout runs:
 
 - Partition (`dim_probe`), rebuilt from a clean checkout on this machine (the earlier machine's builds were lost with it): detailed route to the 40-pass cap in 2 h 27 min on 12 threads, with the 9 markers at bank 10's foot that every route since d19aa08 has left; the swap round (13 slew drivers and 79 setup cells to SLVT, one hold cell to RVT, one hold buffer to its delay cell under the via check of 9f5b255, no net routed again). Sign-off (`-j 3 --record`): **SIGNOFF OPEN**, 24 passed; setup +12.1 ps (SS), hold +2.3 ps (FF), port skew 31.9 ps, IR 0.212%, DRC, gate-level simulation, mutants and coverage pass; open routing (9 markers), lvs (1 short at the same corner), clocks (clock-pin slew 70.3 ps at TT on 8 pins) and electrical (6 pins up to 328.6 ps at SS on one net). Every figure that the command records equals e118939's on the earlier machine. With the via check of 1f878f1 the round had swapped no delay cell and sign-off read hold -0.188 ps on that path; the check now also takes a via that lies wholly inside its own pin of the delay cell with nothing of another net nearer (9f5b255).
 - Revised partition (`dim_probe_xor`) on that partition: 0 cells moved, **SIGNOFF OPEN**, 25 passed, setup +0.6 ps, hold +2.1 ps, frozen 5 of 5; open classes are the base's.
 - Partition views: each view's input pins carry the cells' 320 ps limit (flow/common/liberty_input_limit.tcl, 0a516d1), each corner is written in a session of its own, and the SDC they are written from has no driving cell. They leave out on-chip-variation derates and assume an ideal clock edge, which is why the top's tree stage pads partition inputs to 35 ps of hold (1f878f1).
-- Top (`kirtle_bsf`) of the mended RTL on those views (`make kirtle_bsf-final kirtle_bsf-gds`, 10 threads, 66 min from the views to the final stage): partition inputs padded at the tree (20 endpoints under 35 ps, 20 buffers), global route without overflow (setup +1.98 ps, hold +15.34 ps in the flow), detailed route to 0 markers in six passes (38 min, 14.0 GB), swap round with no net routed again, final stage setup +8.04 ps and hold +2.70 ps in the flow. Sign-off in three parts: size, structure, equivalence, RTL comparison, gate-level simulation (24 of 24), crossings (8 of 8), constrained, exceptions, sdc, grid, placement, macros, LVS (7 of 7), parasitics, corners, power, IR (2.28%, limit 2.5%), clocks (16 of 16, port skew 32.4 ps) and routing (0 markers) pass; slack misses hold by 3.84 ps at SS on load_data[39] to ld_data[39] (setup and every other hold pass; the flow read that path at +2.70 ps, 6.5 ps later on one wire, so its swap round left it alone); electrical fails only port_buffers at `scan_out[32]`, which the reg_clk scan chain's last flop drives with no buffer; levels is open on the partition's OPEN run. The top's placement adds that buffer since 669ca83 (tried at the place stage only). Flat timing on those netlists: setup passes, hold -4 ps at SS on the same input, every partition input at least +4 ps (-12 ps on the earlier top), and 48 slew pins, all the partitions' own.
+- Top (`kirtle_bsf`) of the mended RTL on those views (`make kirtle_bsf-final kirtle_bsf-gds`, 10 threads, 66 min from the views to the final stage): partition inputs padded at the tree (20 endpoints under 35 ps, 20 buffers), global route without overflow (setup +1.98 ps, hold +15.34 ps in the flow), detailed route to 0 markers in six passes (38 min, 14.0 GB), swap round with no net routed again, final stage setup +8.04 ps and hold +2.70 ps in the flow. Sign-off in three parts: size, structure, equivalence, RTL comparison, gate-level simulation (24 of 24), crossings (8 of 8), constrained, exceptions, sdc, grid, placement, macros, LVS (7 of 7), parasitics, corners, power, IR (2.28%, limit 2.5%), clocks (16 of 16, port skew 32.4 ps), routing (0 markers) and DRC (every rule of the deck on 416 of 2,080 windows, `-j 12`, 34 min) pass; slack misses hold by 3.84 ps at SS on load_data[39] to ld_data[39] (setup and every other hold pass; the flow read that path at +2.70 ps, 6.5 ps later on one wire, so its swap round left it alone); electrical fails only port_buffers at `scan_out[32]`, which the reg_clk scan chain's last flop drives with no buffer; levels is open on the partition's OPEN run. The top's placement adds that buffer since 669ca83 (tried at the place stage only). Flat timing on those netlists: setup passes, hold -4 ps at SS on the same input, every partition input at least +4 ps (-12 ps on the earlier top), and 48 slew pins, all the partitions' own.
 - Earlier tops (RTL before c95cf1d, earlier machine): the top rebuilt on the views with input limits (f31c9bd's flow) read SIGNOFF FAIL with 23 passed (hold -0.46 ps at FF into a partition, 2 slew pins, 4 DRC markers at two delay-cell swaps), and the top on the old views SIGNOFF OPEN with 28 passed (runs/kirtle_bsf_closure.rst). A trial of the mended RTL on provisional views (the partition's tree stage) is in runs/kirtle_bsf_core_reset.rst.
 
-Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; changed since by a kept copy of the core reset for the storage gate's enable at 4d10586 and by the core-reset mends of c95cf1d), the testbench at both levels and for the change-order revision, the constraints, the partition's setup, hold, DRC, gate-level simulation, equivalence, power, IR and port skew, the revised partition's setup, hold and frozen check, the top's LVS, routing, grid, IR, clocks, macros, equivalence, RTL comparison, gate-level simulation and crossings on the mended RTL, partition inputs within the cells' slew limit, idle power (11.7% of load on the mended top's final netlists: 86.44 mW under load, 10.11 mW idle), scan shift and the IR sum of both levels on the mended top, and the hand-off target (`make handoff`). Release 1.0 is not made, since neither level is signed off.
+Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; changed since by a kept copy of the core reset for the storage gate's enable at 4d10586 and by the core-reset mends of c95cf1d), the testbench at both levels and for the change-order revision, the constraints, the partition's setup, hold, DRC, gate-level simulation, equivalence, power, IR and port skew, the revised partition's setup, hold and frozen check, the top's DRC, LVS, routing, grid, IR, clocks, macros, equivalence, RTL comparison, gate-level simulation and crossings on the mended RTL, partition inputs within the cells' slew limit, idle power (11.7% of load on the mended top's final netlists: 86.44 mW under load, 10.11 mW idle), scan shift and the IR sum of both levels on the mended top, and the hand-off target (`make handoff`). Release 1.0 is not made, since neither level is signed off.
 
 Open, by class (signoff/pending has every figure and cause):
 
 - partition: 9 router markers and 1 LVS short at the foot of bank 10 after four attempts at their cause; clock-pin slew 70.3 ps at TT on 8 pins; 6 slew pins at SS on one net.
-- top (mended RTL): hold -3.84 ps at SS on one load-register input; no buffer at `scan_out[32]` (mended in the flow at 669ca83, not yet laid out); levels, on the partition's OPEN run; DRC: see runs/kirtle_bsf_core_reset.rst. The top must be laid out again for the scan-output buffer, which also reruns its swap round.
+- top (mended RTL): hold -3.84 ps at SS on one load-register input; no buffer at `scan_out[32]` (mended in the flow at 669ca83, not yet laid out); levels, on the partition's OPEN run. The top must be laid out again for the scan-output buffer, which also reruns its swap round.
 - change order: the revised partition carries the base's classes and meets setup by 0.6 ps, not the 60 ps that the plan set aside for the change; the revised top has a GDS and no sign-off run.
 - own checks on the mended top: scan shift (33 chains), the IR sum (2.44% / 2.49%, limit 3%), the workload (4.00 rows a cycle on the final netlists) and idle power (11.7%) pass; the clock report, as the project counts port registers, misses as on the earlier tops (122.2 ps at SS among the top's own; sign-off's port skew passes at 32.4 ps); none has run on the revision.
 - release: `signoff run --release` was last run on the partitions of setting G and a77f96b (SIGNOFF FAIL, the release bars allow no open item; runs/excerpts/signoff_release.txt).
@@ -47,7 +47,7 @@ Open, by class (signoff/pending has every figure and cause):
 | Idle standard-cell power at most 15% of full load | 11.7% on the mended top (load 86.44 mW, idle 10.11 mW), all register and clock-network pins from the VCD; the revision not yet run (11.7% on 137ee7a's) | `make power-workload check-idle-power` on this session's final netlists of the partition and the top |
 | Function checks | bench 15 of 15 and 16 of 16; coverage 100%/100% (partition); mutants pass at both levels and for the revision (partition: this session's sign-off runs). On the mended RTL of c95cf1d: the top's bench 16 of 16 and mutants 2 of 2 for both revisions; gatesim 24 of 24 and crossings 8 of 8 on the final netlists of the partition and of the mended top | sign-off; runs/kirtle_bsf_core_reset.rst |
 
-Known weaknesses: the top's swap round (flow/kirtle_bsf/swap.tcl) places its own plain filler cells (1,730,252 on the far-load top, where the top's final stage places 186,019 fill and decap cells), so the top's final database has no decap cells and its GDS is about twice the size; the top's rerouting ECO round (`make kirtle_bsf-eco`) stopped at 200 router markers at the storage-gate clock gates after clearing 445 nets around a pin without an access point, and is off the path to the final stage; hold into a partition's input reads up to 19 ps worse in flat timing than at the top, since the partition's views are written without derates (write_timing_model applies none) and with an ideal clock edge; the top's swap round takes partition inputs to 25 ps at the top, but cannot add a buffer, so one input reads -12 ps flat; the top's swap round cannot mend a hold or slew miss whose path has no cell with a slower or faster master of its footprint, and the rerouting round that could buffer them read 190 to 200 router markers on the top; the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition, and met setup only after the committed ECO round's estimates for new nets (-14.3 ps before); a clock leaf split in the partition's global-route stage stops it with EST-0104 (seen on a changed placement; the clean-checkout build splits none); config.mk comments inside a section must start with ## or the settings under them leave the stage stamps; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms, and in the clock of the core-reset watch's first stage (u_reg_port.u_core_watch.u_first), which no test at the ports reaches: inverted, it releases the watch half a reg_clk cycle early, but the core is out of reset about 3.5 ns after core_rst_n rises and repeats the access while the request is still high, so the port sees the same acknowledge level and stable data (runs/kirtle_bsf_core_reset.rst); the partition's ECO round times with scan_en free, so its own hold reading can differ from the final stage's (+0.7 against -6.9 ps in one run); SLVT swaps of clock-leaf drivers or of cells on the clock paths moved the partition's port registers past the 44.45 ps skew limit, so both are left out of the swap round; moving far clock loads to nearer leaves after routing changed the leaves' latencies (setup -20.4 ps), so that move is off in the ECO round and now runs in the tree stage, ahead of the leaf padding; the resizer's setup repair on a routed database with placement estimates destroyed the wires of unchanged nets (102 on the partition), which the swap round avoids by swapping along paths itself. The delay-cell swap's via check tested the via centres against the new pin shapes, not the enclosure, and on the earlier rebuilt top two of three swaps left M1 width notches (4 DRC markers); since 9f5b255 a via is taken only where its landing lies wholly inside one shape of its own pin in the delay cell and no metal of another pin or obstruction comes newly near it (the partition's one swap under it passes DRC and LVS; the mended top's round needed none). The top's swap round times with scan_en free and its own extraction: it read +11.65 ps as its worst hold where the final stage read +2.70 ps and sign-off -3.84 ps at SS on one load-register input, so a miss that only sign-off sees is left for the next round. The register port samples the core-reset watch on the reg_clk edge that would take an acknowledge, in its request, reg_ack and reg_rdata flip-flops at once: a fall of core_rst_n inside their setup and hold window at that very edge can leave them disagreeing (an acknowledge with the request still up, or read data not captured), which no RTL simulation shows; only a fall in the reg_clk cycle in which an acknowledge arrives can meet that window of some tens of ps. The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
+Known weaknesses: the top's swap round (flow/kirtle_bsf/swap.tcl) places its own plain filler cells (1,730,252 on the far-load top, where the top's final stage places 186,019 fill and decap cells), so the top's final database has no decap cells and its GDS is about twice the size; the top's rerouting ECO round (`make kirtle_bsf-eco`) stopped at 200 router markers at the storage-gate clock gates after clearing 445 nets around a pin without an access point, and is off the path to the final stage; hold into a partition's input reads up to 19 ps worse in flat timing than at the top, since the partition's views are written without derates (write_timing_model applies none) and with an ideal clock edge; the top's swap round takes partition inputs to 25 ps at the top, but cannot add a buffer, so one input reads -12 ps flat; the top's swap round cannot mend a hold or slew miss whose path has no cell with a slower or faster master of its footprint, and the rerouting round that could buffer them read 190 to 200 router markers on the top; the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition, and met setup only after the committed ECO round's estimates for new nets (-14.3 ps before); a clock leaf split in the partition's global-route stage stops it with EST-0104 (seen on a changed placement; the clean-checkout build splits none); config.mk comments inside a section must start with ## or the settings under them leave the stage stamps; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms, and in the clock of the core-reset watch's first stage (u_reg_port.u_core_watch.u_first), which no test at the ports reaches: inverted, it releases the watch half a reg_clk cycle early, but the core is out of reset about 3.5 ns after core_rst_n rises and repeats the access while the request is still high, so the port sees the same acknowledge level and stable data (runs/kirtle_bsf_core_reset.rst); the partition's ECO round times with scan_en free, so its own hold reading can differ from the final stage's (+0.7 against -6.9 ps in one run); SLVT swaps of clock-leaf drivers or of cells on the clock paths moved the partition's port registers past the 44.45 ps skew limit, so both are left out of the swap round; moving far clock loads to nearer leaves after routing changed the leaves' latencies (setup -20.4 ps), so that move is off in the ECO round and now runs in the tree stage, ahead of the leaf padding; the resizer's setup repair on a routed database with placement estimates destroyed the wires of unchanged nets (102 on the partition), which the swap round avoids by swapping along paths itself. The delay-cell swap's via check tested the via centres against the new pin shapes, not the enclosure, and on the earlier rebuilt top two of three swaps left M1 width notches (4 DRC markers); since 9f5b255 a via is taken only where its landing lies wholly inside one shape of its own pin in the delay cell and no metal of another pin or obstruction comes newly near it (after the partition's one swap under it, DRC passes and LVS finds only the short at bank 10; the mended top's round needed none). The top's swap round times with scan_en free and its own extraction: it read +11.65 ps as its worst hold where the final stage read +2.70 ps and sign-off -3.84 ps at SS on one load-register input, so a miss that only sign-off sees is left for the next round. The register port samples the core-reset watch on the reg_clk edge that would take an acknowledge, in its request, reg_ack and reg_rdata flip-flops at once: a fall of core_rst_n inside their setup and hold window at that very edge can leave them disagreeing (an acknowledge with the request still up, or read data not captured), which no RTL simulation shows; only a fall in the reg_clk cycle in which an acknowledge arrives can meet that window of some tens of ps. The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
 
 ## Building
 
