@@ -10,7 +10,7 @@ The specification is in doc/: the design (doc/plan.rst), the ports and registers
 
 ## Status
 
-The design is **not signed off**. Figures below are from the runs of this session's clean clones (partition: the flow of 9f5b255; top: f73db4f pulled to 9f5b255 while it routed), recorded in runs/kirtle_bsf_core_reset.rst, unless a line names another commit.
+The design is **not signed off**. Figures below are from the runs of 2026-12-26 in clean clones (partition: the flow of 9f5b255; top: f73db4f pulled to 9f5b255 while it routed), recorded in runs/kirtle_bsf_core_reset.rst, unless a line names another commit.
 
 The top's RTL changed at c95cf1d: two faults around the core reset are mended (a register access in progress at a core reset could be acknowledged while `core_rst_n` was low and its write lost, and a group offered with a load after a reset was taken after the load, 21 cycles after the release), with bench tests that fail on the RTL before the mend. The base top has now been laid out on the mended RTL, on the views of the partition routed on this machine, and signed off in parts: 20 of the checks run pass (routing and DRC among them once the earlier top's pending rows are gone), and slack (hold -3.84 ps at SS on one load-register input), electrical (no buffer at `scan_out[32]`) and levels are open. The revised top (change order) has its GDS, made from the base top's database with the revised partition, and no sign-off run yet. The partition's RTL did not change.
 
@@ -35,17 +35,17 @@ Open, by class (signoff/pending has every figure and cause):
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Core clock 889 ps at SS and FF after routing | dim_probe sign-off: setup +12.1 ps (SS), hold +2.3 ps (FF), both pass (rebuilt on this machine with the flow of 9f5b255); dim_probe_xor +0.6 / +2.1 ps, both pass; kirtle_bsf of the mended RTL: setup passes at every corner, hold +10.5 ps (FF), +7.3 ps (TT) and -3.84 ps (SS, one endpoint); flat: setup passes, hold -4 ps (SS, the same endpoint) | runs/kirtle_bsf_core_reset.rst |
-| Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL of both revisions and on the final netlists of the mended top with this session's partition | sign-off bench, `make power-workload` |
+| Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL of both revisions and on the final netlists of the mended top with the partition of 2026-12-26 | sign-off bench, `make power-workload` |
 | Latency at most 11 cycles without conflicts | 8 cycles; with one hot bank it repeats 34, 37 and 40 cycles (41 in the ramp before) | sign-off bench (d19aa08); reference model, `make model-test` (test_hot_bank_latency_repeats, 8db1f82) |
-| About 22,000 cells per partition (limit 44,000) | 19,596 logic cells, 22,417 from synthesis | partition sign-off (this session's rebuild, as d19aa08) |
+| About 22,000 cells per partition (limit 44,000) | 19,596 logic cells, 22,417 from synthesis | partition sign-off (the rebuild of 2026-12-26, as d19aa08) |
 | About 12,000 cells at the top (limit 24,000) | 12,772 cells from synthesis of the mended RTL, 20,597 placed | top sign-off (size), runs/kirtle_bsf_core_reset.rst |
 | Partition outline, at most 17,500 um2 | die 150.39 x 116.10 um (17,460 um2) | partition sign-off (d19aa08) |
 | Top outline, at most 205,000 um2 | die 640.71 x 319.95 um (204,995 um2) | top sign-off (mended RTL) |
-| SLVT at most 28% of cells at each level | 1.0% (partition), 1.1% (top of the mended RTL), 1.0% (revised partition) | scripts/check_vt_share.py on the final databases of this session |
+| SLVT at most 28% of cells at each level | 1.0% (partition), 1.1% (top of the mended RTL), 1.0% (revised partition) | scripts/check_vt_share.py on the final databases of 2026-12-26 |
 | Static IR drop, partition 0.5%, top 2.5% | partition 0.212%; top 2.28% with the partitions' power counted (mended RTL); summed 2.44% (VDD) and 2.49% (VSS) against 3% | sign-off ir, scripts/check_ir_sum.py |
 | Port registers within 44 ps of the mean arrival | partition 31.9 ps (SS); top 32.4 ps (sign-off clocks, 16 of 16, mended RTL); the project's clock report counts the top's port registers wider and missed on the earlier top (124.0 ps) | sign-off clocks, `make clock-report` |
-| Idle standard-cell power at most 15% of full load | 11.7% on the mended top (load 86.44 mW, idle 10.11 mW), all register and clock-network pins from the VCD; the revision not yet run (11.7% on 137ee7a's) | `make power-workload check-idle-power` on this session's final netlists of the partition and the top |
-| Function checks | bench 15 of 15 and 16 of 16; coverage 100%/100% (partition); mutants pass at both levels and for the revision (partition: this session's sign-off runs). On the mended RTL of c95cf1d: the top's bench 16 of 16 and mutants 2 of 2 for both revisions; gatesim 24 of 24 and crossings 8 of 8 on the final netlists of the partition and of the mended top | sign-off; runs/kirtle_bsf_core_reset.rst |
+| Idle standard-cell power at most 15% of full load | 11.7% on the mended top (load 86.44 mW, idle 10.11 mW), all register and clock-network pins from the VCD; the revision not yet run (11.7% on 137ee7a's) | `make power-workload check-idle-power` on the final netlists of the partition and the top of 2026-12-26 |
+| Function checks | bench 15 of 15 and 16 of 16; coverage 100%/100% (partition); mutants pass at both levels and for the revision (partition: its sign-off of 2026-12-26). On the mended RTL of c95cf1d: the top's bench 16 of 16 and mutants 2 of 2 for both revisions; gatesim 24 of 24 and crossings 8 of 8 on the final netlists of the partition and of the mended top | sign-off; runs/kirtle_bsf_core_reset.rst |
 
 Known weaknesses: the top's swap round (flow/kirtle_bsf/swap.tcl) places its own plain filler cells (1,730,252 on the far-load top, where the top's final stage places 186,019 fill and decap cells), so the top's final database has no decap cells and its GDS is about twice the size; the top's rerouting ECO round (`make kirtle_bsf-eco`) stopped at 200 router markers at the storage-gate clock gates after clearing 445 nets around a pin without an access point, and is off the path to the final stage; hold into a partition's input reads up to 19 ps worse in flat timing than at the top, since the partition's views are written without derates (write_timing_model applies none) and with an ideal clock edge; the top's swap round takes partition inputs to 25 ps at the top, but cannot add a buffer, so one input reads -12 ps flat; the top's swap round cannot mend a hold or slew miss whose path has no cell with a slower or faster master of its footprint, and the rerouting round that could buffer them read 190 to 200 router markers on the top; the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition, and met setup only after the committed ECO round's estimates for new nets (-14.3 ps before); a clock leaf split in the partition's global-route stage stops it with EST-0104 (seen on a changed placement; the clean-checkout build splits none); config.mk comments inside a section must start with ## or the settings under them leave the stage stamps; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms, and in the clock of the core-reset watch's first stage (u_reg_port.u_core_watch.u_first), which no test at the ports reaches: inverted, it releases the watch half a reg_clk cycle early, but the core is out of reset about 3.5 ns after core_rst_n rises and repeats the access while the request is still high, so the port sees the same acknowledge level and stable data (runs/kirtle_bsf_core_reset.rst); the partition's ECO round times with scan_en free, so its own hold reading can differ from the final stage's (+0.7 against -6.9 ps in one run); SLVT swaps of clock-leaf drivers or of cells on the clock paths moved the partition's port registers past the 44.45 ps skew limit, so both are left out of the swap round; moving far clock loads to nearer leaves after routing changed the leaves' latencies (setup -20.4 ps), so that move is off in the ECO round and now runs in the tree stage, ahead of the leaf padding; the resizer's setup repair on a routed database with placement estimates destroyed the wires of unchanged nets (102 on the partition), which the swap round avoids by swapping along paths itself. The delay-cell swap's via check tested the via centres against the new pin shapes, not the enclosure, and on the earlier rebuilt top two of three swaps left M1 width notches (4 DRC markers); since 9f5b255 a via is taken only where its landing lies wholly inside one shape of its own pin in the delay cell and no metal of another pin or obstruction comes newly near it (after the partition's one swap under it, DRC passes and LVS finds only the short at bank 10; the mended top's round needed none). The top's swap round times with scan_en free and its own extraction: it read +11.65 ps as its worst hold where the final stage read +2.70 ps and sign-off -3.84 ps at SS on one load-register input, so a miss that only sign-off sees is left for the next round. The register port samples the core-reset watch on the reg_clk edge that would take an acknowledge, in its request, reg_ack and reg_rdata flip-flops at once: a fall of core_rst_n inside their setup and hold window at that very edge can leave them disagreeing (an acknowledge with the request still up, or read data not captured), which no RTL simulation shows; only a fall in the reg_clk cycle in which an acknowledge arrives can meet that window of some tens of ps. The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
 
@@ -55,7 +55,7 @@ One command rebuilds every result from a clean checkout:
 
     make signoff        # both levels to GDS, the sign-off command on each, then the project's own checks
 
-It takes about one eight-hour session on this machine, in the flow's order, and no run of the whole target from a clean checkout has finished in one piece. Measured here in this session's clean clones (runs/kirtle_bsf_core_reset.rst): the partition's stages to global route 26 minutes and its detailed route 2 h 27 min to the 40-pass cap (12 threads, peak 16.8 GB, keep other routers off the machine meanwhile); its swap round, final stage and views 5 minutes; its sign-off 25 minutes at `-j 3`; the revised partition 49 minutes and its sign-off 25; the top from the views to its final stage 66 minutes on 10 threads (detailed route 38 minutes); the top's sign-off took 52 minutes at `-j 8` without DRC and its other checks 27 minutes at `-j 3`. The partition's ECO round (cell swaps only, no routing) is on (DIM_PROBE_ECO=1; `DIM_PROBE_ECO=0` skips it), and the top's final stage starts from its swap round (`make kirtle_bsf-swap`, flow/kirtle_bsf/swap.tcl: the partition's swap-only round on the routed top, no routing; FINAL_FROM in flow/kirtle_bsf/config.mk). The top's rerouting ECO round (`make kirtle_bsf-eco`) stays available; on an earlier top's route it stopped at 200 router markers (runs/kirtle_bsf_closure.rst). CI runs `make ci` (through `.ci/run`): the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the reference-model tests, the project's own checks on their bad inputs, the partition flow through global placement with its floorplan check and early constraint check, and the top's synthesis with its early check.
+It takes about eight hours on this machine, in the flow's order, and no run of the whole target from a clean checkout has finished in one piece. Measured here in the clean clones of 2026-12-26 (runs/kirtle_bsf_core_reset.rst): the partition's stages to global route 26 minutes and its detailed route 2 h 27 min to the 40-pass cap (12 threads, peak 16.8 GB, keep other routers off the machine meanwhile); its swap round, final stage and views 5 minutes; its sign-off 25 minutes at `-j 3`; the revised partition 49 minutes and its sign-off 25; the top from the views to its final stage 66 minutes on 10 threads (detailed route 38 minutes); the top's sign-off took 52 minutes at `-j 8` without DRC and its other checks 27 minutes at `-j 3`. The partition's ECO round (cell swaps only, no routing) is on (DIM_PROBE_ECO=1; `DIM_PROBE_ECO=0` skips it), and the top's final stage starts from its swap round (`make kirtle_bsf-swap`, flow/kirtle_bsf/swap.tcl: the partition's swap-only round on the routed top, no routing; FINAL_FROM in flow/kirtle_bsf/config.mk). The top's rerouting ECO round (`make kirtle_bsf-eco`) stays available; on an earlier top's route it stopped at 200 router markers (runs/kirtle_bsf_closure.rst). CI runs `make ci` (through `.ci/run`): the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the reference-model tests, the project's own checks on their bad inputs, the partition flow through global placement with its floorplan check and early constraint check, and the top's synthesis with its early check.
 
 Other targets: `make handoff`, `make bench`, `make mutants`, `make model` (the Murphi models, needs rumur, outside CI), `make model-test`, `make dim_probe-place`, `make kirtle_bsf-place`, `make check-scripts`, `make scan-sim-dim_probe`, `make flat-timing`.
 
