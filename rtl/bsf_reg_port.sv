@@ -1,19 +1,12 @@
 // Register port on reg_clk. A host request raises a request level toward the
-// core, and the core's acknowledge returns through a synchronizer with the read
-// data held stable behind it. The request falls as soon as the acknowledge is
-// seen, and a new one waits until that acknowledge has fallen, so a stale
-// acknowledge is never taken for a new access.
+// core, and the core's acknowledge comes back through a synchronizer with the
+// read data held behind it. We take no acknowledge from the fall of core_rst_n
+// until the second reg_clk edge after its rise, so an access caught by a core
+// reset is performed again once the core is out of it.
 //
-// A core reset clears the core's registers, its acknowledge and any write it
-// has already performed, so an acknowledge raised before the reset must not
-// complete the access. The core reset is watched here on reg_clk: from the
-// fall of core_rst_n until the second reg_clk edge after it rises, no
-// acknowledge is taken and the request stays as it is, so the core performs
-// the access again once it is out of reset. The acknowledge synchronizer then
-// holds only samples taken after core_rst_n rose, when the core's acknowledge
-// has been cleared by its reset (core_rst_n is held low for at least three
-// core cycles), so the first acknowledge taken is that of the access the core
-// performs after the reset, and its read data are stable.
+// The core-reset watch falls asynchronously, so only reg_ack samples it. No
+// other flop depends on the watch, so they all agree on whether an edge took
+// the acknowledge, and the read data are shown only while reg_ack is high.
 
 module bsf_reg_port (
   input  logic        clk,
@@ -30,8 +23,11 @@ module bsf_reg_port (
   input  logic [31:0] core_rdata
 );
 
-  logic ack_seen;
-  logic core_up;
+  logic        ack_seen;
+  logic        core_up;
+  logic        pending;
+  logic        offered;
+  logic [31:0] rdata_held;
 
   // Acknowledge crossing
   bit_sync u_ack_sync (
@@ -49,23 +45,47 @@ module bsf_reg_port (
   );
 
   // Handshake
-  // core_rdata is stable while the core's acknowledge is high, so it is
-  // captured on the edge that first sees the acknowledge.
+  // The request falls on every offered edge, whether reg_ack takes the
+  // acknowledge or not. An access that reg_ack did not take stays pending, and
+  // its request rises again once the core's acknowledge has been cleared.
+  assign offered = pending && ack_seen && !reg_ack;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request <= 1'b0;
+    if (!rst_n)
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
-    end else if (request && ack_seen && core_up) begin
-      request <= 1'b0;
+    else if (offered && core_up)
       reg_ack <= 1'b1;
-      reg_rdata <= core_rdata;
-    end else if (reg_req && !reg_ack && !request && !ack_seen) begin
-      request <= 1'b1;
-    end else if (reg_ack && !reg_req && !ack_seen) begin
+    else if (reg_ack && !reg_req && !ack_seen)
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
-    end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pending <= 1'b0;
+    else if (reg_ack)
+      pending <= 1'b0;
+    else if (reg_req && !ack_seen)
+      pending <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      request <= 1'b0;
+    else if (offered)
+      request <= 1'b0;
+    else if ((pending || reg_req) && !reg_ack && !ack_seen)
+      request <= 1'b1;
+  end
+
+  // Read data
+  // Captured on every offered edge, without the watch. The last capture is on
+  // the edge that raises reg_ack, when core_rdata has been stable for a cycle.
+  // Captures while the core is in reset can be torn, but are overwritten.
+  always_ff @(posedge clk) begin
+    if (offered)
+      rdata_held <= core_rdata;
+  end
+
+  assign reg_rdata = reg_ack ? rdata_held : '0;
 
 endmodule

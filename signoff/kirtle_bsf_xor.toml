@@ -54,7 +54,7 @@ reason = "scan chains are stitched after placement, so the RTL has the scan port
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset enters a two-stage synchronizer of its own clock (u_core_reset, u_reg_reset) that asserts at once and releases on the second edge after the reset rises; two retiming flip-flops behind it take both to the logic on clock edges, so the logic is reset from the third edge after the fall and runs again from the fifth edge after the rise; core_rst_n also enters reg_clk through u_reg_port.u_core_watch, a two-stage synchronizer without retiming that asserts at once and releases on the second reg_clk edge after the rise, and holds the register port's acknowledge while the core is in reset"
+reason = "each reset enters a two-stage synchronizer of its own clock (u_core_reset, u_reg_reset) that asserts at once and releases on the second edge after the reset rises; two retiming flip-flops behind it take both to the logic on clock edges, so the logic is reset from the third edge after the fall and runs again from the fifth edge after the rise; core_rst_n also enters reg_clk through u_reg_port.u_core_watch, a two-stage synchronizer without retiming that asserts at once and releases on the second reg_clk edge after the rise; its level is sampled by one flip-flop alone, u_reg_port.reg_ack, which takes no acknowledge while it is low; the request to the core falls on every edge that offers an acknowledge, whether reg_ack takes it or not, and rises again for an access not taken, so no other flip-flop depends on the watch"
 
 [[crossing]]
 scheme = "other"
@@ -65,7 +65,7 @@ reason = "in test, test_mode takes each reset around its synchronizer to the reg
 [[crossing]]
 scheme = "synchroniser"
 from = ["port_request"]
-reason = "the register port's request level, from a reg_clk register into the core through u_registers.u_request_sync"
+reason = "the register port's request level, from a reg_clk register (u_reg_port.request) into the core through u_registers.u_request_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -82,7 +82,7 @@ reason = "held by the host from the rise of reg_req until reg_ack; the core read
 [[crossing]]
 scheme = "qualified"
 from = ["port_rdata"]
-reason = "written by the core only at an access out of reset, on the edge that raises its acknowledge, and held until the next access, which waits for the request to fall and rise again; reg_clk captures it on the edge that takes the synchronized acknowledge, and u_reg_port takes none from the fall of core_rst_n until the second reg_clk edge after its rise (u_core_watch), so that after a core reset the acknowledge it takes, and the data with it, are those of the access performed after the reset"
+reason = "written by the core only at an access out of reset, on the edge that raises its acknowledge, and held until the next access, which waits for the request to fall and rise again; u_reg_port captures it on each reg_clk edge that sees the synchronized acknowledge of the pending access before reg_ack rises, the last of them being the edge that raises reg_ack, and shows it only while reg_ack is high; reg_ack takes no acknowledge from the fall of core_rst_n until the second reg_clk edge after its rise (u_core_watch), so after a core reset the acknowledge it takes, and the data captured with it, are those of the access performed after the reset, and captures during the reset are overwritten"
 
 # Lockup latches
 [[allow]]

@@ -169,7 +169,7 @@ proc rvt_master {inst} {
     return $master
 }
 
-# Each standard cell on the worst hold path to every endpoint below zero (fast corner) takes its RVT
+# Each standard cell on the worst hold path to every endpoint below margin (ps, 0 by default) takes its RVT
 # master of the same footprint, if the worst setup path through its output keeps more than setup_guard
 # (ps, slow corner). The clock tree's cells and the ports are left alone. On the swap round's partition,
 # the one hold miss (-9.0 ps, a scan stitch) read -0.2 ps with its launching flop alone in RVT, and its
@@ -179,8 +179,8 @@ proc rvt_master {inst} {
 # either level (flat timing of the top's swap round: -4.3 ps at u_dim3 ld_valid_pin, which the top
 # alone read above zero). Where slew_limit (ps) is above zero, a swapped cell that leaves a pin of its
 # net within slew_margin of that limit at the slow corner takes its master back.
-proc swap_hold_paths_to_rvt {setup_guard {block_margin 0} {slew_limit 0} {slew_margin 20}} {
-    set candidates [hold_path_cells [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] rvt_master]
+proc swap_hold_paths_to_rvt {setup_guard {block_margin 0} {slew_limit 0} {slew_margin 20} {margin 0}} {
+    set candidates [hold_path_cells [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] rvt_master]
     set block_pins {}
     if {$block_margin > 0} {
         set block_pins [block_input_pins]
@@ -229,7 +229,7 @@ proc swap_hold_paths_to_rvt {setup_guard {block_margin 0} {slew_limit 0} {slew_m
     if {$slew_limit > 0} {
         set reverted [revert_swaps_over_slew $old_masters $slew_limit $slew_margin]
     }
-    puts "hold swaps: [dict size $candidates] cells on hold paths below zero (block inputs below $block_margin ps), [llength $chosen] to RVT, $reverted back for slew"
+    puts "hold swaps: [dict size $candidates] cells on hold paths below $margin ps (block inputs below $block_margin ps), [llength $chosen] to RVT, $reverted back for slew"
     report_worst_slack -min
     return [expr {[llength $chosen] - $reverted}]
 }

@@ -29,6 +29,16 @@ exec $::env(OPENROAD_EXE) -no_init -no_splash << "
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
+
+# Port budgets on extracted wires
+# The SDC's mean-arrival references are picked when it is read, here before the parasitics. Where
+# ECO_READ_SDC_AFTER_SPEF is 1 it is read again now, as the final stage does. The top's round without it
+# read the load input load_data[39] at +11.65 ps of hold, which its final stage read at +2.70 ps.
+if {[info exists ::env(ECO_READ_SDC_AFTER_SPEF)] && $::env(ECO_READ_SDC_AFTER_SPEF)} {
+    read_constraints
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -120,15 +130,17 @@ if {$::env(ECO_VT_SLEW)} {
 # repairs on extracted wires with placement estimates for new and changed nets (at the top, the resizer
 # otherwise read a new buffer's wire as free: +3.6 ps in the round, -12.0 ps routed), made after the
 # swaps, since a cell changed by odb once the estimates exist stops repair with EST-0104.
-# ECO_HOLD_BLOCK_MARGIN (ps, 0 where unset) takes hold at the input pins of hardened blocks to a margin
-# of its own, and ECO_HOLD_SLEW_GUARD (ps, 0 where unset) gives back a hold swap that leaves a pin within
-# 20 ps of that slew limit (vt_swap.tcl).
+# ECO_HOLD_SWAP_MARGIN (ps, 0 where unset) is the hold margin of the RVT swaps, ECO_HOLD_BLOCK_MARGIN
+# (ps, 0 where unset) takes hold at the input pins of hardened blocks to a margin of its own, and
+# ECO_HOLD_SLEW_GUARD (ps, 0 where unset) gives back a hold swap that leaves a pin within 20 ps of that
+# slew limit (vt_swap.tcl).
 set hold_block_margin [expr {[info exists ::env(ECO_HOLD_BLOCK_MARGIN)] ? $::env(ECO_HOLD_BLOCK_MARGIN) : 0}]
 set hold_slew_guard [expr {[info exists ::env(ECO_HOLD_SLEW_GUARD)] ? $::env(ECO_HOLD_SLEW_GUARD) : 0}]
+set hold_swap_margin [expr {[info exists ::env(ECO_HOLD_SWAP_MARGIN)] ? $::env(ECO_HOLD_SWAP_MARGIN) : 0}]
 if {!$::env(ECO_REPAIR_HOLD)} {
     swap_setup_paths_to_slvt $::env(ECO_SETUP_MARGIN) 4 $::env(ECO_SWAP_HOLD_GUARD)
     if {$::env(ECO_HOLD_SWAP)} {
-        swap_hold_paths_to_rvt $::env(ECO_HOLD_SWAP_SETUP_GUARD) $hold_block_margin $hold_slew_guard
+        swap_hold_paths_to_rvt $::env(ECO_HOLD_SWAP_SETUP_GUARD) $hold_block_margin $hold_slew_guard 20 $hold_swap_margin
     }
     if {$::env(ECO_HOLD_DELAY_SWAP)} {
         swap_hold_paths_to_delay_cells $::env(ECO_HOLD_DELAY_MARGIN) $::env(ECO_HOLD_SWAP_SETUP_GUARD) \

@@ -14,12 +14,17 @@
 # transition (a view written with 35 ps on core_clk reads 7.2 ps more hold at FF than one with an ideal
 # edge; runs/kirtle_bsf_closure.rst). A hold swap that leaves a pin within 20 ps of the 320 ps slew
 # limit takes its master back.
+# The round reads the SDC again on its extracted wires, so that its port budgets are the final stage's, and
+# swaps to RVT on hold paths below 10 ps: on the mended top, sign-off read hold at SS on load_data[39] to
+# ld_data[39] 6.5 ps worse than the final stage did (-3.84 against +2.70 ps), on the wire into the register.
 # The round places plain filler cells itself, so the final stage finds no room for more.
 foreach {name value} {
     ECO_FROM 8_route
     ECO_TO 9_swap
     ECO_REPAIR_HOLD 0
     ECO_HOLD_SWAP 1
+    ECO_HOLD_SWAP_MARGIN 10
+    ECO_READ_SDC_AFTER_SPEF 1
     ECO_HOLD_SWAP_SETUP_GUARD 50
     ECO_HOLD_DELAY_SWAP 1
     ECO_HOLD_DELAY_MARGIN 5
