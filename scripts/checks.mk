@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_CASES := tests/cases
 
-.PHONY: check-scripts check-vt check-xprop check-ir-sum check-idle-power
+.PHONY: check-scripts check-vt check-xprop check-ir-sum check-idle-power check-reg-port-meta
 
 # A check on its bad input must report a miss (exit 1), not pass and not fail to run (exit 2).
 expect_miss = if $(2); then status=0; else status=$$?; fi; \
@@ -27,6 +27,8 @@ check-scripts:
 		--partition $(CHECK_CASES)/check_ir_sum/dim_probe.report.json --top $(CHECK_CASES)/check_ir_sum/kirtle_bsf.report.json)
 	@$(call expect_miss,check_idle_power,$(IDLE_TOGGLE) --vcd $(CHECK_CASES)/check_idle_power/idle_toggle.vcd \
 		--out build/checks/idle_toggle)
+	@$(call expect_miss,check_reg_port_meta,python3 scripts/check_reg_port_meta.py \
+		--port $(CHECK_CASES)/check_reg_port_meta/bsf_reg_port_sampled.sv --out build/checks/reg_port_meta_sampled)
 	@mkdir -p build/checks
 	@$(call expect_cannot_run,check_idle_power,$(IDLE_TOGGLE) --vcd $(CHECK_CASES)/check_idle_power/idle_toggle_ports.vcd \
 		--out build/checks/idle_toggle_ports,build/checks/idle_toggle_ports.txt,too few pins take their activity from the VCD.*register pins)
@@ -44,6 +46,13 @@ XPROP_OUT ?= build/xprop
 
 check-xprop:
 	python3 scripts/check_xprop.py --design $(XPROP_DESIGN) --out $(XPROP_OUT)
+
+# Register port against a core reset near its acknowledge
+REG_PORT_META_PORT ?= rtl/bsf_reg_port.sv
+REG_PORT_META_OUT ?= build/checks/reg_port_meta
+
+check-reg-port-meta:
+	python3 scripts/check_reg_port_meta.py --port $(REG_PORT_META_PORT) --out $(REG_PORT_META_OUT)
 
 # IR drop of both levels
 IR_SUM_PARTITION ?= build/signoff/dim_probe/report.json

@@ -12,6 +12,7 @@ from pathlib import Path
 STEPS = [
     ("model-tests", "python3 -m pytest -q model", []),
     ("check-scripts", "make check-scripts", []),
+    ("reg-port-meta", "make check-reg-port-meta", []),
     ("function-dim_probe", "signoff run signoff/dim_probe.toml --only lock,design,bench,mutants,coverage -j 4 "
                            "--out build/signoff/ci_dim_probe", []),
     ("function-kirtle_bsf", "signoff run signoff/kirtle_bsf.toml --only lock,design,bench,mutants,coverage -j 4 "
