@@ -114,6 +114,6 @@ set_false_path -hold -from [get_clocks core_clk] -to $ack_sync
 # core period, after the port's own budget on the way in, keeps held data settled before that edge.
 set_max_delay -ignore_clock_latency [expr {4000 + $core_period}] -from $reg_held -to [get_clocks core_clk]
 set_false_path -hold -from $reg_held -to [get_clocks core_clk]
-set read_capture [get_cells reg_rdata*]
+set read_capture [get_cells u_reg_port.rdata_held*]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to $read_capture
 set_false_path -hold -from [get_clocks core_clk] -to $read_capture
