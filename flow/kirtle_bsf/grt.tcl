@@ -36,7 +36,12 @@ global_route -start_incremental
 # Slew is repaired with a wide margin: long spine nets read 1.6 times this estimate at sign-off
 # (place9393/Y, a BUFx2 on 231 um of the key bus to u_dim1, next to its neighbours on M6: 273 ps here,
 # 440 ps at SS, b604fcb), and 37 pins broke the 320 ps limit.
+# Repair leaves a net under case analysis alone, and the tree stage moves and copies loads of the test
+# controls (the storage gate's copies), so scan_en and test_mode are freed for the first slew repair, as at
+# placement. Held throughout, the scan enables read up to 607 ps of slew here.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
     -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10

@@ -27,6 +27,13 @@ select -set skid_registers w:u_key_skid.* w:head_* %u {%ci1:+[Q]} t:\$_*DFF*_ %i
 tee -o $::env(REPORTS_DIR)/synth_ungated_registers.txt select -count @storage_registers @skid_registers
 dffunmap -ce-only @storage_registers
 dffunmap -ce-only @skid_registers
+
+# The register port's registers keep their enables as well. A gate on reg_clk (the read-data capture, once
+# it no longer drove the ports) split its small tree into two roots on the port net, 155 and 183 um from
+# the pin, and the pin read 461 ps of slew at SS at global route.
+select -set reg_clk_registers w:reg_clk {%co1:+[C]} t:\$_*DFF*_ %i
+tee -o $::env(REPORTS_DIR)/synth_reg_clk_registers.txt select -count @reg_clk_registers
+dffunmap -ce-only @reg_clk_registers
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_WIDTH)
 
 # Register names
