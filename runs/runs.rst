@@ -974,3 +974,47 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - 0 (routing and DRC)
      - 204,995 um2 die
      - 20 checks pass, DRC on 416 windows, LVS 7 of 7, clocks 16 of 16 (port skew 32.4 ps), IR 2.28%; open slack (one load input at SS), electrical (no buffer at scan_out[32]), levels; flat hold -4 ps, scan, IR sum and idle power (11.7%) pass; excerpts/top_mended_signoff.txt
+   * - Top of the one-flop watch, 10 threads, first attempt
+     - 29260bd, 0a11daa
+     - kirtle_bsf
+     - global route
+     - -12.74
+     - -142.2
+     - 15.08
+     - 0
+     - -
+     - 73%
+     - stopped in detailed route: an ICG on reg_clk split its tree (461 ps at the reg_clk pin) and scan enables read up to 607 ps; kirtle_bsf_reset_watch.rst
+   * - Top with reg_clk ungated and the test controls freed at global route, 10 threads
+     - 868ea3e
+     - kirtle_bsf
+     - global route
+     - 0.83
+     - 0
+     - 15.02
+     - 0
+     - -
+     - 73%
+     - no slew violator; 521,112 um; kirtle_bsf_reset_watch.rst
+   * - The same top, detailed route, swap round and final stage
+     - 868ea3e
+     - kirtle_bsf
+     - detailed route, final
+     - 6.51
+     - 0
+     - 6.08
+     - -
+     - 0 markers (5 passes, 38 min)
+     - 73%
+     - swap round reads the SDC again: 3 slew drivers and 90 setup cells to SLVT, 124 hold cells to RVT below 10 ps; scan_out_32_buffer; runs/kirtle_bsf_final.png
+   * - Sign-off of that top, every check, -j 5
+     - b7ef930
+     - kirtle_bsf
+     - sign-off
+     - 0 (SS, latches borrowing)
+     - 0
+     - +13.5 (SS); +6.08 (FF)
+     - -
+     - 0 (routing and DRC)
+     - 204,995 um2 die
+     - SIGNOFF OPEN, 28 passed, open levels; revised top SIGNOFF OPEN, 29 passed; partitions OPEN as before; flat hold +13 ps, scan, IR sum, idle power (11.8%) pass; excerpts/top_reset_watch_signoff.txt

@@ -51,20 +51,22 @@ kirtle_bsf,bench_idle_start_ns,2174
 kirtle_bsf,bench_latency_cycles,8
 kirtle_bsf,bench_load_end_ns,2134
 kirtle_bsf,bench_load_start_ns,799
+kirtle_bsf,bench_reset_reads_completed_after,156
+kirtle_bsf,bench_reset_writes_completed_after,156
 kirtle_bsf,bench_rows_per_cycle,4
-kirtle_bsf,cell_area_um2,2780.58
+kirtle_bsf,cell_area_um2,2844.95
 kirtle_bsf,core_area_um2,195819
 kirtle_bsf,die_area_um2,204995
-kirtle_bsf,excepted_endpoints,444
+kirtle_bsf,excepted_endpoints,452
 kirtle_bsf,exceptions,11
-kirtle_bsf,hold_slack_ns,-0.00046
+kirtle_bsf,hold_slack_ns,0.00608
 kirtle_bsf,max_delays_ns,42.778
 kirtle_bsf,period_ns,0.889
-kirtle_bsf,power_mw,238.614
+kirtle_bsf,power_mw,238.644
 kirtle_bsf,setup_slack_ns,0
-kirtle_bsf,synth_cells,12808
-kirtle_bsf,timed_endpoints,15150
-kirtle_bsf,wire_length_um,475950
+kirtle_bsf,synth_cells,12858
+kirtle_bsf,timed_endpoints,15160
+kirtle_bsf,wire_length_um,483956
 kirtle_bsf_xor,bench_cycles,3318
 kirtle_bsf_xor,bench_hot_latency_cycles,41
 kirtle_bsf_xor,bench_idle_end_ns,2708
@@ -72,17 +74,19 @@ kirtle_bsf_xor,bench_idle_start_ns,2174
 kirtle_bsf_xor,bench_latency_cycles,8
 kirtle_bsf_xor,bench_load_end_ns,2134
 kirtle_bsf_xor,bench_load_start_ns,799
+kirtle_bsf_xor,bench_reset_reads_completed_after,156
+kirtle_bsf_xor,bench_reset_writes_completed_after,156
 kirtle_bsf_xor,bench_rows_per_cycle,4
-kirtle_bsf_xor,cell_area_um2,2746.62
+kirtle_bsf_xor,cell_area_um2,2844.95
 kirtle_bsf_xor,core_area_um2,195819
 kirtle_bsf_xor,die_area_um2,204995
-kirtle_bsf_xor,excepted_endpoints,444
+kirtle_bsf_xor,excepted_endpoints,452
 kirtle_bsf_xor,exceptions,11
-kirtle_bsf_xor,hold_slack_ns,-0.007088
+kirtle_bsf_xor,hold_slack_ns,0.00608
 kirtle_bsf_xor,max_delays_ns,42.778
 kirtle_bsf_xor,period_ns,0.889
-kirtle_bsf_xor,power_mw,238.664
-kirtle_bsf_xor,setup_slack_ns,-0.015605
-kirtle_bsf_xor,synth_cells,12808
-kirtle_bsf_xor,timed_endpoints,15150
-kirtle_bsf_xor,wire_length_um,476209
+kirtle_bsf_xor,power_mw,238.871
+kirtle_bsf_xor,setup_slack_ns,0
+kirtle_bsf_xor,synth_cells,12858
+kirtle_bsf_xor,timed_endpoints,15160
+kirtle_bsf_xor,wire_length_um,483956

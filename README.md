@@ -10,44 +10,45 @@ The specification is in doc/: the design (doc/plan.rst), the ports and registers
 
 ## Status
 
-The design is **not signed off**. Figures below are from the runs of 2026-12-26 in clean clones (partition: the flow of 9f5b255; top: f73db4f pulled to 9f5b255 while it routed), recorded in runs/kirtle_bsf_core_reset.rst, unless a line names another commit.
+The design is **not signed off**. Figures below are from the runs of 2026-12-26 in clean clones, recorded in runs/kirtle_bsf_reset_watch.rst (the top of 868ea3e and its sign-off at b7ef930) and runs/kirtle_bsf_core_reset.rst (the partition, built with the flow of 9f5b255), unless a line names another commit.
 
-The top's RTL changed at c95cf1d: two faults around the core reset are mended (a register access in progress at a core reset could be acknowledged while `core_rst_n` was low and its write lost, and a group offered with a load after a reset was taken after the load, 21 cycles after the release), with bench tests that fail on the RTL before the mend. The base top has now been laid out on the mended RTL, on the views of the partition routed on this machine, and signed off in parts: 20 of the checks run pass (routing and DRC among them once the earlier top's pending rows are gone), and slack (hold -3.84 ps at SS on one load-register input), electrical (no buffer at `scan_out[32]`) and levels are open. The revised top (change order) has its GDS, made from the base top's database with the revised partition, and no sign-off run yet. The partition's RTL did not change.
+The top's RTL changed at c95cf1d (two faults around the core reset) and at 29260bd, where the register port's core-reset watch, which falls asynchronously, had been sampled by 34 flip-flops on one edge; now `reg_ack` alone samples it, and the project's check with metastable flip-flops (`make check-reg-port-meta`) passes 32 of 32 runs where the port before it missed 19. The top was laid out again once from synthesis for both changes (868ea3e), with the buffer at `scan_out[32]` and a swap round that reads the SDC again on its extracted wires. Its sign-off at b7ef930 is **SIGNOFF OPEN** with 28 checks passed, and the revised top's **SIGNOFF OPEN** with 29 passed: slack, electrical, DRC, LVS, routing, clocks, IR and the function checks pass at both, and only levels is open, on the partitions' OPEN runs. The partition's RTL did not change, but its bench runs at the top, so both partitions were signed off again on b7ef930 with the same results.
 
 Latest layout runs:
 
-- Partition (`dim_probe`), rebuilt from a clean checkout on this machine (the earlier machine's builds were lost with it): detailed route to the 40-pass cap in 2 h 27 min on 12 threads, with the 9 markers at bank 10's foot that every route since d19aa08 has left; the swap round (13 slew drivers and 79 setup cells to SLVT, one hold cell to RVT, one hold buffer to its delay cell under the via check of 9f5b255, no net routed again). Sign-off (`-j 3 --record`): **SIGNOFF OPEN**, 24 passed; setup +12.1 ps (SS), hold +2.3 ps (FF), port skew 31.9 ps, IR 0.212%, DRC, gate-level simulation, mutants and coverage pass; open routing (9 markers), lvs (1 short at the same corner), clocks (clock-pin slew 70.3 ps at TT on 8 pins) and electrical (6 pins up to 328.6 ps at SS on one net). Every figure that the command records equals e118939's on the earlier machine. With the via check of 1f878f1 the round had swapped no delay cell and sign-off read hold -0.188 ps on that path; the check now also takes a via that lies wholly inside its own pin of the delay cell with nothing of another net nearer (9f5b255).
-- Revised partition (`dim_probe_xor`) on that partition: 0 cells moved, **SIGNOFF OPEN**, 25 passed, setup +0.6 ps, hold +2.1 ps, frozen 5 of 5; open classes are the base's.
+- Partition (`dim_probe`), rebuilt from a clean checkout on this machine: detailed route to the 40-pass cap in 2 h 27 min on 12 threads, with the 9 markers at bank 10's foot that every route since d19aa08 has left; the swap round (13 slew drivers and 79 setup cells to SLVT, one hold cell to RVT, one hold buffer to its delay cell under the via check of 9f5b255, no net routed again). Sign-off (`-j 3 --record`, b7ef930): **SIGNOFF OPEN**, 24 passed; setup +12.1 ps (SS), hold +2.3 ps (FF), port skew 31.9 ps, IR 0.212%, DRC, gate-level simulation, mutants and coverage pass; open routing (9 markers), lvs (1 short at the same corner), clocks (clock-pin slew 70.3 ps at TT on 8 pins) and electrical (6 pins up to 328.6 ps at SS on one net). The partition's ECO round, rerun with the scripts of 29260bd, wrote a database byte-identical to 9f5b255's.
+- Revised partition (`dim_probe_xor`) on that partition: 0 cells moved, **SIGNOFF OPEN**, 25 passed (b7ef930), setup +0.6 ps, hold +2.1 ps, frozen 5 of 5; open classes are the base's.
 - Partition views: each view's input pins carry the cells' 320 ps limit (flow/common/liberty_input_limit.tcl, 0a516d1), each corner is written in a session of its own, and the SDC they are written from has no driving cell. They leave out on-chip-variation derates and assume an ideal clock edge, which is why the top's tree stage pads partition inputs to 35 ps of hold (1f878f1).
-- Top (`kirtle_bsf`) of the mended RTL on those views (`make kirtle_bsf-final kirtle_bsf-gds`, 10 threads, 66 min from the views to the final stage): partition inputs padded at the tree (20 endpoints under 35 ps, 20 buffers), global route without overflow (setup +1.98 ps, hold +15.34 ps in the flow), detailed route to 0 markers in six passes (38 min, 14.0 GB), swap round with no net routed again, final stage setup +8.04 ps and hold +2.70 ps in the flow. Sign-off in three parts: size, structure, equivalence, RTL comparison, gate-level simulation (24 of 24), crossings (8 of 8), constrained, exceptions, sdc, grid, placement, macros, LVS (7 of 7), parasitics, corners, power, IR (2.28%, limit 2.5%), clocks (16 of 16, port skew 32.4 ps), routing (0 markers) and DRC (every rule of the deck on 416 of 2,080 windows, `-j 12`, 34 min) pass; slack misses hold by 3.84 ps at SS on load_data[39] to ld_data[39] (setup and every other hold pass; the flow read that path at +2.70 ps, 6.5 ps later on one wire, so its swap round left it alone); electrical fails only port_buffers at `scan_out[32]`, which the reg_clk scan chain's last flop drives with no buffer; levels is open on the partition's OPEN run. The top's placement adds that buffer since 669ca83 (tried at the place stage only). Flat timing on those netlists: setup passes, hold -4 ps at SS on the same input, every partition input at least +4 ps (-12 ps on the earlier top), and 48 slew pins, all the partitions' own.
-- Earlier tops (RTL before c95cf1d, earlier machine): the top rebuilt on the views with input limits (f31c9bd's flow) read SIGNOFF FAIL with 23 passed (hold -0.46 ps at FF into a partition, 2 slew pins, 4 DRC markers at two delay-cell swaps), and the top on the old views SIGNOFF OPEN with 28 passed (runs/kirtle_bsf_closure.rst). A trial of the mended RTL on provisional views (the partition's tree stage) is in runs/kirtle_bsf_core_reset.rst.
+- Top (`kirtle_bsf`) of 868ea3e on those views (`make kirtle_bsf-final kirtle_bsf-gds`, 10 threads, 72 min from synthesis to GDS): `scan_out_32_buffer` at the port; one `reg_clk` tree; partition inputs padded at the tree (19 endpoints under 35 ps, 20 buffers); global route without overflow (setup +0.83 ps, hold +15.02 ps in the flow, no slew violator); detailed route to 0 markers in five passes (38 min, 14.7 GB); swap round with the SDC read again (3 slew drivers and 90 setup cells to SLVT, 124 hold cells to RVT below a 10 ps margin, no net routed again); final stage setup +6.51 ps and hold +6.08 ps in the flow. Sign-off (`signoff run signoff/kirtle_bsf.toml -j 5 --record`, b7ef930, 97 min beside the revised top's): **SIGNOFF OPEN**, 28 passed, open levels alone; setup passes at every corner (0 ps at SS on a path into a lockup latch, which borrows), hold +13.5 ps (SS), +17.5 ps (TT) and +6.08 ps (FF), slew and capacitance pass (worst ld_data[7]/D 318.4 ps at SS), every port buffered, clocks 16 of 16 (port skew 31.8 ps at SS, clock-pin slew 35.6 ps at TT), IR 2.27% (VDD) and 2.28% (VSS), DRC (258 rules on 416 windows), LVS 7 of 7, routing 0 markers, 238.6 mW. The first full run on 868ea3e (`-j 12`, 74 min) passed every item of slack and electrical too, and failed both only because their pending rows had gone stale. Flat timing: setup and hold pass (hold +13 ps at SS, +6 ps at FF); the 48 slew pins are the partitions' own.
+- Revised top (`kirtle_bsf_xor`): the base top's database with the revised partition's GDS merged (`make kirtle_bsf-xor-gds`, under a minute). Sign-off (`-j 5 --record`, b7ef930): **SIGNOFF OPEN**, 29 passed, open levels alone; frozen 5 of 5 against the base top's route, slack as the base's (output setup on scan_out[9] +7.3 ps at SS), IR 2.28%, 238.9 mW. Flat timing of the revision misses setup by 0.2 ps at SS in the function mode on that scan-out path (u_dim2's last chain flop to scan_out[9]), which carries data only in shift.
+- Earlier tops: the top of c95cf1d's RTL (SIGNOFF in parts: hold -3.84 ps at SS on load_data[39], no buffer at `scan_out[32]`; runs/kirtle_bsf_core_reset.rst), the top rebuilt on the views with input limits (f31c9bd's flow, SIGNOFF FAIL with 23 passed) and the top on the old views (SIGNOFF OPEN with 28 passed; runs/kirtle_bsf_closure.rst).
 
-Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; changed since by a kept copy of the core reset for the storage gate's enable at 4d10586 and by the core-reset mends of c95cf1d), the testbench at both levels and for the change-order revision, the constraints, the partition's setup, hold, DRC, gate-level simulation, equivalence, power, IR and port skew, the revised partition's setup, hold and frozen check, the top's DRC, LVS, routing, grid, IR, clocks, macros, equivalence, RTL comparison, gate-level simulation and crossings on the mended RTL, partition inputs within the cells' slew limit, idle power (11.7% of load on the mended top's final netlists: 86.44 mW under load, 10.11 mW idle), scan shift and the IR sum of both levels on the mended top, and the hand-off target (`make handoff`). Release 1.0 is not made, since neither level is signed off.
+Closed: the specification, the protocol models, the reference model, the RTL of both levels (frozen at 45f2cb5; changed since by a kept copy of the core reset for the storage gate's enable at 4d10586, by the core-reset mends of c95cf1d and by the register port's watch at 29260bd), the testbench at both levels and for the change-order revision, the register port's check with metastable flip-flops, the constraints, the partition's setup, hold, DRC, gate-level simulation, equivalence, power, IR and port skew, the revised partition's setup, hold and frozen check, the top's slack, electrical, DRC, LVS, routing, grid, IR, clocks, macros, equivalence, RTL comparison, gate-level simulation and crossings for both revisions, flat setup and hold on the base top, partition inputs within the cells' slew limit, idle power, scan shift and the IR sum of both levels for both revisions, and the hand-off target (`make handoff`). Release 1.0 is not made, since neither level is signed off.
 
 Open, by class (signoff/pending has every figure and cause):
 
 - partition: 9 router markers and 1 LVS short at the foot of bank 10 after four attempts at their cause; clock-pin slew 70.3 ps at TT on 8 pins; 6 slew pins at SS on one net.
-- top (mended RTL): hold -3.84 ps at SS on one load-register input; no buffer at `scan_out[32]` (mended in the flow at 669ca83, not yet laid out); levels, on the partition's OPEN run. The top must be laid out again for the scan-output buffer, which also reruns its swap round.
-- change order: the revised partition carries the base's classes and meets setup by 0.6 ps, not the 60 ps that the plan set aside for the change; the revised top has a GDS and no sign-off run.
-- own checks on the mended top: scan shift (33 chains), the IR sum (2.44% / 2.49%, limit 3%), the workload (4.00 rows a cycle on the final netlists) and idle power (11.7%) pass; the clock report, as the project counts port registers, misses as on the earlier tops (122.2 ps at SS among the top's own; sign-off's port skew passes at 32.4 ps); none has run on the revision.
+- top, both revisions: levels, on the partitions' OPEN runs. Nothing else.
+- change order: the revised partition carries the base's classes and meets setup by 0.6 ps, not the 60 ps that the plan set aside for the change.
+- own checks: flat timing reads the partition's 6 slew pins in each of the 8 instances (48 pins), and on the revision setup -0.2 ps at SS on one scan-out path in the function mode; the clock report, as the project counts port registers, misses as on the earlier tops (123.5 ps at SS among the top's own; sign-off's port skew passes).
 - release: `signoff run --release` was last run on the partitions of setting G and a77f96b (SIGNOFF FAIL, the release bars allow no open item; runs/excerpts/signoff_release.txt).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 889 ps at SS and FF after routing | dim_probe sign-off: setup +12.1 ps (SS), hold +2.3 ps (FF), both pass (rebuilt on this machine with the flow of 9f5b255); dim_probe_xor +0.6 / +2.1 ps, both pass; kirtle_bsf of the mended RTL: setup passes at every corner, hold +10.5 ps (FF), +7.3 ps (TT) and -3.84 ps (SS, one endpoint); flat: setup passes, hold -4 ps (SS, the same endpoint) | runs/kirtle_bsf_core_reset.rst |
-| Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL of both revisions and on the final netlists of the mended top with the partition of 2026-12-26 | sign-off bench, `make power-workload` |
+| Core clock 889 ps at SS and FF after routing | dim_probe sign-off: setup +12.1 ps (SS), hold +2.3 ps (FF), both pass (rebuilt on this machine with the flow of 9f5b255); dim_probe_xor +0.6 / +2.1 ps, both pass; kirtle_bsf of 868ea3e: setup and hold pass at every corner in both modes, hold +6.08 ps at worst, for both revisions; flat: setup and hold pass on the base (hold +13 ps SS, +6 ps FF), and the revision misses setup by 0.2 ps at SS on one scan-out path in the function mode | runs/kirtle_bsf_reset_watch.rst |
+| Sustained uniform throughput at least 3.4 rows a cycle | 4.00 rows a cycle on the RTL of both revisions and on the final netlists of both revisions of the top of 868ea3e | sign-off bench, `make power-workload` |
 | Latency at most 11 cycles without conflicts | 8 cycles; with one hot bank it repeats 34, 37 and 40 cycles (41 in the ramp before) | sign-off bench (d19aa08); reference model, `make model-test` (test_hot_bank_latency_repeats, 8db1f82) |
 | About 22,000 cells per partition (limit 44,000) | 19,596 logic cells, 22,417 from synthesis | partition sign-off (the rebuild of 2026-12-26, as d19aa08) |
-| About 12,000 cells at the top (limit 24,000) | 12,772 cells from synthesis of the mended RTL, 20,597 placed | top sign-off (size), runs/kirtle_bsf_core_reset.rst |
+| About 12,000 cells at the top (limit 24,000) | 12,858 cells from synthesis of 868ea3e, 20,856 placed standard cells | top sign-off (size), runs/kirtle_bsf_reset_watch.rst |
 | Partition outline, at most 17,500 um2 | die 150.39 x 116.10 um (17,460 um2) | partition sign-off (d19aa08) |
-| Top outline, at most 205,000 um2 | die 640.71 x 319.95 um (204,995 um2) | top sign-off (mended RTL) |
-| SLVT at most 28% of cells at each level | 1.0% (partition), 1.1% (top of the mended RTL), 1.0% (revised partition) | scripts/check_vt_share.py on the final databases of 2026-12-26 |
-| Static IR drop, partition 0.5%, top 2.5% | partition 0.212%; top 2.28% with the partitions' power counted (mended RTL); summed 2.44% (VDD) and 2.49% (VSS) against 3% | sign-off ir, scripts/check_ir_sum.py |
-| Port registers within 44 ps of the mean arrival | partition 31.9 ps (SS); top 32.4 ps (sign-off clocks, 16 of 16, mended RTL); the project's clock report counts the top's port registers wider and missed on the earlier top (124.0 ps) | sign-off clocks, `make clock-report` |
-| Idle standard-cell power at most 15% of full load | 11.7% on the mended top (load 86.44 mW, idle 10.11 mW), all register and clock-network pins from the VCD; the revision not yet run (11.7% on 137ee7a's) | `make power-workload check-idle-power` on the final netlists of the partition and the top of 2026-12-26 |
-| Function checks | bench 15 of 15 and 16 of 16; coverage 100%/100% (partition); mutants pass at both levels and for the revision (partition: its sign-off of 2026-12-26). On the mended RTL of c95cf1d: the top's bench 16 of 16 and mutants 2 of 2 for both revisions; gatesim 24 of 24 and crossings 8 of 8 on the final netlists of the partition and of the mended top | sign-off; runs/kirtle_bsf_core_reset.rst |
+| Top outline, at most 205,000 um2 | die 640.71 x 319.95 um (204,995 um2) | top sign-off (868ea3e) |
+| SLVT at most 28% of cells at each level | 1.0% (partition), 1.7% (top of 868ea3e, both revisions), 1.0% (revised partition) | scripts/check_vt_share.py on the final databases of 2026-12-26 |
+| Static IR drop, partition 0.5%, top 2.5% | partition 0.212%; top 2.28% with the partitions' power counted (868ea3e, both revisions); summed 2.44% (VDD) and 2.49% (VSS) against 3% (revision 2.44% and 2.50%) | sign-off ir, scripts/check_ir_sum.py |
+| Port registers within 44 ps of the mean arrival | partition 31.9 ps (SS); top 31.8 ps (sign-off clocks, 16 of 16, 868ea3e, both revisions); the project's clock report counts the top's port registers wider and misses (123.5 ps) | sign-off clocks, `make clock-report` |
+| Idle standard-cell power at most 15% of full load | 11.8% on the top of 868ea3e (load 86.74 mW, idle 10.21 mW) and 11.8% on its revision (87.19 and 10.24 mW), all register and clock-network pins from the VCD | `make power-workload check-idle-power` on the final netlists of the partitions and the top of 2026-12-26 |
+| Function checks | bench 16 of 16 at both levels and for the revision; coverage 100%/100% (partition); mutants 2 of 2 at both levels and for the revision; gatesim 24 of 24 and crossings 8 of 8 on the final netlists of both revisions of the top of 868ea3e; the register port's check with metastable flip-flops 32 of 32 runs | sign-off at b7ef930; runs/kirtle_bsf_reset_watch.rst |
 
-Known weaknesses: the top's swap round (flow/kirtle_bsf/swap.tcl) places its own plain filler cells (1,730,252 on the far-load top, where the top's final stage places 186,019 fill and decap cells), so the top's final database has no decap cells and its GDS is about twice the size; the top's rerouting ECO round (`make kirtle_bsf-eco`) stopped at 200 router markers at the storage-gate clock gates after clearing 445 nets around a pin without an access point, and is off the path to the final stage; hold into a partition's input reads up to 19 ps worse in flat timing than at the top, since the partition's views are written without derates (write_timing_model applies none) and with an ideal clock edge; the top's swap round takes partition inputs to 25 ps at the top, but cannot add a buffer, so one input reads -12 ps flat; the top's swap round cannot mend a hold or slew miss whose path has no cell with a slower or faster master of its footprint, and the rerouting round that could buffer them read 190 to 200 router markers on the top; the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition, and met setup only after the committed ECO round's estimates for new nets (-14.3 ps before); a clock leaf split in the partition's global-route stage stops it with EST-0104 (seen on a changed placement; the clean-checkout build splits none); config.mk comments inside a section must start with ## or the settings under them leave the stage stamps; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms, and in the clock of the core-reset watch's first stage (u_reg_port.u_core_watch.u_first), which no test at the ports reaches: inverted, it releases the watch half a reg_clk cycle early, but the core is out of reset about 3.5 ns after core_rst_n rises and repeats the access while the request is still high, so the port sees the same acknowledge level and stable data (runs/kirtle_bsf_core_reset.rst); the partition's ECO round times with scan_en free, so its own hold reading can differ from the final stage's (+0.7 against -6.9 ps in one run); SLVT swaps of clock-leaf drivers or of cells on the clock paths moved the partition's port registers past the 44.45 ps skew limit, so both are left out of the swap round; moving far clock loads to nearer leaves after routing changed the leaves' latencies (setup -20.4 ps), so that move is off in the ECO round and now runs in the tree stage, ahead of the leaf padding; the resizer's setup repair on a routed database with placement estimates destroyed the wires of unchanged nets (102 on the partition), which the swap round avoids by swapping along paths itself. The delay-cell swap's via check tested the via centres against the new pin shapes, not the enclosure, and on the earlier rebuilt top two of three swaps left M1 width notches (4 DRC markers); since 9f5b255 a via is taken only where its landing lies wholly inside one shape of its own pin in the delay cell and no metal of another pin or obstruction comes newly near it (after the partition's one swap under it, DRC passes and LVS finds only the short at bank 10; the mended top's round needed none). The top's swap round times with scan_en free and its own extraction: it read +11.65 ps as its worst hold where the final stage read +2.70 ps and sign-off -3.84 ps at SS on one load-register input, so a miss that only sign-off sees is left for the next round. The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
+Known weaknesses: the top's swap round (flow/kirtle_bsf/swap.tcl) places its own plain filler cells (1,730,252 on the far-load top, where the top's final stage places 186,019 fill and decap cells), so the top's final database has no decap cells and its GDS is about twice the size; the top's rerouting ECO round (`make kirtle_bsf-eco`) stopped at 200 router markers at the storage-gate clock gates after clearing 445 nets around a pin without an access point, and is off the path to the final stage; hold into a partition's input reads up to 19 ps worse in flat timing than at the top, since the partition's views are written without derates (write_timing_model applies none) and with an ideal clock edge; the top's swap round takes partition inputs to 25 ps at the top, but cannot add a buffer, so one input reads -12 ps flat; the top's swap round cannot mend a hold or slew miss whose path has no cell with a slower or faster master of its footprint, and the rerouting round that could buffer them read 190 to 200 router markers on the top; the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition, and met setup only after the committed ECO round's estimates for new nets (-14.3 ps before); a clock leaf split in the partition's global-route stage stops it with EST-0104 (seen on a changed placement; the clean-checkout build splits none); config.mk comments inside a section must start with ## or the settings under them leave the stage stamps; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms, in the clock of the core-reset watch's first stage (u_reg_port.u_core_watch.u_first), which no test at the ports reaches: inverted, it releases the watch half a reg_clk cycle early, but the core is out of reset about 3.5 ns after core_rst_n rises and repeats the access while the request is still high, so the port sees the same acknowledge level and stable data (runs/kirtle_bsf_core_reset.rst), and in the capture enable of the register port's read data (`offered` stuck at 1), which the ports cannot tell apart because the core's read data change only at an access, never while reg_ack is high (runs/kirtle_bsf_reset_watch.rst); the register port's check with metastable flip-flops resolves each one at once to a clean level, models no hold window, late resolution or gate delay, and tries only falls of core_rst_n 10 and 20 ps before the acknowledge edge; the partition's ECO round times with scan_en free, so its own hold reading can differ from the final stage's (+0.7 against -6.9 ps in one run); SLVT swaps of clock-leaf drivers or of cells on the clock paths moved the partition's port registers past the 44.45 ps skew limit, so both are left out of the swap round; moving far clock loads to nearer leaves after routing changed the leaves' latencies (setup -20.4 ps), so that move is off in the ECO round and now runs in the tree stage, ahead of the leaf padding; the resizer's setup repair on a routed database with placement estimates destroyed the wires of unchanged nets (102 on the partition), which the swap round avoids by swapping along paths itself. The delay-cell swap's via check tested the via centres against the new pin shapes, not the enclosure, and on the earlier rebuilt top two of three swaps left M1 width notches (4 DRC markers); since 9f5b255 a via is taken only where its landing lies wholly inside one shape of its own pin in the delay cell and no metal of another pin or obstruction comes newly near it (after the partition's one swap under it, DRC passes and LVS finds only the short at bank 10; the mended top's round needed none). The top's swap round times with its own extraction, which read hold on one load-register input 6.5 ps better than sign-off on the top of c95cf1d's RTL; it now reads the SDC again on those wires and swaps hold paths below 10 ps (868ea3e: sign-off hold +6.08 ps), so a larger gap would still leave a miss that only sign-off sees. The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
 
 ## Building
 
@@ -55,11 +56,11 @@ One command rebuilds every result from a clean checkout:
 
     make signoff        # both levels to GDS, the sign-off command on each, then the project's own checks
 
-It takes about eight hours on this machine, in the flow's order, and no run of the whole target from a clean checkout has finished in one piece. Measured here in the clean clones of 2026-12-26 (runs/kirtle_bsf_core_reset.rst): the partition's stages to global route 26 minutes and its detailed route 2 h 27 min to the 40-pass cap (12 threads, peak 16.8 GB, keep other routers off the machine meanwhile); its swap round, final stage and views 5 minutes; its sign-off 25 minutes at `-j 3`; the revised partition 49 minutes and its sign-off 25; the top from the views to its final stage 66 minutes on 10 threads (detailed route 38 minutes); the top's sign-off took 52 minutes at `-j 8` without DRC and its other checks 27 minutes at `-j 3`. The partition's ECO round (cell swaps only, no routing) is on (DIM_PROBE_ECO=1; `DIM_PROBE_ECO=0` skips it), and the top's final stage starts from its swap round (`make kirtle_bsf-swap`, flow/kirtle_bsf/swap.tcl: the partition's swap-only round on the routed top, no routing; FINAL_FROM in flow/kirtle_bsf/config.mk). The top's rerouting ECO round (`make kirtle_bsf-eco`) stays available; on an earlier top's route it stopped at 200 router markers (runs/kirtle_bsf_closure.rst). CI runs `make ci` (through `.ci/run`): the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the reference-model tests, the project's own checks on their bad inputs, the partition flow through global placement with its floorplan check and early constraint check, and the top's synthesis with its early check.
+It takes about eight hours on this machine, in the flow's order, and no run of the whole target from a clean checkout has finished in one piece. Measured here in the clean clones of 2026-12-26 (runs/kirtle_bsf_core_reset.rst): the partition's stages to global route 26 minutes and its detailed route 2 h 27 min to the 40-pass cap (12 threads, peak 16.8 GB, keep other routers off the machine meanwhile); its swap round, final stage and views 5 minutes; its sign-off 25 minutes at `-j 3`; the revised partition 49 minutes and its sign-off 25; the top from synthesis to its GDS 72 minutes on 10 threads (detailed route 38 minutes, 868ea3e); the top's whole sign-off 74 minutes at `-j 12`, and about 80 minutes at `-j 5` with the revised top's beside it. The partition's ECO round (cell swaps only, no routing) is on (DIM_PROBE_ECO=1; `DIM_PROBE_ECO=0` skips it), and the top's final stage starts from its swap round (`make kirtle_bsf-swap`, flow/kirtle_bsf/swap.tcl: the partition's swap-only round on the routed top, no routing; FINAL_FROM in flow/kirtle_bsf/config.mk). The top's rerouting ECO round (`make kirtle_bsf-eco`) stays available; on an earlier top's route it stopped at 200 router markers (runs/kirtle_bsf_closure.rst). CI runs `make ci` (through `.ci/run`): the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the reference-model tests, the project's own checks on their bad inputs, the register port's core-reset check with metastable flip-flops (`make check-reg-port-meta`), the partition flow through global placement with its floorplan check and early constraint check, and the top's synthesis with its early check.
 
-Other targets: `make handoff`, `make bench`, `make mutants`, `make model` (the Murphi models, needs rumur, outside CI), `make model-test`, `make dim_probe-place`, `make kirtle_bsf-place`, `make check-scripts`, `make scan-sim-dim_probe`, `make flat-timing`.
+Other targets: `make handoff`, `make bench`, `make mutants`, `make model` (the Murphi models, needs rumur, outside CI), `make model-test`, `make dim_probe-place`, `make kirtle_bsf-place`, `make check-scripts`, `make check-reg-port-meta`, `make scan-sim-dim_probe`, `make flat-timing`.
 
-The change-order revision (bank index `k[8:5] ^ k[12:9]`) is kept as patches in eco/. `make rev_xor` copies rtl/, tb/ and model/ to build/rev_xor and applies them, and `make rev_xor-bench`, `make rev_xor-mutants` and `make rev_xor-model-test` test the copy, with the sign-off configurations signoff/dim_probe_xor.toml and signoff/kirtle_bsf_xor.toml. `make dim_probe-xor-eco` makes the change on a routed base partition (flow/dim_probe/change_order.tcl, runs/dim_probe_change_order.rst) and runs the base's swap round on the result (`XOR_ECO=0` skips it), `make dim_probe-xor-views` writes its views and `make kirtle_bsf-xor-gds` streams the base top with it. `make handoff` collects GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of both levels into build/handoff/base (`REVISION=xor` into build/handoff/xor for the revision, once its layouts exist; built in the run of 9022b62, runs/dim_probe_change_order.rst). `make signoff` builds the revision after the base with `make rev_xor-synth dim_probe-xor-eco dim_probe-xor-views kirtle_bsf-xor-gds`, runs both revision configurations and then the project's own checks on the revision's sign-off folders. Its workload runs the patched bench (`POWER_BENCH`, `POWER_PLUSARGS=+revision=xor`), and its results go to build/scan_sim_xor, build/hier_xor, build/power_xor, build/xprop_xor and build/checks/idle_power_xor. The revised partition is signed off as OPEN on its base's classes; the revised top has had a partial run only on the committed ECO top.
+The change-order revision (bank index `k[8:5] ^ k[12:9]`) is kept as patches in eco/. `make rev_xor` copies rtl/, tb/ and model/ to build/rev_xor and applies them, and `make rev_xor-bench`, `make rev_xor-mutants` and `make rev_xor-model-test` test the copy, with the sign-off configurations signoff/dim_probe_xor.toml and signoff/kirtle_bsf_xor.toml. `make dim_probe-xor-eco` makes the change on a routed base partition (flow/dim_probe/change_order.tcl, runs/dim_probe_change_order.rst) and runs the base's swap round on the result (`XOR_ECO=0` skips it), `make dim_probe-xor-views` writes its views and `make kirtle_bsf-xor-gds` streams the base top with it. `make handoff` collects GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of both levels into build/handoff/base (`REVISION=xor` into build/handoff/xor for the revision, once its layouts exist; built in the run of 9022b62, runs/dim_probe_change_order.rst). `make signoff` builds the revision after the base with `make rev_xor-synth dim_probe-xor-eco dim_probe-xor-views kirtle_bsf-xor-gds`, runs both revision configurations and then the project's own checks on the revision's sign-off folders. Its workload runs the patched bench (`POWER_BENCH`, `POWER_PLUSARGS=+revision=xor`), and its results go to build/scan_sim_xor, build/hier_xor, build/power_xor, build/xprop_xor and build/checks/idle_power_xor. The revised partition is signed off as OPEN on its base's classes, and the revised top on the levels class alone (b7ef930).
 
 ## Tools
 
