@@ -151,7 +151,7 @@ Clock          Period        Contents
 
 The two clocks are asynchronous. In scan shift both run at 10 ns.
 
-The register port crosses between them as a qualified four-phase handshake. ``reg_req`` is captured in a ``reg_clk`` register and passes into the core domain through a two-stage synchronizer (``bit_sync``). The core performs the access on one edge, holds the read data, and returns its acknowledge level through a second two-stage synchronizer into ``reg_clk``, where ``reg_ack`` leaves a register and ``reg_rdata`` leaves a held data register gated by it. Address, write data and read data cross without synchronizers, because the handshake holds them stable while they are sampled. The sign-off crossings check holds the netlist to this scheme. An access takes about four ``reg_clk`` cycles from ``reg_req`` to ``reg_ack`` by this count, and the testbench's ``+test=registers`` run will show it.
+The register port crosses between them as a qualified four-phase handshake. ``reg_req`` is captured in a ``reg_clk`` register and passes into the core domain through a two-stage synchronizer (``bit_sync``). The core performs the access on one edge, holds the read data, and returns its acknowledge level through a second two-stage synchronizer into ``reg_clk``, where ``reg_ack`` leaves a register and ``reg_rdata`` leaves a held data register gated by it. The request falls on the edge after ``reg_ack`` rises, and ``reg_ack`` also passes into the core through a third two-stage synchronizer, where it stops any access while it is seen high. Address, write data and read data cross without synchronizers, because the handshake holds them stable while they are sampled. The sign-off crossings check holds the netlist to this scheme. An access takes about four ``reg_clk`` cycles from ``reg_req`` to ``reg_ack`` by this count, and the testbench's ``+test=registers`` run will show it.
 
 Resets
 ------
@@ -162,7 +162,7 @@ The core reset's last flip-flop has a twin with the same input, which drives onl
 
 Each partition's ``rst_n`` comes from a register in the top, driven by the core reset, and is captured in the partition's pin register like the other inputs. The clocks must run while a reset is asserted, because the registers are reset synchronously.
 
-A core reset alone clears every pipeline, FIFO, counter and register, drops the groups in flight, and holds ``key_ready``, ``load_ready`` and ``out_valid`` low. The register port gives no acknowledge until the core is out of reset. It watches ``core_rst_n`` through a synchronizer on ``reg_clk`` that asserts at once, and only the ``reg_ack`` register samples that level, so an edge close to the fall either takes the acknowledge as a whole or leaves the access to be performed again after the reset. A register-port reset alone clears only the port's side of the handshake. The core keeps filtering, and a half-finished access is abandoned without a second write. The port-level rules, including the words of a load that a core reset may lose, are in doc/interface.rst.
+A core reset alone clears every pipeline, FIFO, counter and register, drops the groups in flight, and holds ``key_ready``, ``load_ready`` and ``out_valid`` low. The register port gives no acknowledge until the core is out of reset. It watches ``core_rst_n`` through a synchronizer on ``reg_clk`` that asserts at once, and only the ``reg_ack`` register samples that level, so an edge close to the fall either takes the acknowledge as a whole or leaves the access to be performed again after the reset. An acknowledge that ``reg_ack`` does not take leaves the request high, so the core performs the access once after its reset on that same request level, and ``reg_ack`` takes the acknowledge of that performance. A register-port reset alone clears only the port's side of the handshake. The core keeps filtering, and a half-finished access is abandoned without a second write. The port-level rules, including the words of a load that a core reset may lose, are in doc/interface.rst.
 
 Scan
 ----

@@ -4,9 +4,11 @@
 // until the second reg_clk edge after its rise, so an access caught by a core
 // reset is performed again once the core is out of it.
 //
-// The core-reset watch falls asynchronously, so only reg_ack samples it. No
-// other flop depends on the watch, so they all agree on whether an edge took
-// the acknowledge, and the read data are shown only while reg_ack is high.
+// The core-reset watch falls asynchronously, so only reg_ack samples it. The
+// request stays high until reg_ack has taken an acknowledge and falls on the
+// edge after, so an access is never asked for twice. reg_ack also goes to the
+// core as `taken`, where it stops any access from the edge that takes the
+// acknowledge on, and the read data are shown only while reg_ack is high.
 
 module bsf_reg_port (
   input  logic        clk,
@@ -19,6 +21,7 @@ module bsf_reg_port (
   output logic [31:0] reg_rdata,
 
   output logic        request,
+  output logic        taken,
   input  logic        core_ack,
   input  logic [31:0] core_rdata
 );
@@ -45,10 +48,13 @@ module bsf_reg_port (
   );
 
   // Handshake
-  // The request falls on every offered edge, whether reg_ack takes the
-  // acknowledge or not. An access that reg_ack did not take stays pending, and
-  // its request rises again once the core's acknowledge has been cleared.
+  // An acknowledge is offered while an access is pending and the synchronized
+  // acknowledge is high; reg_ack takes it once the core is out of reset. The
+  // request falls only on the edge after reg_ack rises. An offer that reg_ack
+  // does not take leaves it high, and the core then performs the access once
+  // after its reset on that same level.
   assign offered = pending && ack_seen && !reg_ack;
+  assign taken = reg_ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -71,9 +77,9 @@ module bsf_reg_port (
   always_ff @(posedge clk) begin
     if (!rst_n)
       request <= 1'b0;
-    else if (offered)
+    else if (reg_ack)
       request <= 1'b0;
-    else if ((pending || reg_req) && !reg_ack && !ack_seen)
+    else if ((pending || reg_req) && !ack_seen)
       request <= 1'b1;
   end
 

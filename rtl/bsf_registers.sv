@@ -1,14 +1,18 @@
 // Register block in the core domain. The register port's request level is
 // synchronized here and the access is done once, on the edge that first sees
 // it: a write is applied and read data is captured into a holding register.
-// The acknowledge follows the synchronized request one cycle later, so it
-// falls as soon as the request does.
+// The acknowledge rises on the edge after the access and falls as soon as the
+// synchronized request does. The port's reg_ack comes in as port_taken through
+// a synchronizer of its own: once it is seen, no access starts, so a core
+// leaving reset while the request is still seen high does not perform an
+// access that the port has already acknowledged.
 
 module bsf_registers (
   input  logic            clk,
   input  logic            rst_n,
 
   input  logic            port_request,
+  input  logic            port_taken,
   input  logic            reg_write,
   input  logic [7:0]      reg_addr,
   input  logic [31:0]     reg_wdata,
@@ -35,6 +39,7 @@ module bsf_registers (
   localparam logic [7:0] REPLAYS0 = 8'h20;
 
   logic                   request_seen;
+  logic                   taken_seen;
   logic                   access;
   logic                   write_enable;
   logic [31:0]            read_value;
@@ -58,14 +63,22 @@ module bsf_registers (
     .sync_out (request_seen)
   );
 
-  assign access = request_seen && !port_ack;
+  bit_sync u_taken_sync (
+    .clk      (clk),
+    .async_in (port_taken),
+    .sync_out (taken_seen)
+  );
+
+  assign access = request_seen && !taken_seen && !port_ack;
   assign write_enable = access && reg_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       port_ack <= 1'b0;
-    else
-      port_ack <= request_seen;
+    else if (access)
+      port_ack <= 1'b1;
+    else if (!request_seen)
+      port_ack <= 1'b0;
   end
 
   // Read data

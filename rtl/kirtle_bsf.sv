@@ -79,6 +79,7 @@ module kirtle_bsf (
   logic [7:0]       dim_enable;
   logic [31:0]      row_next;
   logic             port_request;
+  logic             port_taken;
   logic             port_ack;
   logic [31:0]      port_rdata;
 
@@ -217,6 +218,7 @@ module kirtle_bsf (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
     .port_request (port_request),
+    .port_taken   (port_taken),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
     .reg_wdata    (reg_wdata),
@@ -241,6 +243,7 @@ module kirtle_bsf (
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
     .request    (port_request),
+    .taken      (port_taken),
     .core_ack   (port_ack),
     .core_rdata (port_rdata)
   );

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Core reset just before the edge that takes a register acknowledge, on a port netlist with metastable flops."""
+"""Core reset at every point of a register access, on a port netlist with metastable flops."""
 
 import argparse
 import os
@@ -23,9 +23,15 @@ CANNOT_RUN = 2
 # Times in ps, as the harness prints them
 REG_PERIOD = 10_000
 CORE_PERIOD = 889
-RESET_LOW = 10 * CORE_PERIOD
+# The shortest core reset allowed (three core cycles) and one of ten cycles
+RESET_LOWS = (3 * CORE_PERIOD, 10 * CORE_PERIOD)
 ACK_LIMIT = 8 * REG_PERIOD
-OFFSETS = (10, 20)
+# A flop of the port settles at random when D moved this close before the edge
+SETUP = 25
+# Falls of core_rst_n: every SWEEP_STEP from the rise of reg_req up to E, the
+# edge that raises reg_ack in a run without a reset, and NEAR_EDGE before E
+SWEEP_STEP = 1000
+NEAR_EDGE = (10, 20)
 
 WRITTEN = 0x6E
 LEFT_ON_BUS = 0x55
@@ -86,7 +92,7 @@ def build(port, out):
         "stat",
         f"write_verilog -noattr {netlist}",
     ])
-    run(["yosys", "-m", "slang", "-p", script], out / "yosys.log")
+    run(["yosys", "-p", script], out / "yosys.log")
     flops = len(re.findall(r"^\s*meta_flop\s", netlist.read_text(), re.MULTILINE))
 
     image = out / "reg_port_meta.vvp"
@@ -190,11 +196,17 @@ def same(core, access):
             and (not access["write"] or as_number(core["wdata"]) == access["wdata"]))
 
 
-def judge(trace, form, target, edge=None, fall=None):
-    """Outcome ('a', 'b' or None) and the problems of one run. Without fall it is a dry run."""
+def judge(trace, form, target, edge=None, fall=None, low=None):
+    """Outcome ('a', 'b' or None) and the problems of one run. Without fall it is a dry run.
+
+    Outcome a: reg_ack took the acknowledge before the fall, or on an edge whose
+    flops saw the fall inside their setup window; the reset clears the access,
+    and the core must not perform it after the reset. Outcome b: reg_ack rose
+    after core_rst_n rose; the core must have performed the access exactly once
+    after the rise, before reg_ack, with the bus the host held."""
     problems = []
     acks = trace.rises("reg_ack")
-    rise = fall + RESET_LOW if fall is not None else None
+    rise = fall + low if fall is not None else None
 
     if trace.timeout:
         problems.append(trace.timeout.replace("TIMEOUT ", "timeout at "))
@@ -203,18 +215,15 @@ def judge(trace, form, target, edge=None, fall=None):
     for moment in acks:
         if trace.value("reg_req", moment) != "1":
             problems.append(f"reg_ack rose at {ns(moment)} with reg_req low")
-        if fall is not None and trace.value("core_rst_n", moment) != "1" and moment != edge:
+        if fall is not None and trace.value("core_rst_n", moment) != "1" and not 0 <= moment - fall < SETUP:
             problems.append(f"reg_ack rose at {ns(moment)} with core_rst_n low")
+        if trace.value("request", moment + REG_PERIOD) != "0":
+            problems.append(f"request to the core still high at {ns(moment + REG_PERIOD)}, "
+                            f"an edge after reg_ack rose")
     first = min(access["time"] for access in trace.accesses.values())
     for moment in acks:
         if moment < first:
             problems.append(f"reg_ack rose at {ns(moment)} before any request")
-
-    moments = sorted({moment for name in ("reg_ack", "request") for moment, _ in trace.signals.get(name, [])})
-    for moment in moments:
-        if trace.value("reg_ack", moment) == "1" and trace.value("request", moment) == "1":
-            problems.append(f"request to the core still high at {ns(moment)} while reg_ack is high")
-            break
 
     # Read data
     for line in trace.idle_data[:3]:
@@ -254,26 +263,28 @@ def judge(trace, form, target, edge=None, fall=None):
                 problems.append(f"access {index} performed {len(performed)} times in the core")
             continue
 
-        # The access near the reset
-        after_fall = [core for core in performed if core["time"] > fall]
-        if acknowledged == edge:
+        # The access across the reset. Performances between the fall and the
+        # rise come before the reset reaches the logic, and the reset clears them.
+        after_rise = [core for core in performed if core["time"] > rise]
+        if acknowledged - fall < SETUP:
             outcome = "a"
-            if trace.before("request", edge) != "1" or trace.value("request", edge) != "0":
-                problems.append(f"outcome a, but the request to the core did not fall at E {ns(edge)}")
-            for core in after_fall:
-                problems.append(f"outcome a, but the core performed the access again at {ns(core['time'])}")
+            for core in after_rise:
+                problems.append(f"outcome a, but the core performed the access again after the reset, "
+                                f"at {ns(core['time'])}")
         elif acknowledged > rise:
             outcome = "b"
-            redone = [core for core in after_fall if rise <= core["time"] < acknowledged and same(core, access)]
-            if len(after_fall) != 1 or len(redone) != 1:
-                problems.append(f"outcome b, but the core performed the access {len(after_fall)} times after "
-                                f"the reset fell, {len(redone)} of them between the reset's rise and reg_ack")
+            redone = [core for core in after_rise if core["time"] < acknowledged and same(core, access)]
+            if len(after_rise) != 1 or len(redone) != 1:
+                kind = "write" if access["write"] else "read"
+                problems.append(f"outcome b, but the core performed the {kind} {len(after_rise)} times after "
+                                f"the reset rose, {len(redone)} of them before reg_ack, at "
+                                + (", ".join(ns(core["time"]) for core in after_rise) or "none"))
             if acknowledged - rise > ACK_LIMIT:
                 problems.append(f"acknowledged {ns(acknowledged - rise)} after core_rst_n rose, "
                                 "beyond 8 reg_clk cycles")
         else:
-            problems.append(f"reg_ack rose at {ns(acknowledged)}, neither at E {ns(edge)} nor after core_rst_n "
-                            f"rose at {ns(rise)}")
+            problems.append(f"reg_ack rose at {ns(acknowledged)}, while core_rst_n was low from {ns(fall)} "
+                            f"to {ns(rise)}")
 
     # Register values seen by the host
     if form == "write":
@@ -299,18 +310,25 @@ def judge(trace, form, target, edge=None, fall=None):
 
 # Runs
 
-def simulate(image, out, name, seed, form, phase, fall=None):
+def simulate(image, out, name, seed, form, phase, fall=None, low=None):
     log = out / "runs" / f"{name}.log"
     command = ["vvp", "-n", str(image), f"+seed={seed}", f"+read_form={int(form == 'read')}",
                f"+core_phase={phase}"]
     if fall is not None:
-        command.append(f"+reset_fall={fall}")
+        command += [f"+reset_fall={fall}", f"+reset_low={low}"]
     run(command, log, timeout=120)
     return Trace(log)
 
 
+def falls(start, edge):
+    """Falls of core_rst_n over the access, with how far each lies before E."""
+    sweep = list(range(start, edge, SWEEP_STEP))
+    near = [edge - offset for offset in NEAR_EDGE]
+    return sorted(set(sweep + near))
+
+
 def run_seed(image, out, form, seed):
-    """Dry run, then one run for each offset. Returns a list of result dicts."""
+    """Dry run, then one run for each fall and reset length. Returns a list of result dicts."""
     target = TARGET[form]
 
     # Each seed has its own core clock phase as well as its own draws
@@ -326,27 +344,29 @@ def run_seed(image, out, form, seed):
                  "span": dry.window(target) if target in dry.accesses else (0, 1 << 62)}]
 
     edge = edges[0]
+    start = dry.accesses[target]["time"]
     results = []
-    for offset in OFFSETS:
-        fall = edge - offset
-        trace = simulate(image, out, f"{form}_{offset}ps_seed{seed}", seed, form, phase, fall)
-        if trace.accesses.get(target, {}).get("time") != dry.accesses[target]["time"]:
-            raise CannotRun(f"{trace.path} left its dry run before the reset")
-        outcome, problems = judge(trace, form, target, edge, fall)
-        acks = [moment for moment in trace.rises("reg_ack") if trace.window(target)[0] <= moment]
-        detail = f"E {ns(edge)}, reg_ack at {ns(acks[0]) if acks else 'none'}"
-        results.append({"label": f"{label} {offset:2} ps before E", "outcome": outcome, "problems": problems,
-                        "detail": detail, "trace": trace, "span": trace.window(target)})
+    for low in RESET_LOWS:
+        for fall in falls(start, edge):
+            trace = simulate(image, out, f"{form}_low{low}_fall{fall}_seed{seed}", seed, form, phase, fall, low)
+            if trace.accesses.get(target, {}).get("time") != dry.accesses[target]["time"]:
+                raise CannotRun(f"{trace.path} left its dry run before the reset")
+            outcome, problems = judge(trace, form, target, edge, fall, low)
+            acks = [moment for moment in trace.rises("reg_ack") if trace.window(target)[0] <= moment]
+            detail = f"E {ns(edge)}, reg_ack at {ns(acks[0]) if acks else 'none'}"
+            results.append({"label": f"{label} low {ns(low)} fall {ns(edge - fall)} before E", "outcome": outcome,
+                            "problems": problems, "detail": detail, "trace": trace, "span": trace.window(target)})
     return results
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--port", default="rtl/bsf_reg_port.sv", help="register port source, module bsf_reg_port")
-    parser.add_argument("--seeds", type=int, default=8, help="seeds per form and offset")
+    parser.add_argument("--seeds", type=int, default=8, help="seeds per form, each with its own core clock phase")
     parser.add_argument("--out", default="build/checks/reg_port_meta")
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--traces", type=int, default=3, help="misses printed with their trace")
+    parser.add_argument("--verbose", action="store_true", help="print every run, not only the misses")
     arguments = parser.parse_args()
 
     started = time.monotonic()
@@ -360,7 +380,9 @@ def main():
             raise CannotRun("--seeds must be at least 1")
         image, flops = build(port, out)
         print(f"check_reg_port_meta: {arguments.port}: {flops} flops of the port settle at random when D moved "
-              "within 25 ps before the edge")
+              f"within {SETUP} ps before the edge; core_rst_n falls every {SWEEP_STEP} ps over the access and "
+              f"{' and '.join(str(offset) for offset in NEAR_EDGE)} ps before E, low for "
+              f"{' or '.join(ns(low) for low in RESET_LOWS)}")
         with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
             batches = [pool.submit(run_seed, image, out, form, seed)
                        for form in TARGET for seed in range(1, arguments.seeds + 1)]
@@ -377,14 +399,15 @@ def main():
     for result in results:
         verdict = "MISS" if result["problems"] else "pass"
         outcome = f"outcome {result['outcome']}" if result["outcome"] else "no outcome"
-        print(f"  {result['label']}: {outcome}, {result['detail']}: {verdict}")
+        if arguments.verbose or result["problems"]:
+            print(f"  {result['label']}: {outcome}, {result['detail']}: {verdict}")
         for problem in result["problems"]:
             print(f"      {problem}")
 
     for result in misses[:arguments.traces]:
         trace = result["trace"]
         start, stop = result["span"]
-        print(f"check_reg_port_meta: trace of {result['label']} ({trace.path.relative_to(ROOT)}):")
+        print(f"check_reg_port_meta: trace of {result['label']} ({os.path.relpath(trace.path, ROOT)}):")
         for line in trace.excerpt(start, stop)[:60]:
             print(f"      {line}")
 

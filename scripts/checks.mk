@@ -29,6 +29,8 @@ check-scripts:
 		--out build/checks/idle_toggle)
 	@$(call expect_miss,check_reg_port_meta,python3 scripts/check_reg_port_meta.py \
 		--port $(CHECK_CASES)/check_reg_port_meta/bsf_reg_port_sampled.sv --out build/checks/reg_port_meta_sampled)
+	@$(call expect_miss,check_reg_port_meta,python3 scripts/check_reg_port_meta.py \
+		--port $(CHECK_CASES)/check_reg_port_meta/bsf_reg_port_reoffered.sv --out build/checks/reg_port_meta_reoffered)
 	@mkdir -p build/checks
 	@$(call expect_cannot_run,check_idle_power,$(IDLE_TOGGLE) --vcd $(CHECK_CASES)/check_idle_power/idle_toggle_ports.vcd \
 		--out build/checks/idle_toggle_ports,build/checks/idle_toggle_ports.txt,too few pins take their activity from the VCD.*register pins)
@@ -47,7 +49,7 @@ XPROP_OUT ?= build/xprop
 check-xprop:
 	python3 scripts/check_xprop.py --design $(XPROP_DESIGN) --out $(XPROP_OUT)
 
-# Register port against a core reset near its acknowledge
+# Register port against a core reset at every point of an access
 REG_PORT_META_PORT ?= rtl/bsf_reg_port.sv
 REG_PORT_META_OUT ?= build/checks/reg_port_meta
 

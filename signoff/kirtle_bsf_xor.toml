@@ -54,7 +54,7 @@ reason = "scan chains are stitched after placement, so the RTL has the scan port
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset enters a two-stage synchronizer of its own clock (u_core_reset, u_reg_reset) that asserts at once and releases on the second edge after the reset rises; two retiming flip-flops behind it take both to the logic on clock edges, so the logic is reset from the third edge after the fall and runs again from the fifth edge after the rise; core_rst_n also enters reg_clk through u_reg_port.u_core_watch, a two-stage synchronizer without retiming that asserts at once and releases on the second reg_clk edge after the rise; its level is sampled by one flip-flop alone, u_reg_port.reg_ack, which takes no acknowledge while it is low; the request to the core falls on every edge that offers an acknowledge, whether reg_ack takes it or not, and rises again for an access not taken, so no other flip-flop depends on the watch"
+reason = "each reset enters a two-stage synchronizer of its own clock (u_core_reset, u_reg_reset) that asserts at once and releases on the second edge after the reset rises; two retiming flip-flops behind it take both to the logic on clock edges, so the logic is reset from the third edge after the fall and runs again from the fifth edge after the rise; core_rst_n also enters reg_clk through u_reg_port.u_core_watch, a two-stage synchronizer without retiming that asserts at once and releases on the second reg_clk edge after the rise; its level is sampled by one flip-flop alone, u_reg_port.reg_ack, which takes no acknowledge while it is low; the request to the core falls only on the edge after reg_ack rises, so it stays high through an acknowledge that reg_ack does not take and the core performs the access once after its reset on that same level, and no other flip-flop depends on the watch"
 
 [[crossing]]
 scheme = "other"
@@ -65,7 +65,12 @@ reason = "in test, test_mode takes each reset around its synchronizer to the reg
 [[crossing]]
 scheme = "synchroniser"
 from = ["port_request"]
-reason = "the register port's request level, from a reg_clk register (u_reg_port.request) into the core through u_registers.u_request_sync"
+reason = "the register port's request level, from a reg_clk register (u_reg_port.request) into the core through u_registers.u_request_sync; it rises for an access and falls on the edge after reg_ack rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_ack"]
+reason = "the register port's acknowledge to the host, from the reg_clk register u_reg_port.reg_ack into the core through u_registers.u_taken_sync; while it is seen high no access starts, so a core that leaves reset while the request is still seen high performs no access that reg_ack has already taken"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -77,7 +82,7 @@ reason = "the core's acknowledge level, back into reg_clk through u_reg_port.u_a
 [[crossing]]
 scheme = "other"
 from = ["reg_write", "reg_addr", "reg_wdata"]
-reason = "held by the host from the rise of reg_req until reg_ack; the core reads them only while the synchronized request (u_registers.u_request_sync) is high"
+reason = "held by the host from the rise of reg_req until reg_ack; the core reads them only at an access, while the synchronized request (u_registers.u_request_sync) is high and the synchronized reg_ack (u_registers.u_taken_sync) is low"
 
 [[crossing]]
 scheme = "qualified"

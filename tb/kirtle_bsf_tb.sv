@@ -26,6 +26,10 @@ module kirtle_bsf_tb;
   localparam real RESET_OFFSET_STEP_NS = 0.5;
   // Core reset lengths over a register access: ten cycles, and the shortest allowed
   localparam int ACCESS_RESET_CYCLES [2] = '{10, 3};
+  // Core reset falls over a ROW_BASE write, before the reg_clk edge that takes the acknowledge
+  // of the same write without a reset, in 0.5 ns steps from 25 ns to 5 ns before it
+  localparam int BASE_RESET_STEPS = 41;
+  localparam real BASE_RESET_FIRST_NS = 25.0;
 
   localparam logic [7:0] ADDR_DIM_ENABLE = 8'h00;
   localparam logic [7:0] ADDR_ROW_BASE = 8'h04;
@@ -472,6 +476,26 @@ module kirtle_bsf_tb;
     return write_prepare || write_head < writes.size();
   endfunction
 
+  // Row-ID watch: while it is on, beats are not compared with the model. Every row must
+  // survive, each beat retires one group, and no row ID may come out twice.
+  bit ids_watch = 1'b0;
+  bit ids_seen [logic [31:0]];
+
+  function automatic void watch_ids(beat_t actual);
+    if (pending.size() == 0) begin
+      fail($sformatf("beat with no group in flight: %s", beat_text(actual)));
+      return;
+    end
+    void'(pending.pop_front());
+    if (actual.mask != 4'b1111) fail($sformatf("a beat with DIM_ENABLE at 0 has %s", beat_text(actual)));
+    for (int lane = 0; lane < ROWS; lane++) begin
+      if (actual.mask[lane]) begin
+        if (ids_seen.exists(actual.ids[lane])) fail($sformatf("row ID %h handed out twice", actual.ids[lane]));
+        ids_seen[actual.ids[lane]] = 1'b1;
+      end
+    end
+  endfunction
+
   // Scoreboard
   function automatic beat_t expected_beat(group_t group, logic [7:0] enable, logic [31:0] base);
     beat_t beat;
@@ -550,6 +574,10 @@ module kirtle_bsf_tb;
     beat_t expected;
     int latency;
     rows_out += $countones(actual.mask);
+    if (ids_watch) begin
+      watch_ids(actual);
+      return;
+    end
     forever begin
       if (pending.size() == 0) begin
         fail($sformatf("beat with no group in flight: %s", beat_text(actual)));
@@ -1641,6 +1669,7 @@ module kirtle_bsf_tb;
 
     reset_group_and_load();
     reset_across_accesses();
+    reset_across_base_writes();
     write_enable(8'hff);
     expect_idle_registers();
   endtask
@@ -1704,6 +1733,72 @@ module kirtle_bsf_tb;
     if (completed_after[1] == 0 || completed_after[1] == 2 * RESET_OFFSET_STEPS) fail($sformatf("the read sweep completed %0d of %0d accesses after the reset", completed_after[1], 2 * RESET_OFFSET_STEPS));
     $display("FIGURE reset_writes_completed_after %0d", completed_after[0]);
     $display("FIGURE reset_reads_completed_after %0d", completed_after[1]);
+  endtask
+
+  // A ROW_BASE write that a core reset interrupts after the core may have performed it, and
+  // before reg_ack rises, is performed once after the reset. core_rst_n falls from 25 to 5 ns
+  // before the reg_clk edge that takes the acknowledge of the same write without a reset, for
+  // ten cycles and for the shortest reset allowed, and a group is offered in every cycle from
+  // the release. DIM_ENABLE is 0 after the reset, so every row survives and each beat shows the
+  // four row IDs of its group: none may come out twice, and the written value must come out
+  // once, unless reg_ack rose before the fall.
+  task automatic reset_across_base_writes();
+    logic [31:0] value;
+    real request_ns;
+    real ack_offset;
+    real lead;
+    bit ack_before;
+    int completed_after;
+    int waited;
+    completed_after = 0;
+    key_kind = KEYS_OFF;
+    drain(16);
+    // The acknowledge edge of an undisturbed write, from the rise of reg_req
+    background_access(1'b1, ADDR_ROW_BASE, 32'h0100_0000);
+    wait (host_phase == 1);
+    request_ns = $realtime;
+    wait_background();
+    ack_offset = last_ack_ns - request_ns;
+    $display("FIGURE base_write_ack_offset_ns %0.1f", ack_offset);
+    for (int step = 0; step < BASE_RESET_STEPS; step++) begin
+      lead = BASE_RESET_FIRST_NS - step * RESET_OFFSET_STEP_NS;
+      foreach (ACCESS_RESET_CYCLES[length]) begin
+        value = {model::random32()} | 32'h1000_0000;
+        ids_seen.delete();
+        ids_watch = 1'b1;
+        background_access(1'b1, ADDR_ROW_BASE, value);
+        wait (host_phase == 1);
+        #(ack_offset - lead);
+        core_reset_fall_now();
+        #(ACCESS_RESET_CYCLES[length] * core_period);
+        core_reset_rise_now();
+        @(posedge core_clk);
+        key_gap_percent = 0;
+        key_kind = KEYS_UNIFORM;
+        ready_mode = READY_HIGH;
+        wait_background();
+        ack_before = last_ack_ns <= fall_ns;
+        cycles(40);
+        key_kind = KEYS_OFF;
+        waited = 0;
+        while (key_valid || pending.size() != 0 || quiet_cycles < 16) begin
+          cycles(1);
+          if (++waited > 5000) fatal("groups held after a ROW_BASE write across a core reset");
+        end
+        if (ack_before) begin
+          if (ids_seen.exists(value)) fail($sformatf("row ID %h from a ROW_BASE write acknowledged before core_rst_n fell %0.1f ns before the acknowledge edge (%0d cycles)", value, lead, ACCESS_RESET_CYCLES[length]));
+        end else begin
+          completed_after++;
+          if (!ids_seen.exists(value)) fail($sformatf("no row ID %h after a ROW_BASE write with core_rst_n falling %0.1f ns before the acknowledge edge (%0d cycles)", value, lead, ACCESS_RESET_CYCLES[length]));
+        end
+        ids_watch = 1'b0;
+      end
+    end
+    if (completed_after == 0) fail("no ROW_BASE write of the sweep was completed after the reset");
+    $display("FIGURE base_writes_completed_after %0d", completed_after);
+    // The scoreboard has not followed these writes: start again from a reset.
+    core_reset_pulse(6);
+    cycles(24);
   endtask
 
   // A group and a load offered together after a core reset of a few cycles: the group is taken

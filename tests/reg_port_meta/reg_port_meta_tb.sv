@@ -11,7 +11,8 @@ module reg_port_meta_tb;
   localparam int WAIT_LIMIT = 200;
 
   // Run settings
-  // reset_fall is the absolute time at which core_rst_n falls, 0 for none.
+  // reset_fall is the absolute time at which core_rst_n falls, 0 for none, and
+  // reset_low how long it stays low.
   integer seed = 1;
   integer read_form = 0;
   time core_phase = 0;
@@ -35,6 +36,7 @@ module reg_port_meta_tb;
   wire         storage_rst_n;
   wire         reg_rst_sync_n;
   wire         port_request;
+  wire         port_taken;
   wire         port_ack;
   wire  [31:0] port_rdata;
   wire  [7:0]  dim_enable;
@@ -85,6 +87,7 @@ module reg_port_meta_tb;
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
     .port_request (port_request),
+    .port_taken   (port_taken),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
     .reg_wdata    (reg_wdata),
@@ -110,6 +113,7 @@ module reg_port_meta_tb;
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
     .request    (port_request),
+    .taken      (port_taken),
     .core_ack   (port_ack),
     .core_rdata (port_rdata)
   );
@@ -184,6 +188,7 @@ module reg_port_meta_tb;
     void'($value$plusargs("read_form=%d", read_form));
     void'($value$plusargs("core_phase=%d", core_phase));
     void'($value$plusargs("reset_fall=%d", reset_fall));
+    void'($value$plusargs("reset_low=%d", reset_low));
     random_state = mix(seed);
     $display("RUN seed %0d read_form %0d core_phase %0t reset_fall %0t reset_low %0t",
              seed, read_form, core_phase, reset_fall, reset_low);

@@ -1,3 +1,7 @@
+// Bad input of check_reg_port_meta: a register port whose request and acknowledge
+// both sample the core-reset watch on one edge. Its taken output is tied low, so
+// the core's register block behaves as it did before it had that input.
+//
 // Register port on reg_clk. A host request raises a request level toward the
 // core, and the core's acknowledge returns through a synchronizer with the read
 // data held stable behind it. The request falls as soon as the acknowledge is
@@ -26,6 +30,7 @@ module bsf_reg_port (
   output logic [31:0] reg_rdata,
 
   output logic        request,
+  output logic        taken,
   input  logic        core_ack,
   input  logic [31:0] core_rdata
 );
@@ -67,5 +72,7 @@ module bsf_reg_port (
       reg_rdata <= '0;
     end
   end
+
+  assign taken = 1'b0;
 
 endmodule
