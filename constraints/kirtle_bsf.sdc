@@ -98,12 +98,16 @@ set_max_delay -ignore_clock_latency $reset_bound -from $resets -to $reset_synchr
 set_false_path -hold -from $resets -to $reset_synchronizers
 
 # Register port crossing
-# The request level and the acknowledge level each cross through a two-flop synchronizer. One core period
-# bounds each crossing wire, well inside the cycle that the first stage has to settle. Hold is not checked
-# across the clocks, because neither side samples on a known edge of the other.
+# The request level, the acknowledge level and reg_ack (into the core as taken) each cross through a
+# two-flop synchronizer. One core period bounds each crossing wire, well inside the cycle that the first
+# stage has to settle. Hold is not checked across the clocks, because neither side samples on a known edge
+# of the other.
 set request_sync [get_cells u_registers.u_request_sync.first_stage*]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to $request_sync
 set_false_path -hold -from [get_clocks reg_clk] -to $request_sync
+set taken_sync [get_cells u_registers.u_taken_sync.first_stage*]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to $taken_sync
+set_false_path -hold -from [get_clocks reg_clk] -to $taken_sync
 set ack_sync [get_cells u_reg_port.u_ack_sync.first_stage*]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to $ack_sync
 set_false_path -hold -from [get_clocks core_clk] -to $ack_sync
