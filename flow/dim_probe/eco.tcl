@@ -139,8 +139,14 @@ set hold_slew_guard [expr {[info exists ::env(ECO_HOLD_SLEW_GUARD)] ? $::env(ECO
 set hold_swap_margin [expr {[info exists ::env(ECO_HOLD_SWAP_MARGIN)] ? $::env(ECO_HOLD_SWAP_MARGIN) : 0}]
 if {!$::env(ECO_REPAIR_HOLD)} {
     swap_setup_paths_to_slvt $::env(ECO_SETUP_MARGIN) 4 $::env(ECO_SWAP_HOLD_GUARD)
+    # ECO_HOLD_SWAP_PASSES (1 where unset): a pass reads only the worst path into each endpoint, so a
+    # path behind one that it mended shows in the next pass. Passes stop once one swaps nothing.
     if {$::env(ECO_HOLD_SWAP)} {
-        swap_hold_paths_to_rvt $::env(ECO_HOLD_SWAP_SETUP_GUARD) $hold_block_margin $hold_slew_guard 20 $hold_swap_margin
+        set hold_swap_passes [expr {[info exists ::env(ECO_HOLD_SWAP_PASSES)] ? $::env(ECO_HOLD_SWAP_PASSES) : 1}]
+        for {set pass 1} {$pass <= $hold_swap_passes} {incr pass} {
+            if {[swap_hold_paths_to_rvt $::env(ECO_HOLD_SWAP_SETUP_GUARD) $hold_block_margin $hold_slew_guard 20 \
+                    $hold_swap_margin] == 0} break
+        }
     }
     if {$::env(ECO_HOLD_DELAY_SWAP)} {
         swap_hold_paths_to_delay_cells $::env(ECO_HOLD_DELAY_MARGIN) $::env(ECO_HOLD_SWAP_SETUP_GUARD) \

@@ -17,6 +17,10 @@
 # The round reads the SDC again on its extracted wires, so that its port budgets are the final stage's, and
 # swaps to RVT on hold paths below 10 ps: on the mended top, sign-off read hold at SS on load_data[39] to
 # ld_data[39] 6.5 ps worse than the final stage did (-3.84 against +2.70 ps), on the wire into the register.
+# The hold swaps run in up to four passes: a pass reads only the worst path into each endpoint. On the top
+# of f18c073's RTL one pass left hold at -5.09 ps at FF on port_rdata[3], from dim_enable[3] through the
+# read multiplexer, a path that the pass had not read; three more passes on that final database swapped
+# 39, 10 and 3 cells and read +3.64 ps.
 # The round places plain filler cells itself, so the final stage finds no room for more.
 foreach {name value} {
     ECO_FROM 8_route
@@ -24,6 +28,7 @@ foreach {name value} {
     ECO_REPAIR_HOLD 0
     ECO_HOLD_SWAP 1
     ECO_HOLD_SWAP_MARGIN 10
+    ECO_HOLD_SWAP_PASSES 4
     ECO_READ_SDC_AFTER_SPEF 1
     ECO_HOLD_SWAP_SETUP_GUARD 50
     ECO_HOLD_DELAY_SWAP 1

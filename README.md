@@ -48,7 +48,7 @@ Open, by class (signoff/pending has every figure and cause):
 | Idle standard-cell power at most 15% of full load | 11.8% on the top of 868ea3e (load 86.74 mW, idle 10.21 mW) and 11.8% on its revision (87.19 and 10.24 mW), all register and clock-network pins from the VCD | `make power-workload check-idle-power` on the final netlists of the partitions and the top of 2026-12-26 |
 | Function checks | bench 16 of 16 at both levels and for the revision; coverage 100%/100% (partition); mutants 2 of 2 at both levels and for the revision; gatesim 24 of 24 and crossings 8 of 8 on the final netlists of both revisions of the top of 868ea3e; the register port's check with metastable flip-flops 32 of 32 runs | sign-off at b7ef930; runs/kirtle_bsf_reset_watch.rst |
 
-Known weaknesses: the top's swap round (flow/kirtle_bsf/swap.tcl) places its own plain filler cells (1,730,252 on the far-load top, where the top's final stage places 186,019 fill and decap cells), so the top's final database has no decap cells and its GDS is about twice the size; the top's rerouting ECO round (`make kirtle_bsf-eco`) stopped at 200 router markers at the storage-gate clock gates after clearing 445 nets around a pin without an access point, and is off the path to the final stage; hold into a partition's input reads up to 19 ps worse in flat timing than at the top, since the partition's views are written without derates (write_timing_model applies none) and with an ideal clock edge; the top's swap round takes partition inputs to 25 ps at the top but cannot add a buffer (an earlier top read -12 ps flat on one input; on the top of 868ea3e every partition input reads at least +9 ps at FF flat); the top's swap round cannot mend a hold or slew miss whose path has no cell with a slower or faster master of its footprint, and the rerouting round that could buffer them read 190 to 200 router markers on the top; the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition, and met setup only after the committed ECO round's estimates for new nets (-14.3 ps before); a clock leaf split in the partition's global-route stage stops it with EST-0104 (seen on a changed placement; the clean-checkout build splits none); config.mk comments inside a section must start with ## or the settings under them leave the stage stamps; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms, in the clock of the core-reset watch's first stage (u_reg_port.u_core_watch.u_first), which no test at the ports reaches: inverted, it releases the watch half a reg_clk cycle early, but the core is out of reset about 3.5 ns after core_rst_n rises and repeats the access while the request is still high, so the port sees the same acknowledge level and stable data (runs/kirtle_bsf_core_reset.rst), and in the capture enable of the register port's read data (`offered` stuck at 1), which the ports cannot tell apart because the core's read data change only at an access, never while reg_ack is high (runs/kirtle_bsf_reset_watch.rst); the register port's check with metastable flip-flops resolves each one at once to a clean level, models no hold window, late resolution or gate delay, and tries only falls of core_rst_n 10 and 20 ps before the acknowledge edge; the partition's ECO round times with scan_en free, so its own hold reading can differ from the final stage's (+0.7 against -6.9 ps in one run); SLVT swaps of clock-leaf drivers or of cells on the clock paths moved the partition's port registers past the 44.45 ps skew limit, so both are left out of the swap round; moving far clock loads to nearer leaves after routing changed the leaves' latencies (setup -20.4 ps), so that move is off in the ECO round and now runs in the tree stage, ahead of the leaf padding; the resizer's setup repair on a routed database with placement estimates destroyed the wires of unchanged nets (102 on the partition), which the swap round avoids by swapping along paths itself. The delay-cell swap's via check tested the via centres against the new pin shapes, not the enclosure, and on the earlier rebuilt top two of three swaps left M1 width notches (4 DRC markers); since 9f5b255 a via is taken only where its landing lies wholly inside one shape of its own pin in the delay cell and no metal of another pin or obstruction comes newly near it (after the partition's one swap under it, DRC passes and LVS finds only the short at bank 10; the mended top's round needed none). The top's swap round times with its own extraction, which read hold on one load-register input 6.5 ps better than sign-off on the top of c95cf1d's RTL; it now reads the SDC again on those wires and swaps hold paths below 10 ps (868ea3e: sign-off hold +6.08 ps), so a larger gap would still leave a miss that only sign-off sees. The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
+Known weaknesses: the top's swap round (flow/kirtle_bsf/swap.tcl) places its own plain filler cells (1,730,252 on the far-load top, where the top's final stage places 186,019 fill and decap cells), so the top's final database has no decap cells and its GDS is about twice the size; the top's rerouting ECO round (`make kirtle_bsf-eco`) stopped at 200 router markers at the storage-gate clock gates after clearing 445 nets around a pin without an access point, and is off the path to the final stage; hold into a partition's input reads up to 19 ps worse in flat timing than at the top, since the partition's views are written without derates (write_timing_model applies none) and with an ideal clock edge; the top's swap round takes partition inputs to 25 ps at the top but cannot add a buffer (an earlier top read -12 ps flat on one input; on the top of 868ea3e every partition input reads at least +9 ps at FF flat); the top's swap round cannot mend a hold or slew miss whose path has no cell with a slower or faster master of its footprint, and the rerouting round that could buffer them read 190 to 200 router markers on the top; the top's tree stage pads hold misses with a buffer chain at each endpoint (3,091 BUFx2 at da8e02c) where the resizer, on the earlier machine, shared 669 buffers over the same misses; the partition's detailed route does not end at 0 markers on its own (9 after 40 passes at bank 10's foot in d19aa08; 11 to 15 at the banks' pin edges in the R0 builds); mirroring the north banks cost the read path from those banks about 30 ps; the top's load pins stand under a partition, and met setup only after the committed ECO round's estimates for new nets (-14.3 ps before); a clock leaf split in the partition's global-route stage stops it with EST-0104 (seen on a changed placement; the clean-checkout build splits none); config.mk comments inside a section must start with ## or the settings under them leave the stage stamps; the top's scan chains start far from their ports; the flat and clock-report scripts count port registers differently from sign-off's port-skew check; mutant survivors remain in the reset-hold and root-gate enable terms, in the clock of the core-reset watch's first stage (u_reg_port.u_core_watch.u_first), which no test at the ports reaches: inverted, it releases the watch half a reg_clk cycle early, but the core is out of reset about 3.5 ns after core_rst_n rises and repeats the access while the request is still high, so the port sees the same acknowledge level and stable data (runs/kirtle_bsf_core_reset.rst), and in the capture enable of the register port's read data (`offered` stuck at 1), which the ports cannot tell apart because the core's read data change only at an access, and no access starts while the core sees reg_ack high (runs/kirtle_bsf_reg_port_once.rst); the register port's check with metastable flip-flops resolves each one at once to a clean level and models no hold window, late resolution or gate delay; the partition's ECO round times with scan_en free, so its own hold reading can differ from the final stage's (+0.7 against -6.9 ps in one run); SLVT swaps of clock-leaf drivers or of cells on the clock paths moved the partition's port registers past the 44.45 ps skew limit, so both are left out of the swap round; moving far clock loads to nearer leaves after routing changed the leaves' latencies (setup -20.4 ps), so that move is off in the ECO round and now runs in the tree stage, ahead of the leaf padding; the resizer's setup repair on a routed database with placement estimates destroyed the wires of unchanged nets (102 on the partition), which the swap round avoids by swapping along paths itself. The delay-cell swap's via check tested the via centres against the new pin shapes, not the enclosure, and on the earlier rebuilt top two of three swaps left M1 width notches (4 DRC markers); since 9f5b255 a via is taken only where its landing lies wholly inside one shape of its own pin in the delay cell and no metal of another pin or obstruction comes newly near it (after the partition's one swap under it, DRC passes and LVS finds only the short at bank 10; the mended top's round needed none). The top's swap round times with its own extraction, which read hold on one load-register input 6.5 ps better than sign-off on the top of c95cf1d's RTL; it now reads the SDC again on those wires and swaps hold paths below 10 ps (868ea3e: sign-off hold +6.08 ps), so a larger gap would still leave a miss that only sign-off sees. The customer's estimate of 3.0 rows a cycle at a pool depth of 8 is not reproduced by the reference model (3.9996).
 
 ## Building
 
