@@ -1018,3 +1018,47 @@ One row per run that decided something. WNS, TNS and hold are at the slow corner
      - 0 (routing and DRC)
      - 204,995 um2 die
      - SIGNOFF OPEN, 28 passed, open levels; revised top SIGNOFF OPEN, 29 passed; partitions OPEN as before; flat hold +13 ps, scan, IR sum, idle power (11.8%) pass; excerpts/top_reset_watch_signoff.txt
+   * - Top of the register-port mend (reg_ack into the core), 10 threads
+     - 814bf32
+     - kirtle_bsf
+     - global route
+     - 0.28
+     - 0
+     - 15.03
+     - 0
+     - -
+     - 73%
+     - no overflow; 519,818 um; kirtle_bsf_reg_port_once.rst
+   * - The same top, detailed route, swap round of one hold pass and final stage
+     - 814bf32
+     - kirtle_bsf
+     - detailed route, final
+     - 7.33
+     - 0
+     - -5.09
+     - -
+     - 0 markers (5 passes, 39 min)
+     - 73%
+     - hold -5.09 ps at FF on port_rdata[3], a path behind the worst into that endpoint; sign-off stopped; kirtle_bsf_reg_port_once.rst
+   * - The same route, swap round with up to four hold passes, final stage
+     - a011c9f
+     - kirtle_bsf
+     - final
+     - 7.33
+     - 0
+     - 4.49
+     - -
+     - 0 markers
+     - 73%
+     - 192, 39, 10 and 3 cells to RVT, 2 delay cells, 100 setup cells to SLVT; runs/kirtle_bsf_final.png
+   * - Sign-off of that top, every check, -j 6; partitions -j 3 at f18c073
+     - a011c9f
+     - kirtle_bsf
+     - sign-off
+     - 0 (SS, latches borrowing)
+     - 0
+     - +9.8 (SS); +5.1 (FF)
+     - -
+     - 0 (routing and DRC)
+     - 204,995 um2 die
+     - SIGNOFF OPEN, 28 passed, open levels; revised top SIGNOFF OPEN, 29 passed; partitions OPEN as before; flat setup and hold pass on both revisions (hold +10 ps SS, +5 ps FF), scan, IR sum, idle power (11.8%) pass; excerpts/top_reg_port_once_signoff.txt
